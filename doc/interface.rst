@@ -1,0 +1,280 @@
+Fethiye-ET interface
+====================
+
+This note gives what is seen at the ports and in the registers of
+``fethiye_et``, fully enough to verify the block from outside. The
+arithmetic that the registers control is in the specification
+(``doc/plan.rst``).
+
+Ports
+-----
+
+=================  =====  ====  =======  ==================================
+Port               Dir    Bits  Clock    Function
+=================  =====  ====  =======  ==================================
+clk                in     1              compute clock, 1105.92 MHz
+rst_n              in     1              ``clk`` domain reset, active low
+iq_valid           in     1     clk      the sample on ``iq_i``/``iq_q`` is
+                                         valid
+iq_i, iq_q         in     16    clk      baseband sample, s16
+env_valid          out    1     clk      the pair on ``env_sample*`` is valid
+env_sample0        out    12    clk      envelope, earlier sample, u12
+env_sample1        out    12    clk      envelope, later sample, u12
+fb_valid           in     1     clk      ``fb_power`` is valid
+fb_power           in     16    clk      feedback receiver power, u16
+pclk               in     1              APB clock, 250 MHz
+preset_n           in     1              ``pclk`` domain reset, active low
+apb_sel            in     1     pclk     APB PSEL
+apb_enable         in     1     pclk     APB PENABLE
+apb_write          in     1     pclk     APB PWRITE
+apb_addr           in     14    pclk     byte address
+apb_wdata          in     32    pclk     write data
+apb_rdata          out    32    pclk     read data
+apb_ready          out    1     pclk     APB PREADY
+apb_slverr         out    1     pclk     APB PSLVERR
+apb_irq            out    1     pclk     sweep done interrupt, level
+scan_en            in     1              scan shift enable
+test_mode          in     1              test mode
+scan_in            in     16             scan chain inputs
+scan_out           out    16             scan chain outputs
+=================  =====  ====  =======  ==================================
+
+Every output is driven from a register. In normal operation ``scan_en``,
+``test_mode`` and ``scan_in`` are held low, and ``scan_out`` carries no
+function.
+
+Sample ports
+------------
+
+The IQ input register captures ``iq_valid``, ``iq_i`` and ``iq_q`` on every
+rising edge of ``clk``. A sample whose ``iq_valid`` is low enters as zero.
+The feedback register captures ``fb_power`` (as zero when ``fb_valid`` is
+low) on every edge in the same way.
+
+The envelope output register changes on every edge. A sample captured at
+edge k first reaches ``env_sample0`` at edge k + 26, and ``env_valid``
+after edge k + 34 + d is the ``iq_valid`` captured at edge k, where d is the
+delay tap in force. The outputs are bit-exact against the reference model
+in every cycle, valid or not.
+
+APB
+---
+
+The port is APB with wait states and error response. The address is a byte
+address and every register is a 32-bit word, so ``apb_addr[1:0]`` is
+ignored. Bits that a table marks as reserved read as zero and ignore
+writes.
+
+A transfer starts at a rising edge of ``pclk`` at which ``apb_sel`` is high,
+no transfer is in progress and the ``pclk`` domain is out of reset. The
+transfer ends at the edge at which ``apb_enable`` and ``apb_ready`` are both
+high; ``apb_ready`` is high for that one cycle only, and ``apb_rdata`` and
+``apb_slverr`` are valid in it. The master must hold the address, direction
+and data until then, as APB requires.
+
+* A register access (``0x0000`` to ``0x00FF``, other than ``STATUS``,
+  ``COMMAND`` and the peak registers) takes no wait state: ``apb_ready``
+  is high in the first access-phase cycle.
+* A crossing access (``COMMAND``, ``STATUS``, the peak registers, the
+  tables and the capture buffers) holds ``apb_ready`` low until the ``clk``
+  side has answered. Crossing accesses are carried out in the order they are
+  issued.
+* An error ends the transfer with ``apb_slverr`` high and changes nothing.
+  The causes are listed under each region below. An error that needs no
+  answer from the ``clk`` side takes no wait state.
+
+Register map
+------------
+
+=======  ==============  ====  =========  ======================================
+Address  Name            Type  Reset      Fields
+=======  ==============  ====  =========  ======================================
+0x000    ID              RO    0x45540100 block identifier
+0x004    ENABLE          RW    0x1        [0] main path enable (staged)
+0x008    GAIN            RW    39797      [15:0] gain G (staged)
+0x00C    FLOOR           RW    0          [15:0] trough floor (staged)
+0x010    SLEW_RISE       RW    65535      [15:0] rise step r (staged)
+0x014    SLEW_FALL       RW    65535      [15:0] fall step f (staged)
+0x018    DELAY           RW    0          [4:0] TAP d, 0 to 16; [8] SHIFT s
+                                          (staged)
+0x01C    FRACTION        RW    0          [15:0] Farrow fraction M (staged)
+0x020    HB_COEF0        RW    see spec   [17:0] s18 coefficient (staged),
+  ...                                     one register each, 0x020 to 0x03C
+0x03C    HB_COEF7        RW    see spec
+0x040    COMMAND         WO    0          [0] APPLY, [1] SWAP, [2] CAPTURE,
+                                          [3] SWEEP, [4] CLEAR (crossing)
+0x044    STATUS          RO               see below (crossing)
+0x048    PEAK_LAG        RO    0          [5:0] lag of the peak (crossing)
+0x04C    PEAK_LOW        RO    0          [31:0] peak sum bits 31:0 (crossing)
+0x050    PEAK_HIGH       RO    0          [5:0] peak sum bits 37:32 (crossing)
+0x054    IRQ_ENABLE      RW    0          [0] drives ``apb_irq`` from DONE
+=======  ==============  ====  =========  ======================================
+
+Staged registers read back what was written. They reach the main path only
+when an APPLY command loads them into the shadow registers. A write to
+``DELAY`` with TAP above 16 ends with an error. A write to ``ID``, to
+``STATUS`` or to a peak register, a read of ``COMMAND`` (which reads no
+state), and any access to an address from ``0x058`` to ``0x0FFF`` or from
+``0x3000`` up ends with an error.
+
+STATUS
+~~~~~~
+
+=====  ===============  ======================================================
+Bit    Name             Meaning
+=====  ===============  ======================================================
+0      RESET_SEEN       set by a ``clk`` domain reset, cleared by APPLY
+1      CAPTURE_BUSY     a capture is in progress
+2      SWEEP_BUSY       a sweep is in progress
+3      DONE             a sweep has finished; cleared by CLEAR or by a new
+                        sweep
+4      CAPTURE_REFUSED  a capture start was refused; cleared by CLEAR
+5      SWEEP_REFUSED    a sweep start was refused; cleared by CLEAR
+6      BANK             the active bank of both lanes
+7      ENABLED          the main path is enabled (shadow)
+8      CAPTURED         a capture has completed since the last reset
+=====  ===============  ======================================================
+
+``apb_irq`` is high while ``IRQ_ENABLE[0]`` is set and DONE, as seen
+through a synchronizer, is set.
+
+Commands
+~~~~~~~~
+
+A write to ``COMMAND`` crosses to the ``clk`` side, which acts on all set
+bits at one edge, the command edge A. Writing zero crosses and does
+nothing.
+
+* APPLY loads every staged register into the shadow registers at edge A and
+  clears RESET_SEEN. The first sample processed with the new settings in
+  every stage is the one that the IQ input register captures at edge A + 1.
+  The delay line uses the new tap from edge A + 20 and the Farrow forms the
+  pairs that enter it from edge A + 21 with the new shift and fraction.
+* SWAP exchanges the active and inactive banks of both lanes at edge A.
+  Table reads that the macros take from edge A + 1 on, the first of which
+  belongs to the sample that the IQ input register captured at edge A - 12,
+  use the new bank.
+* CAPTURE starts a capture. The samples are those held by the envelope
+  output register (``env_sample0``) and by the feedback register in the
+  1,024 cycles that follow edges A to A + 1023. CAPTURE_BUSY is set from
+  edge A until the last word is written, and CAPTURED is set then.
+* SWEEP starts a sweep of the correlator and clears DONE. DONE is set when
+  the peak registers hold the result, at most ceil(64 / LAGS) * 1024 + 64
+  clocks after edge A.
+* CLEAR clears DONE, CAPTURE_REFUSED and SWEEP_REFUSED.
+
+When a bit meets a busy resource the outcome is fixed:
+
+* A CAPTURE while a capture or a sweep is in progress is refused, and a
+  SWEEP while a capture or a sweep is in progress is refused. A refusal sets
+  CAPTURE_REFUSED or SWEEP_REFUSED and ends the transfer with an error. The
+  other bits of the same write still act.
+* CAPTURE and SWEEP in one write start the capture and refuse the sweep.
+* APPLY and SWAP in one write both act at edge A.
+* CLEAR with SWEEP in one write leaves DONE clear and the sweep started.
+
+When APPLY changes ENABLE from 1 to 0, every main-path register is cleared
+at edge A + 1 (``env_valid`` and both samples read zero after it) and the
+path's clock gate then closes. When APPLY changes it from 0 to 1, the
+gate opens and the IQ input register captures again from edge A + 1, on
+the cleared state, as after a reset. Capture and the correlator keep
+running while the path is disabled.
+
+Shaping tables
+--------------
+
+===============  ===========================================================
+Address          Word
+===============  ===========================================================
+0x1000 - 0x1FFF  [11] lane, [10] bank, [9:2] entry; level u16 in [31:16],
+                 slope s16 in [15:0]
+===============  ===========================================================
+
+Table reads and writes are crossing accesses that reach only the inactive
+bank. An access to an entry of the active bank ends with an error and
+changes nothing. The bank is judged at the command edge A of the access,
+and accesses are carried out in the order they were issued, so a table
+write issued before a SWAP lands in the bank that was inactive at its own
+edge. A write at edge A is seen by every read the macro takes from edge
+A + 2 on. The tables have no reset value: they must be written before the
+path is used.
+
+Capture buffers
+---------------
+
+===============  ===========================================================
+Address          Word
+===============  ===========================================================
+0x2000 - 0x27FF  envelope buffer: [10:3] word, [2] half (0 bits 31:0, 1 bits
+                 63:32)
+0x2800 - 0x2FFF  power buffer, as above
+===============  ===========================================================
+
+Capture buffers are read-only. A read while a capture or a sweep is in
+progress ends with an error, and so does any write. A buffer holds unknown
+data until a capture has written it.
+
+Resets
+------
+
+``rst_n`` and ``preset_n`` each reset one domain. A reset of either domain
+also resets the channel between them at both ends, so that neither side
+can repeat or lose a command.
+
+Reset of the ``clk`` domain alone (``rst_n`` low):
+
+* The main path, the shadow registers, every section copy and clone and
+  both bank selects return to their reset values. ``env_valid`` and both
+  samples read zero, and ``iq_valid`` and ``fb_valid`` are ignored.
+* A capture or a sweep in progress stops. CAPTURE_BUSY, SWEEP_BUSY, DONE,
+  the refusal flags and CAPTURED clear, the peak registers read zero and
+  RESET_SEEN is set. Capture buffer contents are then undefined.
+* The ``pclk`` side keeps its staged registers. A crossing access in
+  progress when the reset is seen ends with an error, and every crossing
+  access that starts while the ``pclk`` side sees the ``clk`` domain in
+  reset ends at once with an error. Register accesses go on normally.
+* No apply, swap or table write happens because of the reset.
+
+Reset of the ``pclk`` domain alone (``preset_n`` low):
+
+* Every ``pclk`` register returns to its reset value, including the staged
+  registers and ``IRQ_ENABLE``. ``apb_ready`` stays low, so no transfer is
+  accepted, and ``apb_irq`` is low.
+* The ``clk`` domain keeps running on its shadow settings. A capture or a
+  sweep in progress goes on. A command that had not yet reached the ``clk``
+  side is dropped.
+
+Each internal reset lasts at least until the other domain has seen it, so a
+``clk`` domain reset lasts at least three ``pclk`` periods however short
+the pin pulse.
+
+First cycles after a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* ``rst_n`` rising: the IQ input register captures again from the first
+  edge at which the ``clk`` domain's internal reset is released. That is
+  the first edge after both the two-flop synchronizer of ``rst_n`` shows it
+  released and the ``pclk`` side has acknowledged the reset, between 3 and
+  6 ``clk`` edges plus 3 ``pclk`` edges after the pin rises.
+* ``rst_n`` rising, APB side: a crossing access that starts before the
+  ``pclk`` side sees the ``clk`` domain out of reset ends at once with an
+  error. From the first ``pclk`` edge at which it sees it, a crossing access
+  is carried out normally.
+* ``preset_n`` rising: ``apb_ready`` stays low until the ``pclk`` domain's
+  internal reset is released (three ``pclk`` edges after the pin rises,
+  longer if the ``clk`` side has not yet acknowledged). A transfer that the
+  master started in that time then starts, and a register access in it
+  takes no wait state.
+
+The channel
+-----------
+
+A crossing access is carried by a request toggle in the ``pclk`` domain,
+synchronized by two flip-flops in the ``clk`` domain, and an answer toggle
+back, synchronized by two flip-flops in the ``pclk`` domain. The address,
+data and command are held in ``pclk`` registers while the request is
+outstanding, and the answer data in ``clk`` registers while the answer is
+outstanding, so both cross as qualified data. The request toggle changes at
+the ``pclk`` edge that starts the transfer. The command edge A is the third
+rising edge of ``clk`` after it. A testbench that needs A exactly must keep
+the two clocks' edges apart.

@@ -1,0 +1,407 @@
+Fethiye-ET specification
+========================
+
+Fethiye-ET turns one complex baseband sample per clock into two 12-bit
+envelope samples per clock for the envelope DAC. It is a fixed-latency
+pipeline on ``clk`` (1105.92 MHz, nine times 122.88 MHz), configured over
+APB on ``pclk`` (250 MHz, asynchronous). The transceiver holds two
+instances, one per transmit chain. The block is hardened flat as one ASAP7
+macro, ``fethiye_et``.
+
+The ports, the registers and every ordering rule seen from outside are in
+the interface specification (``doc/interface.rst``). This note fixes the
+arithmetic, the pipeline, the memories, the clocks and resets, and the
+floorplan.
+
+Number formats
+--------------
+
+We write uN for an unsigned N-bit integer and sN for a two's-complement
+N-bit integer. Every value in the path is an integer at its own scale.
+
+Requantization always rounds half to even. For a value v and a shift k > 0,
+
+    rhe(v, k) = floor(v / 2^k) + b
+
+where the remainder r = v - 2^k floor(v / 2^k) gives b = 1 when
+r > 2^(k-1), or when r = 2^(k-1) and floor(v / 2^k) is odd, and b = 0
+otherwise. This holds for negative v as written (floor rounds toward minus
+infinity).
+
+Saturation happens only at the shaping output (to u16) and at the Farrow
+output (to u12). Everywhere else the widths below are chosen so that no
+value can overflow for any input or setting.
+
+Main path
+---------
+
+Data advance on every clock and the path never stalls. A sample whose
+``iq_valid`` is low enters as I = Q = 0. Each sample is tagged with its
+valid bit, which travels with it through every delay it sees.
+
+CORDIC (``et_cordic``)
+~~~~~~~~~~~~~~~~~~~~~~
+
+The magnitude of (I, Q), both s16, is formed by vectoring.
+
+#. Fold to the first octant: x0 = \|I\|, y0 = \|Q\| (both at most 32768);
+   if y0 > x0 the two are swapped.
+#. Add four guard bits: X = x0 * 16 (u21), Y = y0 * 16 (s22).
+#. Ten micro-rotations, i = 0 to 9. If Y >= 0 then
+   X' = X + (Y >>> i) and Y' = Y - (X >>> i), otherwise
+   X' = X - (Y >>> i) and Y' = Y + (X >>> i). The shift ``>>>`` is an
+   arithmetic shift (floor). These shifts are steps of the iteration, not
+   requantizations, and the guard bits hold their error below 1 LSB.
+#. Magnitude m = rhe(X, 4), u17.
+
+The CORDIC gain is 1.64676, so full-scale input (I = Q = -32768) gives
+m of about 76,312. The residual angle after ten rotations is below
+atan(2^-9), which leaves a magnitude error under 2 ppm.
+
+Gain correction (``et_gain``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+g = rhe(m * G, 16), u17, where G is the u16 register ``GAIN`` (a gain of
+G / 65536). The default G = 39797 cancels the CORDIC gain. Because G is
+below 1.0, g never exceeds 76,311.
+
+Halfband interpolator (``et_halfband``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A 31-tap halfband filter doubles the rate. With x[n] the gain output of
+sample n and c0 to c7 the s18 coefficients of ``HB_COEF0`` to
+``HB_COEF7`` (each twice the filter tap, scaled by 2^17), the two outputs
+of one input are
+
+    e0[n] = rhe( sum over j = 0..7 of c_j * (x[n-j] + x[n-15+j]), 17 )
+
+    e1[n] = x[n-7]
+
+Both are carried as s22. Sample e0 is the earlier of the two in time. The
+coefficient c7 is the tap next to the centre and c0 the outermost. With any
+coefficients the sum's magnitude stays below 16 * 131071, so s22 never
+wraps. The defaults form a Kaiser-windowed (beta 6) halfband whose two
+halves of each pair sum to unity gain at DC:
+
+==========  =========  ==========  =========
+Register    Default    Register    Default
+==========  =========  ==========  =========
+HB_COEF0    -83        HB_COEF4    -6357
+HB_COEF1    463        HB_COEF5    12213
+HB_COEF2    -1365      HB_COEF6    -24902
+HB_COEF3    3143       HB_COEF7    82424
+==========  =========  ==========  =========
+
+Lane 0 of every later unit carries e0, lane 1 carries e1. The pair of input
+n is valid when sample n-7 was valid, so that the valid bit follows the
+centre tap.
+
+Shaping (``et_shaper``, ``et_shape_table``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane looks its sample up in its own table of 256 words. A lane has two
+banks, one active for the main path and one open to APB.
+
+#. v = min(max(e, 0), 65535), u16.
+#. Index k = v[15:8], fraction f = v[7:0].
+#. Word w = table[lane][active bank][k]; level L = w[31:16] (u16) and
+   slope S = w[15:0] (s16).
+#. t = rhe(S * f, 8), s16.
+#. u = L + t, s18.
+#. Trough floor: u = max(u, FLOOR), with FLOOR the u16 register.
+#. Saturate: a = min(u, 65535), u16.
+
+Slew limiter (``et_slew``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With p the second output of the previous clock, a and b this clock's lane 0
+and lane 1 shaping outputs, and r and f the u16 registers ``SLEW_RISE`` and
+``SLEW_FALL``:
+
+    y0 = min(max(a, p - f), p + r)
+
+    y1 = min(max(b, y0 - f), y0 + r)
+
+and p takes y1. The sums are formed in s19 (p + 2r reaches 196,605), and
+the outputs, which always lie between 0 and 65535, are u16. After a clear
+p is 0. The defaults r = f = 65535 let every step through.
+
+The RTL forms everything that does not depend on p in the first stage
+(a - r, a + f, b - 2r, b + 2f, b - r + f, b + r - f and the order of a
+and b against each other's bounds). The second stage then compares p
+against those thresholds, side by side with the sums p + r, p - f, p + 2r,
+p - 2f and p + r - f, and selects y0 and y1 one-hot. The loop holds one
+19-bit compare and a 6:1 select.
+
+Delay line (``et_delay_line``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sixteen registers of sample pairs (with their valid bits) follow the slew
+output. Tap d (``DELAY.TAP``, 0 to 16) selects the pair that is d clocks
+older than the slew output; tap 0 is the slew output itself. The selected
+pair is registered. The line is never clock-gated, because a gated row
+would hold stale samples when the tap rises.
+
+Farrow interpolator (``et_farrow``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The delay line output is read as one stream z with two samples a clock:
+the pair at clock t is z[2t] (lane 0) and z[2t+1] (lane 1). Output sample m
+is the cubic Lagrange interpolation at a fractional delay mu between the
+second and third of the four samples
+
+    p0 = z[m - s],  p1 = z[m - s - 1],  p2 = z[m - s - 2],  p3 = z[m - s - 3]
+
+where s is ``DELAY.SHIFT`` (0 or 1) and M = mu * 65536 is ``FRACTION``
+(u16). With the polynomial scaled by six to keep it integral:
+
+    C3 = -p0 + 3 p1 - 3 p2 + p3
+
+    C2 = 3 p0 - 6 p1 + 3 p2
+
+    C1 = -2 p0 - 3 p1 + 6 p2 - p3
+
+    C0 = 6 p1
+
+    h2 = rhe(C3 * M, 16) + C2
+
+    h1 = rhe(h2 * M, 16) + C1
+
+    h0 = rhe(h1 * M, 16) + C0
+
+    w = min(max(rhe(h0 * 43691, 22), 0), 4095)
+
+The factor 43691 / 2^22 is 1/96 (one sixth of the polynomial and one
+sixteenth for the 16-to-12-bit step) to within 8 ppm. The C terms fit s20,
+h2 s21, and h1 and h0 s22. The output w is u12. Each output pair is
+formed from the delay line pairs of clocks t, t-1 and t-2, and is valid
+when the pair of clock t-1 was valid.
+
+The alignment delay that software sets is 2d + s + mu output samples on
+top of the fixed group delay.
+
+Pipeline and latency
+--------------------
+
+Latency is the number of register stages from the IQ input register to the
+envelope output register along the shortest path, which runs through the
+newest tap of each filter and tap 0 of the delay line. Filter group delay
+and the programmed delay add to the time a sample takes but not to this
+count. No setting or bypass changes it. The limit is 31 clocks in every
+configuration. We use 26, which leaves 5 in reserve for timing fixes.
+
+A sample captured by the IQ input register at clock edge k is in stage n of
+the table at edge k + n.
+
+=====  ===============================  ========================================
+Stage  Unit                             Register contents
+=====  ===============================  ========================================
+0      IQ input register (west edge)    I, Q, valid
+1      CORDIC                           fold to the first octant, guard bits
+2-6    CORDIC                           micro-rotations 0-1, 2-3, 4-5, 6-7, 8-9
+                                        (stage 6 also rounds to m)
+7      Gain                             product m * G
+8      Gain                             g, rounded
+9      Halfband                         pre-added tap pairs
+10     Halfband                         eight products
+11     Halfband                         two partial sums
+12     Halfband                         e0 rounded, e1
+13     Shaping                          SRAM address register (inside the macro)
+14     Shaping                          level and slope
+15     Shaping                          slope times fraction
+16     Shaping                          shaping output a (u16)
+17     Slew                             p-independent sums and orders
+18     Slew                             y0, y1 (and p)
+19     Delay line                       selected tap
+20     Farrow                           C0 to C3
+21-23  Farrow                           h2, h1, h0
+24     Farrow                           h0 * 43691
+25     Farrow                           w, rounded and saturated
+26     Envelope output register (east)  env_sample0, env_sample1, env_valid
+=====  ===============================  ========================================
+
+So the IQ sample captured at edge k first reaches ``env_sample0`` at edge
+k + 26, provided c0 and the Farrow weight of its newest sample are not zero.
+The valid bit takes longer, because it follows the centre tap (7 clocks),
+the delay tap d and the Farrow window (1 clock): ``env_valid`` after edge
+k + 34 + d is the ``iq_valid`` captured at edge k. The halfband lane 1 and
+the delay line registers keep their history in the same clock, so the
+stage count is the same for both lanes.
+
+The stage budget at the slow corner is derived from the period of 904.2 ps.
+Less 27 ps of setup uncertainty, about 30 ps of skew, 1.05 times 110 to
+130 ps of ``SDFHx1`` clock-to-output and setup, and the 5% derate on
+the rest, about 660 ps is left for logic and wire. The Farrow's
+multiply-add stages (21 to 23) and the shaping's last stage are the
+tightest. A trial synthesis of a 22 x 16 multiply with rounding and an add
+came to about 575 ps of logic, so each Horner step fits one stage before
+placement.
+
+Clear and fill
+--------------
+
+A clear returns every main-path register to zero: a reset of the ``clk``
+domain, or disabling the path. Samples that entered before a clear never
+reach the output. After a clear the path behaves as if every unit's
+history held zero samples that were not valid: the halfband taps, the slew
+state p, the delay line and the Farrow window hold zero, and every output
+formed from that history is zero. To keep the fill exact, the shaping
+output of a sample that entered before the clear is forced to zero (the
+table would otherwise give the level of entry 0). Each stage carries a fill
+bit for this.
+
+Settings
+--------
+
+Software writes settings to staging registers in the ``pclk`` domain and
+applies them with one command. The ``clk`` side loads every shadow register
+on one clock edge, the apply edge A. The first sample that every stage
+processes with the new settings is the one captured by the IQ input
+register at edge A + 1. Each consuming stage holds its own copy, loaded by a
+strobe that moves down the pipeline one stage a clock beside that sample.
+One sample therefore sees either the old or the new settings in every
+stage, never a mix.
+
+For the delay line and the Farrow, which reorder samples in time, the rule
+reads by stage: the delay line's output register uses the new tap from edge
+A + 20, and the Farrow forms the pairs that enter it from edge A + 21 with
+the new s and mu.
+
+Each static setting that reaches the main path is broadcast to many gates,
+so each set has register clones beside its consumers, with at most 16 loads
+a clone (counted through buffers to the last gate input). The sets are the
+Farrow fraction (16 bits to six multipliers), the halfband coefficients
+(eight of 18 bits to their multipliers), the slew steps and their derived
+sums, the delay tap (decoded to one-hot in its copy) and the Farrow tap
+select. The number of clones of each set is a parameter of the RTL, set
+from placed timing.
+
+Memories
+--------
+
+=========================  ====================  =====  ==================================
+Memory                     Macro                 Count  Word
+=========================  ====================  =====  ==================================
+Shaping table, 2 lanes x   ``fakeram7_256x32``   4      level u16 in [31:16], slope s16 in
+2 banks                                                 [15:0]
+Envelope capture           ``fakeram_256x64``    1      four 16-bit samples
+Power capture              ``fakeram_256x64``    1      four 16-bit samples
+=========================  ====================  =====  ==================================
+
+Each macro stands behind a wrapper (``et_sram_256x32``, ``et_sram_256x64``).
+The macros' Liberty is typical only (0.7 V, 25 C, 218 ps clock to output,
+50 ps setup and hold). Sign-off derates it by 10%, and every SRAM timing or
+power figure in these documents is an estimate for that reason.
+
+The main path reads the active bank of both lanes on every clock. The
+address of a sample is taken by the macro at the edge that ends stage 12,
+with the bank select beside it, so each word comes from the bank that was
+addressed. APB reaches only the inactive bank. A swap changes the bank
+select of both lanes at one edge.
+
+The envelope buffer takes ``env_sample0`` (u12, zero-extended to 16 bits)
+and the power buffer takes the feedback power register, one sample a
+clock for 1,024 clocks, four samples to a word (sample 4w + i in bits
+[16i+15:16i] of word w), one write every four clocks into each buffer.
+
+Alignment correlator
+--------------------
+
+``et_correlator`` holds ``LAGS`` accumulators (4 to 16). Pass p gives
+accumulator k the lag l = LAGS p + k and the sum
+
+    R[l] = sum over n = 0..960 of env[n] * pwr[n + l]
+
+with env and pwr the captured samples (env u12, pwr u16, products u28, sums
+u38). Every lag up to 63 keeps n + l inside the buffer for these 961
+samples. A pass takes 1,024 clocks and a sweep ceil(64 / ``LAGS``) passes.
+Where ``LAGS`` does not divide 64, accumulators whose lag would pass 63 read
+nothing and take no part in the peak. The peak is the largest R[l] over
+lags 0 to 63, the lowest lag on a tie. ``LAGS`` is set from the cell count
+at trial synthesis.
+
+Clocks, modes and resets
+------------------------
+
+========  =========  ==========  =========================================
+Clock     Frequency  Period      Use
+========  =========  ==========  =========================================
+``clk``   1105.92    0.9042 ns   main path, tables, capture, correlator
+          MHz
+``pclk``  250 MHz    4.0 ns      APB registers and their side of the
+                                 channel
+========  =========  ==========  =========================================
+
+There is no generated or divided clock. Setup uncertainty is 27 ps on
+``clk`` and 120 ps on ``pclk``, hold uncertainty 8 ps. The two clocks are
+asynchronous, and every path between them is bounded at 0.9 ns.
+
+In mode ``func`` the scan inputs are low. In mode ``shift`` ``scan_en``
+and ``test_mode`` are high, both clocks run at 100 MHz from the tester and
+the 16 chains shift. Capture is timed as ``func``. Each chain stays within
+one clock domain, so shift needs no lockup latch.
+
+``rst_n`` resets the ``clk`` domain and ``preset_n`` the ``pclk`` domain.
+Both are active low and asynchronous at the pin, and each is synchronized
+by two flip-flops in its own domain. ASAP7 scan flip-flops have no
+asynchronous reset, so every register resets synchronously or has no
+reset. While ``test_mode`` is high both internal resets are held inactive,
+so that capture cycles depend on scan data alone.
+
+Every clock gate is an ASAP7 ICG cell behind ``et_clock_gate``, with its
+test enable on ``scan_en``. Gates stand wherever a register bank has an
+enable (configuration copies and clones, capture, correlator, table write
+path, APB registers), and each gate's enable is ORed with its domain's
+internal reset, so that a synchronous reset reaches gated registers. The
+main path has one gate, which is open while the path is enabled.
+
+Floorplan
+---------
+
+The outline is a rectangle twice as wide as high, sized so that the scan
+netlist's cells and the six macros fill 54% of the core. It is provisional
+until RTL freeze. From the first estimate (5,500 um2 of cells and
+2,810 um2 of SRAM) it comes near 176 x 88 um.
+
+* Table SRAMs against the north edge at about x = 35 to 100 um, as two pairs
+  whose pin edges face each other across a channel of about 10 um that holds
+  the lane's address and read registers.
+* Capture SRAMs against the south edge from about x = 105 um to the east
+  edge, pins facing each other across a channel of about 40 um that holds
+  the correlator and the capture logic, sized for ``LAGS`` = 16. The power
+  buffer lies under the ``fb_*`` pins, the envelope buffer nearer the east
+  edge. The two SRAM rows are 42 um tall each and never share an x range.
+* The main path follows the data from west to east: input register at the
+  west edge, CORDIC and gain in the west fifth, halfband south of the table
+  row's west end, shaping lanes in and under the table channels, the slew
+  limiter under the middle of the table row, delay line and Farrow in the
+  north-east above the capture SRAMs, and the output register at the upper
+  half of the east edge. APB and the crossings sit at the south centre.
+* Pins: ``iq_*`` on the west edge and ``env_*`` on the east edge, on M4,
+  interleaved bit by bit (I and Q, sample 0 and sample 1); the south pins on
+  M5.
+* Signals use M1 to M7, M8 and M9 carry power only. One M7 track in three is
+  reserved for the other chain's DFE-to-DAC buses at the top level. The
+  floorplan script finds the M7 track grid by query and obstructs every
+  third track across the block.
+
+Power grid
+~~~~~~~~~~
+
+M1 rails, M5 vertical and M6 horizontal straps, M8 straps over the M6
+straps joined to them by staggered V6-M7-V7 stacks on the two free tracks of
+each three (there is no M7 strap), and M9 vertical straps that are the
+block's supply pins. Every SRAM gets at least one VDD and one VSS M5 strap
+across its M4 supply stripes. The drop limit is 3% of 0.63 V, 18.9 mV a
+rail at the slow corner, fed from the M9 pins, with 3 mW for each
+``fakeram7_256x32`` and 4 mW for each ``fakeram_256x64``.
+
+Clock tree
+~~~~~~~~~~
+
+``clk`` enters at the south centre. The tree builder builds the whole tree
+through the clock gates, with clock wires modelled on M5, and the gates are
+few and large (one per unit section and per enable group). The SRAM clock
+pins join the register tree after it is built. The aims are a skew within
+30 ps and an insertion delay within 300 ps at the slow corner. ``pclk`` has
+a small local tree in the APB block.

@@ -1,0 +1,135 @@
+comma := ,
+space := $(empty) $(empty)
+
+# TOOL COMMANDS
+THREADS ?= 8
+SYNTH := gatesyn
+PNR := laypnr -threads $(THREADS) -exit
+SIM := poppy
+EQUIV := eqcheck
+VIEWER := env QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(THREADS) -exit
+
+SYNTH_VERSION = $(shell $(SYNTH) --version)
+PNR_VERSION = $(shell laypnr --version 2>&1 | head -1)
+
+FLOW_ENV = FLOW_BUILD=$(BUILD) SYNTH_NETLIST=$(SYNTH_NETLIST) THREADS=$(THREADS)
+
+# SYNTHESIS
+SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl $(wildcard constraints/*.sdc)
+
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_VERSION))
+
+$(SYNTH_DIR)/files.f: $(SYNTH_DIR)/inputs.sha256
+	@test -n "$(RTL_FILES)" || { echo "no RTL: give $(DESIGN_JSON) a files list, or set RTL_FILES"; exit 1; }
+	printf '%s\n' $(RTL_FILES) > $@
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/files.f
+	THREADS=$(THREADS) SYNTH_DIR=$(SYNTH_DIR) SYNTH_FILE_LIST=$(SYNTH_DIR)/files.f $(SYNTH) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E 'FLOW-040|FLOW-042' $(SYNTH_DIR)/synth.log || true
+	cat $(SYNTH_DIR)/vt.rpt
+
+# EQUIVALENCE
+# The checker refuses paths through links and inputs in its own folder, so it runs in the real
+# folder behind build/ with its inputs one level down. Scan is not in the netlist yet, so scan_en
+# is held at 0 and the tied scan outputs compare as they are.
+EQUIV_DIR = $(realpath $(SYNTH_DIR))/equiv
+EQUIV_LIBS = $(shell cat $(SYNTH_DIR)/libs.txt 2>/dev/null)
+
+equiv: $(SYNTH_NETLIST)
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	$(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBS)) -o $(EQUIV_DIR)/in/ref.v \
+	  --findings $(EQUIV_DIR)/in/ref.found $(abspath $(RTL_FILES)) > $(EQUIV_DIR)/ref.log 2>&1 \
+	  || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
+	cp $(SYNTH_NETLIST) $(EQUIV_DIR)/in/net.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(TOP)'"; \
+	  echo "verilog_design2_top: '$(TOP)'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(EQUIV_LIBS),'$(lib)'))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk', 'pclk']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: 1200"; \
+	  echo "report_json: report.json"; } > $(EQUIV_DIR)/job.yaml
+	cd $(EQUIV_DIR) && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; tail -1 run.log; exit $$status
+
+# SIMULATION
+BENCH = $(shell test -f $(DESIGN_JSON) && python3 -c 'import json; b = json.load(open("$(DESIGN_JSON)"))["bench"]; print(b["top"], *b["files"])')
+
+sim:
+	@test -n "$(BENCH)" || { echo "no bench in $(DESIGN_JSON)"; exit 1; }
+	mkdir -p $(BUILD)/sim
+	$(SIM) sim --top $(firstword $(BENCH)) --seed 1 $(RTL_FILES) $(wordlist 2,$(words $(BENCH)),$(BENCH)) \
+	  > $(BUILD)/sim/sim.log 2>&1 || { tail -20 $(BUILD)/sim/sim.log; exit 1; }
+	tail -3 $(BUILD)/sim/sim.log
+
+# LAYOUT STAGES
+# Each stage reads the database of the stage before and writes its own database and DEF.
+FLOORPLAN_INPUTS = $(SYNTH_NETLIST) flow/floorplan.tcl flow/common.tcl flow/settings.tcl constraints/fethiye_et_func.sdc constraints/fethiye_et_common.sdc
+PDN_INPUTS = $(BUILD)/floorplan/$(TOP).odb flow/pdn.tcl flow/common.tcl flow/settings.tcl
+SCAN_INPUTS = $(BUILD)/pdn/$(TOP).odb flow/scan_swap.tcl flow/common.tcl flow/settings.tcl
+PLACE_INPUTS = $(BUILD)/scan/$(TOP).odb flow/place.tcl flow/scan_stitch.tcl flow/common.tcl flow/settings.tcl constraints/fethiye_et_func.sdc constraints/fethiye_et_common.sdc
+
+$(BUILD)/floorplan/inputs.sha256: $(SYNTH_NETLIST) FORCE
+	$(call stamp,$(FLOORPLAN_INPUTS),$(PNR_VERSION))
+$(BUILD)/pdn/inputs.sha256: $(BUILD)/floorplan/$(TOP).odb FORCE
+	$(call stamp,$(PDN_INPUTS),$(PNR_VERSION))
+$(BUILD)/scan/inputs.sha256: $(BUILD)/pdn/$(TOP).odb FORCE
+	$(call stamp,$(SCAN_INPUTS),$(PNR_VERSION))
+$(BUILD)/place/inputs.sha256: $(BUILD)/scan/$(TOP).odb FORCE
+	$(call stamp,$(PLACE_INPUTS),$(PNR_VERSION))
+
+$(BUILD)/floorplan/$(TOP).odb: $(BUILD)/floorplan/inputs.sha256
+	$(call layout_stage,floorplan,floorplan)
+$(BUILD)/pdn/$(TOP).odb: $(BUILD)/pdn/inputs.sha256
+	$(call layout_stage,pdn,pdn)
+$(BUILD)/scan/$(TOP).odb: $(BUILD)/scan/inputs.sha256
+	$(call layout_stage,scan,scan_swap)
+$(BUILD)/place/$(TOP).odb: $(BUILD)/place/inputs.sha256
+	$(call layout_stage,place,place)
+
+define layout_stage
+	@start=$$(date +%s); \
+	$(FLOW_ENV) $(PNR) flow/$(2).tcl > $(BUILD)/$(1)/$(1).log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/$(1).log; exit 1; }; \
+	echo "$(1): $$(( $$(date +%s) - start )) s"
+endef
+
+# CHECKS
+# The checker reads the database, which holds the routing layer limits that a DEF does not.
+$(BUILD)/%/check.log: $(BUILD)/%/$(TOP).odb flow/check_floorplan.tcl
+	CHECK_STAGE=$* CHECK_DB=$< $(FLOW_ENV) $(PNR) flow/check_floorplan.tcl > $@.new 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|NOTE)|passed,' $@.new; mv $@.new $@; exit $$status
+
+check-fails: $(BUILD)/floorplan/$(TOP).odb $(BUILD)/place/$(TOP).odb
+	@mkdir -p $(BUILD)/breaks
+	@BREAK_LIST=1 $(PNR) tests/cases/floorplan_breaks.tcl 2>&1 | grep '^break ' > $(BUILD)/breaks/list || true
+	@test -s $(BUILD)/breaks/list || { echo "FAIL check-fails: no breaks listed"; exit 1; }
+	@status=0; while read -r word name expected; do \
+	  stage=floorplan; [ $$expected = scan_chains ] && stage=place; \
+	  BREAK=$$name BREAK_SOURCE=$(BUILD)/$$stage/$(TOP).odb BREAK_DB=$(BUILD)/breaks/$$name.odb \
+	    $(PNR) tests/cases/floorplan_breaks.tcl > $(BUILD)/breaks/$$name.log 2>&1 \
+	    || { echo "FAIL $$name: the break did not apply"; status=1; continue; }; \
+	  CHECK_STAGE=$$stage CHECK_DB=$(BUILD)/breaks/$$name.odb $(FLOW_ENV) $(PNR) flow/check_floorplan.tcl \
+	    > $(BUILD)/breaks/$$name.check 2>&1; result=$$?; \
+	  if [ $$result -ne 0 ] && grep -q "^FAIL $$expected:" $(BUILD)/breaks/$$name.check; then \
+	    echo "PASS $$name: the checker fails it on $$expected"; \
+	  else \
+	    echo "FAIL $$name: exit $$result, $$expected not reported"; status=1; \
+	  fi; \
+	done < $(BUILD)/breaks/list; exit $$status
+
+# PICTURES
+$(BUILD)/%/layout.png: $(BUILD)/%/$(TOP).odb flow/picture.tcl
+	PICTURE_DEF=$(BUILD)/$*/$(TOP).def PICTURE_PNG=$@ $(VIEWER) flow/picture.tcl > $(BUILD)/$*/picture.log 2>&1 \
+	  || { tail -5 $(BUILD)/$*/picture.log; exit 1; }
+	test -s $@

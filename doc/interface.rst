@@ -172,6 +172,7 @@ When a bit meets a busy resource the outcome is fixed:
 * CAPTURE and SWEEP in one write start the capture and refuse the sweep.
 * APPLY and SWAP in one write both act at edge A.
 * CLEAR with SWEEP in one write leaves DONE clear and the sweep started.
+* CLEAR with a refused start in one write leaves that refusal flag set.
 
 When APPLY changes ENABLE from 1 to 0, every main-path register is cleared
 at edge A + 1 (``env_valid`` and both samples read zero after it) and the
@@ -244,9 +245,12 @@ Reset of the ``pclk`` domain alone (``preset_n`` low):
   sweep in progress goes on. A command that had not yet reached the ``clk``
   side is dropped.
 
-Each internal reset lasts at least until the other domain has seen it, so a
-``clk`` domain reset lasts at least three ``pclk`` periods however short
-the pin pulse.
+Each internal reset lasts at least until the other domain has seen it and
+its acknowledgement has returned, so a ``clk`` domain reset lasts at least
+two ``pclk`` periods plus two ``clk`` periods however short the pin pulse.
+A request that reaches the ``clk`` side during a reset that the ``pclk``
+side has not yet seen is either dropped, when the ``pclk`` side then ends
+its transfer with an error, or carried out once; never twice.
 
 First cycles after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -264,7 +268,11 @@ First cycles after a reset
   internal reset is released (three ``pclk`` edges after the pin rises,
   longer if the ``clk`` side has not yet acknowledged). A transfer that the
   master started in that time then starts, and a register access in it
-  takes no wait state.
+  takes no wait state. A crossing access in that window waits, with
+  ``apb_ready`` low, until the ``clk`` side has dropped its
+  acknowledgement of the reset.
+* A table or capture buffer read in flight when the ``clk`` domain is
+  reset ends with an error.
 
 The channel
 -----------

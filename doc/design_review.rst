@@ -1,0 +1,126 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in
+it. They worked concrete cases through it and reported only faults that
+they could show. Each finding below has its fix in the specification, and
+the last column names the test or run that covers it. A run of the
+top-level testbench is named by its plusargs (``test=NAME``).
+
+Serious findings
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 30 30
+
+   * - Id
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - A setting applied in mid-stream mixed old and new values in one
+       sample: slew stage 1 compared with the old fall step and stage 2
+       formed the result with the new one (y0 = -22767 wrapped to 42769);
+       the Farrow's three Horner steps took mu on three clocks.
+     - Settings travel with the data: each consuming stage has its own
+       copy, loaded by a strobe that moves with the first new sample. The
+       specification names that sample (``doc/interface.rst``, Commands).
+     - ``test=settings`` (random settings applied in mid-stream, compared
+       cycle by cycle with the model)
+   * - R2
+     - A reset of one domain left the channel's toggles out of step, so the
+       ``clk`` side repeated the last command, or each answer went to the
+       next access.
+     - One channel that a reset of either domain resets at both ends, with
+       each internal reset stretched until the other side has seen it, and
+       pending accesses ending with an error.
+     - ``test=reset_clk`` and ``test=reset_apb`` (each reset alone in
+       mid-traffic, an access in the first cycle after it)
+   * - R3
+     - Clock gates blocked synchronous resets (done flag unknown in a
+       four-state run), copies and clones kept old settings after a
+       ``clk`` reset, and disabling froze ``env_valid`` at 1.
+     - Every gate's enable is ORed with its domain's reset, copies reset to
+       the defaults, and disabling clears the path before its gate closes.
+     - Four-state reset run (``tests/reset_x``), ``test=reset_clk``,
+       ``test=enable``
+   * - R4
+     - Gated delay-line rows gave stale samples when the tap rose from 4 to
+       12.
+     - The delay line runs ungated with the main path.
+     - ``test=settings`` (tap changes in mid-stream), ``test=corners``
+       (taps 0 and 16)
+   * - R5
+     - ``LAGS`` = 12 read past the capture buffer and reported lags 64 to
+       71 as 0 to 7.
+     - Accumulators whose lag would pass 63 read nothing and take no part
+       in the peak.
+     - Correlator unit test at ``LAGS`` of 4, 5, 12, 15 and 16
+       (``tests/align``)
+   * - R6
+     - ``apb_addr[11:0]`` could not map the tables, the capture buffers and
+       the registers.
+     - ``apb_addr[13:0]`` with registers at 0x0000, tables at 0x1000 and
+       capture buffers at 0x2000.
+     - ``test=errors`` and ``test=align`` (every region accessed, and every
+       error case)
+   * - R7
+     - The two SRAM rows overlapped in x at 176 x 88 um, and the correlator
+       did not fit between the capture buffers.
+     - Table row at about x = 35 to 100 um, capture pair from about
+       x = 105 um with a 40 um channel.
+     - Floorplan check in CI (macro overlap, orientation, channels) and the
+       placed trial
+   * - R8
+     - A hand-built trunk to over 30 gates gave 84 ps of skew.
+     - The tree builder builds the whole tree through few, large gates.
+     - Clock skew report at the first placed trial (not yet run)
+   * - R9
+     - The per-stage logic budget was 660 ps, not 720, once setup,
+       clock-to-output and the derate on unshared clock paths are counted.
+     - The specification derives 660 ps; trial synthesis checks the tight
+       stages first.
+     - Trial synthesis and placed timing at the slow corner (``runs/``)
+   * - R10
+     - Full-scale input with a gain above 0.8588 wrapped the u16 gain
+       output.
+     - The gain output is u17 and the gain is below 1.0.
+     - ``test=corners`` (full-scale input at the largest gain)
+
+Minor findings
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 30 30
+
+   * - Id
+     - Failing case
+     - Fix
+     - Covered by
+   * - R11
+     - ``env_valid`` led its envelope by the centre-tap, tap and window
+       delays at burst ends.
+     - The valid bit travels through every delay its sample sees.
+     - Every testbench run compares ``env_valid`` in every cycle
+   * - R12
+     - The delay tap and the Farrow tap select were missing from the
+       broadcast sets.
+     - Both are broadcast sets with clones; the tap is decoded to one-hot.
+     - Clone load report on the routed database (not yet run)
+   * - R13
+     - A wide M5 pitch left an SRAM with one strap, and V6-M7-V7 stacks on
+       both free tracks were 0.032 um apart.
+     - A macro grid gives each SRAM a VDD and a VSS strap, and the stacks
+       are staggered.
+     - Power grid check of the sign-off run (not yet run)
+   * - R14
+     - Scan chains crossing from ``pclk`` to ``clk`` got no hold check in
+       shift.
+     - Each chain stays within one clock domain.
+     - Floorplan and scan check in CI (chains by domain)
+   * - R15
+     - The slew look-ahead sums need 19 bits (p + 2r reaches 196,605).
+     - 19-bit signed sums and compare; outputs stay u16.
+     - ``test=corners`` (maximum slew steps at full scale)

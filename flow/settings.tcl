@@ -1,0 +1,90 @@
+# DESIGN
+set top fethiye_et
+set build_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build"}]
+set platform_dir [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$::env(FLOW_HOME)/platforms/asap7"}]
+set synth_netlist [expr {[info exists ::env(SYNTH_NETLIST)] ? $::env(SYNTH_NETLIST) : "build/synth/$top.synth.v"}]
+set func_sdc constraints/fethiye_et_func.sdc
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+
+# LIBRARIES
+set lef_files [list \
+  $platform_dir/lef/asap7_tech_1x_201209.lef \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $platform_dir/lef/fakeram7_256x32.lef \
+  $platform_dir/lef/fakeram_256x64.lef]
+set lib_dir $platform_dir/lib/NLDM
+set lib_files [list $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib]
+foreach vt {LVT SLVT} {
+  lappend lib_files \
+    $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+}
+lappend lib_files $lib_dir/fakeram7_256x32.lib $lib_dir/fakeram_256x64.lib
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*}
+
+# FLOORPLAN
+set site asap7sc7p5t
+set target_utilization 0.54
+set aspect_ratio 2.0                  ;# width over height
+set core_margin 1.08
+set row_height 0.27
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# MACROS
+set table_master fakeram7_256x32
+set capture_master fakeram_256x64
+set macro_halo 2.0
+set table_channel 10.0                ;# between the two SRAMs of one lane
+set table_start 0.2                   ;# share of the core width
+set table_end 0.57
+set capture_channel 40.0
+set power_buffer_pattern {power|pwr|fb}
+set envelope_buffer_pattern {env}
+set channel_density 0.5               ;# partial blockage in the table channels
+
+# PINS
+set west_layer M4
+set east_layer M4
+set south_layer M5
+set pin_pitch_tracks 8
+set centre_pin_pitch_tracks 6
+
+# ROUTING
+set min_routing_layer M2
+set max_routing_layer M7
+set reserved_layer M7
+set reserved_every 3                  ;# one track in three is kept for the top level
+
+# POWER GRID
+set rail_width 0.018
+set m5_width 0.12
+set m5_pitch 10.8
+set m6_width 0.288
+set m6_pitch 10.8
+set m8_width 1.6
+set m9_width 1.6
+set m9_pitch 21.6
+set stack_step 10                     ;# track groups from one V6-M7-V7 stack to the next
+set macro_m5_width 0.12
+set macro_m5_pitch 4.32
+
+# SCAN
+set scan_chains 16
+set scan_enable_port scan_en
+set scan_pclk_chains {15}             ;# chain 15 takes the APB registers
+set scan_clock_ports {clk pclk}
+set sync_pattern {(^|[./])(u_sync[^./]*|u_[^./]*_sync[^./]*|et_sync[^./]*)[./]|sync_stage}   ;# et_sync instances and their flops
+set scan_buffer BUFx4_ASAP7_75t_L
+set scan_fanout 24
+
+# PLACEMENT
+set place_density 0.62
+set signal_rc_layers {M3 M4}
+set clock_rc_layer M5
+
+# PLACEMENT REPAIR
+set setup_margin 0

@@ -1,0 +1,73 @@
+include = "signoff/fethiye_et.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/synth/fethiye_et.synth.v"
+def = "build/final/fethiye_et.def"
+gds = "build/final/fethiye_et.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/fethiye_et_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fethiye_et_shift.sdc"]
+
+# SCAN PORTS IN FUNCTIONAL MODE
+# The limits give the scan ports a budget only in shift. In func they are held at 0 by case
+# analysis, and still carry a delay like the sample ports next to them.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.41]
+output_ns = [0.0, 0.32]
+
+# MACROS
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/et_sram_models.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/et_sram_models.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flip-flops become scan flip-flops and the chains are stitched after placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "preset_n"]
+reason = "asynchronous reset pins, each synchronized by two flip-flops in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_bridge.reset_request_q", "u_reset_bridge.preset_request_q", "u_reset_bridge.reset_ack_q", "u_reset_bridge.preset_ack_q"]
+reason = "reset handshake between the two domains, one level each"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.request_toggle_q", "u_command.answer_toggle_q", "u_align.u_correlator.done"]
+reason = "channel request and answer toggles, and the sweep done level for the interrupt"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.staged_*", "u_apb_regs.request_*"]
+reason = "staged settings and the held request, stable while the request toggle is outstanding"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_command.answer_rdata*", "u_command.answer_error_q"]
+reason = "answer data, held while the answer toggle is outstanding"
+
+[[crossing]]
+scheme = "static"
+from = ["test_mode", "scan_en"]
+reason = "test pins, constant in functional operation"

@@ -1,0 +1,71 @@
+# Each break spoils one property that flow/check_floorplan.tcl holds the layout to. The check named
+# in the second column must fail on the result.
+set breaks {
+  facing            macro_facing
+  pin_edge          pins_iq
+  reservation       track_reservation
+  utilization       utilization
+  chain             scan_chains
+}
+
+if {[info exists ::env(BREAK_LIST)]} {
+  dict for {name check} $breaks { puts "break $name $check" }
+  exit 0
+}
+
+set break $::env(BREAK)
+read_db $::env(BREAK_SOURCE)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+switch $break {
+  facing {
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] eq "fakeram7_256x32" && [$inst getOrient] eq "MY"} {
+        set box [$inst getBBox]
+        $inst setPlacementStatus PLACED
+        $inst setOrient R0
+        $inst setLocation [$box xMin] [$box yMin]
+        $inst setPlacementStatus FIRM
+        break
+      }
+    }
+  }
+  pin_edge {
+    set die [$block getDieArea]
+    set bpin [lindex [[$block findBTerm {iq_i[3]}] getBPins] 0]
+    set box [lindex [$bpin getBoxes] 0]
+    set layer [$box getTechLayer]
+    set y [$box yMin]
+    set height [$box dy]
+    set width [$box dx]
+    odb::dbBPin_destroy $bpin
+    set bpin [odb::dbBPin_create [$block findBTerm {iq_i[3]}]]
+    odb::dbBox_create $bpin $layer [expr {[$die xMax] - $width}] $y [$die xMax] [expr {$y + $height}]
+    $bpin setPlacementStatus FIRM
+  }
+  reservation {
+    foreach obstruction [$block getObstructions] {
+      if {[[[$obstruction getBBox] getTechLayer] getName] eq "M7"} {
+        odb::dbObstruction_destroy $obstruction
+        break
+      }
+    }
+  }
+  utilization {
+    set count 0
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getType] eq "CORE" && [incr count] % 10 == 0} { odb::dbInst_destroy $inst }
+    }
+  }
+  chain {
+    foreach inst [$block getInsts] {
+      if {[string match SDFH* [[$inst getMaster] getName]]} {
+        [$inst findITerm SI] disconnect
+        break
+      }
+    }
+  }
+  default { error "no break $break" }
+}
+write_db $::env(BREAK_DB)

@@ -150,6 +150,8 @@ nothing.
   every stage is the one that the IQ input register captures at edge A + 1.
   The delay line uses the new tap from edge A + 20 and the Farrow forms the
   pairs that enter it from edge A + 21 with the new shift and fraction.
+  The ``clk`` side answers an APPLY only at edge A + 26, after the last
+  stage copy has loaded, so the next APPLY cannot overtake it.
 * SWAP exchanges the active and inactive banks of both lanes at edge A.
   Table reads that the macros take from edge A + 1 on, the first of which
   belongs to the sample that the IQ input register captured at edge A - 12,

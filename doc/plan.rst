@@ -247,8 +247,9 @@ history held zero samples that were not valid: the halfband taps, the slew
 state p, the delay line and the Farrow window hold zero, and every output
 formed from that history is zero. To keep the fill exact, the shaping
 output of a sample that entered before the clear is forced to zero (the
-table would otherwise give the level of entry 0). Each stage carries a fill
-bit for this.
+table would otherwise give the level of entry 0). For the pair of input n
+that sample is n in lane 0 and n - 7 in lane 1. Each stage up to the
+shaping output carries a fill bit for this.
 
 Settings
 --------

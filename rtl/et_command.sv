@@ -71,6 +71,8 @@ module et_command (
   logic       read_buffer_q;
   logic       read_half_q;
   logic       load_q;
+  logic [4:0] apply_wait_q;
+  logic       apply_error_q;
   logic       bank_q;
   logic       reset_seen_q;
   logic       capture_refused_q;
@@ -268,9 +270,32 @@ module et_command (
     end
   end
 
-  // Table and buffer reads answer at A + 3, everything else at A.
-  assign answer_now  = request_new && !read_later;
-  assign answer_fire = answer_now || read_wait_q[2];
+  // An APPLY answers only at A + 26, once the strobe has passed the last copy.
+  // A later APPLY could otherwise reload the shadows while the copies of the
+  // late stages still wait to load this one's values.
+  logic apply_done;
+
+  assign apply_done = (apply_wait_q == 5'd1);
+
+  always_ff @(posedge clk) begin
+    if (channel_reset || reset) begin
+      apply_wait_q <= '0;
+    end else if (apply) begin
+      apply_wait_q <= 5'd26;
+    end else if (apply_wait_q != 5'd0) begin
+      apply_wait_q <= apply_wait_q - 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (apply) begin
+      apply_error_q <= capture_refuse || sweep_refuse;
+    end
+  end
+
+  // Table and buffer reads answer at A + 3, APPLY at A + 26, the rest at A.
+  assign answer_now  = request_new && !read_later && !apply;
+  assign answer_fire = answer_now || read_wait_q[2] || apply_done;
 
   always_ff @(posedge clk) begin
     if (channel_reset) begin
@@ -279,7 +304,8 @@ module et_command (
     end else if (answer_fire) begin
       answer_toggle_q <= !answer_toggle_q;
       answer_error_q  <= capture_refuse || sweep_refuse || table_refuse || buffer_refuse
-                         || (read_wait_q[2] && read_spoiled_q);
+                         || (read_wait_q[2] && read_spoiled_q)
+                         || (apply_done && apply_error_q);
     end
   end
 

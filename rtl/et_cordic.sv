@@ -60,20 +60,43 @@ module et_cordic (
     end
   end
 
-  // STAGES 2 TO 5  TWO ROTATIONS EACH
+  // STAGE 2  ROTATIONS 0 AND 1
+  // X and Y are multiples of 8 after these two rotations, so their three
+  // low bits are not held.
+  vector_t            rotation_2;
+  logic [20:3]        x_2;
+  logic signed [21:3] y_2;
+
+  assign rotation_2 = rotate(rotate('{x: {2'b00, fold_x, 4'b0000}, y: {2'b00, fold_y, 4'b0000}}, 0), 1);
+
+  always_ff @(posedge clk_path) begin
+    if (clear) begin
+      valid[2] <= 1'b0;
+      live[2]  <= 1'b0;
+      x_2      <= '0;
+      y_2      <= '0;
+    end else begin
+      valid[2] <= valid[1];
+      live[2]  <= live[1];
+      x_2      <= rotation_2.x[20:3];
+      y_2      <= rotation_2.y[21:3];
+    end
+  end
+
+  // STAGES 3 TO 5  TWO ROTATIONS EACH
   // X stays below 2^21 and is held without its sign bit.
-  logic [20:0]        rotated_x [2:5];
-  logic signed [21:0] rotated_y [2:5];
-  vector_t            rotation_in [2:5];
-  vector_t            rotation_out [2:5];
+  logic [20:0]        rotated_x [3:5];
+  logic signed [21:0] rotated_y [3:5];
+  vector_t            rotation_in [3:5];
+  vector_t            rotation_out [3:5];
 
-  assign rotation_in[2] = '{x: {2'b00, fold_x, 4'b0000}, y: {2'b00, fold_y, 4'b0000}};
+  assign rotation_in[3] = '{x: {1'b0, x_2, 3'b000}, y: {y_2, 3'b000}};
 
-  for (genvar stage = 3; stage <= 5; stage++) begin : g_link
+  for (genvar stage = 4; stage <= 5; stage++) begin : g_link
     assign rotation_in[stage] = '{x: {1'b0, rotated_x[stage-1]}, y: rotated_y[stage-1]};
   end
 
-  for (genvar stage = 2; stage <= 5; stage++) begin : g_stage
+  for (genvar stage = 3; stage <= 5; stage++) begin : g_stage
     localparam int FIRST = 2 * (stage - 2);
 
     assign rotation_out[stage] = rotate(rotate(rotation_in[stage], FIRST), FIRST + 1);

@@ -53,15 +53,20 @@ module et_delay_line #(
   // LINE
   // Never gated, because a held row would give stale samples when the tap grows.
   logic [WIDTH-1:0] line [0:16];
+  logic [WIDTH-1:0] held [1:16];
 
   assign line[0] = {in_valid, in1, in0};
+
+  for (genvar d = 1; d <= 16; d++) begin : g_row
+    assign line[d] = held[d];
+  end
 
   always_ff @(posedge clk_path) begin
     for (int d = 1; d <= 16; d++) begin
       if (clear) begin
-        line[d] <= '0;
+        held[d] <= '0;
       end else begin
-        line[d] <= line[d-1];
+        held[d] <= line[d-1];
       end
     end
   end

@@ -68,21 +68,23 @@ module et_farrow #(
   // lane * GROUPS + g of a stage drives bit group g of the rows of that
   // lane's multiplier. The plain copies of stages 22 and 23 serve the
   // rounding correction row.
+  // The top digit only sees fraction bit 15, so it is 0 or 1.
   typedef struct packed {
-    logic [8:0] negative;
+    logic [7:0] negative;
     logic [8:0] one;
-    logic [8:0] two;
+    logic [7:0] two;
   } digits_t;
 
   function automatic digits_t recode(input logic [15:0] value);
-    logic [18:0] bits;
+    logic [16:0] bits;
     digits_t     result;
-    bits = {2'b00, value, 1'b0};
-    for (int k = 0; k < 9; k++) begin
+    bits = {value, 1'b0};
+    for (int k = 0; k < 8; k++) begin
       result.negative[k] = bits[2*k+2] && !(bits[2*k+1] && bits[2*k]);
       result.one[k]      = bits[2*k+1] ^ bits[2*k];
       result.two[k]      = bits[2*k+2] ? !bits[2*k+1] && !bits[2*k] : bits[2*k+1] && bits[2*k];
     end
+    result.one[8] = value[15];
     return result;
   endfunction
 
@@ -292,7 +294,7 @@ module et_farrow #(
 
       logic signed [ROW-1:0] multiplicand;
       logic signed [39:0]    row [9];
-      logic [16:0]           row_fix;      // the +1 of each negated row
+      logic [15:0]           row_fix;      // the +1 of each negated row
       logic signed [39:0]    flag_row;
       logic signed [39:0]    total;
 
@@ -304,23 +306,27 @@ module et_farrow #(
         for (genvar i = 0; i < ROW; i++) begin : g_bit
           localparam int CLONE = lane * GROUPS + i * GROUPS / ROW;
 
-          digits_t digit;
-          logic    twice;
+          if (k == 8) begin : g_top
+            assign selected[i] = horner_digits[step][CLONE].one[8] && multiplicand[i];
+          end else begin : g_signed
+            logic twice;
 
-          assign digit = horner_digits[step][CLONE];
+            if (i == 0) begin : g_lsb
+              assign twice = 1'b0;
+            end else begin : g_upper
+              assign twice = multiplicand[i-1];
+            end
 
-          if (i == 0) begin : g_lsb
-            assign twice = 1'b0;
-          end else begin : g_upper
-            assign twice = multiplicand[i-1];
+            assign selected[i] = ((horner_digits[step][CLONE].one[k] && multiplicand[i])
+                               || (horner_digits[step][CLONE].two[k] && twice))
+                               ^ horner_digits[step][CLONE].negative[k];
           end
-
-          assign selected[i] = ((digit.one[k] && multiplicand[i]) || (digit.two[k] && twice)) ^ digit.negative[k];
         end
 
-        assign row[k]         = 40'(signed'(selected)) <<< (2 * k);
-        assign row_fix[2*k]   = horner_digits[step][lane*GROUPS].negative[k];
-        if (k < 8) begin : g_gap
+        assign row[k] = 40'(signed'(selected)) <<< (2 * k);
+
+        if (k < 8) begin : g_fix
+          assign row_fix[2*k]   = horner_digits[step][lane*GROUPS].negative[k];
           assign row_fix[2*k+1] = 1'b0;
         end
       end

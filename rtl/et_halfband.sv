@@ -55,19 +55,20 @@ module et_halfband #(
   end
 
   // TAP LINE
-  // Tap t holds x[n-t] beside x[n] in the stage-8 register. The centre
-  // sample for stage 12 is read at tap 10, three clocks after x[n-7]
-  // passed the centre, so that it needs no pipeline of its own.
+  // Tap t holds x[n-t] beside x[n] in the stage-8 register. When a pair
+  // reaches stage 12 its centre sample x[n-7] sits in tap 11, which is
+  // therefore the stage-12 register of lane 1. Its valid and fill bits
+  // run beside it, and those of lane 0 are taken from tap 1 to 4.
   logic [16:0] tap [1:15];
-  logic        tap_valid [1:10];
-  logic        tap_live [1:10];
+  logic        tap_valid [1:11];
+  logic        tap_live [1:11];
 
   always_ff @(posedge clk_path) begin
     if (clear) begin
       for (int t = 1; t <= 15; t++) begin
         tap[t] <= '0;
       end
-      for (int t = 1; t <= 10; t++) begin
+      for (int t = 1; t <= 11; t++) begin
         tap_valid[t] <= 1'b0;
         tap_live[t]  <= 1'b0;
       end
@@ -78,7 +79,7 @@ module et_halfband #(
       for (int t = 2; t <= 15; t++) begin
         tap[t] <= tap[t-1];
       end
-      for (int t = 2; t <= 10; t++) begin
+      for (int t = 2; t <= 11; t++) begin
         tap_valid[t] <= tap_valid[t-1];
         tap_live[t]  <= tap_live[t-1];
       end
@@ -89,7 +90,6 @@ module et_halfband #(
   logic [16:0] newest [8];
   logic [16:0] oldest [8];
   logic [17:0] pair_9 [8];
-  logic        live_9;
 
   assign newest[0] = in_sample;
   assign oldest[0] = tap[15];
@@ -101,12 +101,10 @@ module et_halfband #(
 
   always_ff @(posedge clk_path) begin
     if (clear) begin
-      live_9 <= 1'b0;
       for (int j = 0; j < 8; j++) begin
         pair_9[j] <= '0;
       end
     end else begin
-      live_9 <= in_live;
       for (int j = 0; j < 8; j++) begin
         pair_9[j] <= {1'b0, newest[j]} + {1'b0, oldest[j]};
       end
@@ -120,7 +118,6 @@ module et_halfband #(
 
   logic [GROUP-1:0]       pair_group [8][CLONES];
   logic signed [PART-1:0] part_10 [8][CLONES];
-  logic                   live_10;
 
   for (genvar j = 0; j < 8; j++) begin : g_group
     logic [SPAN-1:0] pair_wide;
@@ -144,20 +141,11 @@ module et_halfband #(
     end
   end
 
-  always_ff @(posedge clk_path) begin
-    if (clear) begin
-      live_10 <= 1'b0;
-    end else begin
-      live_10 <= live_9;
-    end
-  end
-
   // STAGE 11  PARTIAL SUMS
   logic signed [37:0] outer;
   logic signed [37:0] inner;
   logic signed [37:0] outer_11;            // c0 to c3
   logic signed [37:0] inner_11;            // c4 to c7
-  logic               live_11;
 
   always_comb begin
     outer = '0;
@@ -172,11 +160,9 @@ module et_halfband #(
 
   always_ff @(posedge clk_path) begin
     if (clear) begin
-      live_11  <= 1'b0;
       outer_11 <= '0;
       inner_11 <= '0;
     end else begin
-      live_11  <= live_10;
       outer_11 <= outer;
       inner_11 <= inner;
     end
@@ -195,18 +181,15 @@ module et_halfband #(
 
   always_ff @(posedge clk_path) begin
     if (clear) begin
-      out_valid <= 1'b0;
-      out_live0 <= 1'b0;
-      out_live1 <= 1'b0;
-      out0      <= '0;
-      out1      <= '0;
+      out0 <= '0;
     end else begin
-      out_valid <= tap_valid[10];
-      out_live0 <= live_11;
-      out_live1 <= tap_live[10];
-      out0      <= truncated + 22'(round_up);
-      out1      <= tap[10];
+      out0 <= truncated + 22'(round_up);
     end
   end
+
+  assign out_valid = tap_valid[11];
+  assign out_live0 = tap_live[4];
+  assign out_live1 = tap_live[11];
+  assign out1      = tap[11];
 
 endmodule

@@ -2,9 +2,9 @@
 module et_main_path #(
   parameter int CLONES_COEF     = 2,
   parameter int CLONES_SLEW     = 2,
-  parameter int CLONES_TAP      = 2,
-  parameter int CLONES_SHIFT    = 1,
-  parameter int CLONES_FRACTION = 6
+  parameter int CLONES_TAP      = 3,
+  parameter int CLONES_SHIFT    = 5,
+  parameter int CLONES_FRACTION = 12
 ) (
   input  logic               clk,
   input  logic               clk_path,
@@ -244,6 +244,7 @@ module et_main_path #(
     .clear     (clear),
     .scan_en   (scan_en),
     .load      (load_stage[17]),
+    .load_late (load_stage[18]),
     .rise      (rise),
     .fall      (fall),
     .in_valid  (valid_shaping[16]),

@@ -8,6 +8,7 @@ module et_slew #(
   input  logic        clear,
   input  logic        scan_en,
   input  logic        load,                // strobe for the stage-17 copies
+  input  logic        load_late,           // strobe for the stage-18 copies
   input  logic [15:0] rise,
   input  logic [15:0] fall,
 
@@ -23,7 +24,6 @@ module et_slew #(
   // STEP COPIES
   // Each stage has its own clones, and each sum below takes its steps from
   // one clone in turn to spread the fanout.
-  logic        load_next;
   logic        clk_early;
   logic        clk_late;
   logic [15:0] early_rise [CLONES];
@@ -32,14 +32,6 @@ module et_slew #(
   logic [15:0] late_rise [CLONES];
   logic [15:0] late_fall [CLONES];
   logic [15:0] late_net [CLONES];          // rise - fall, modulo 2^16
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      load_next <= 1'b0;
-    end else begin
-      load_next <= load;
-    end
-  end
 
   et_clock_gate u_early_gate (
     .clk         (clk),
@@ -50,7 +42,7 @@ module et_slew #(
 
   et_clock_gate u_late_gate (
     .clk         (clk),
-    .enable      (load_next || reset),
+    .enable      (load_late || reset),
     .test_enable (scan_en),
     .clk_gated   (clk_late)
   );
@@ -88,30 +80,32 @@ module et_slew #(
   logic signed [16:0] a_minus_rise;
   logic signed [16:0] a_minus_fall;
   logic [16:0]        a_plus_rise;
-  logic [17:0]        b_plus_two_fall;
+  logic [17:1]        b_plus_two_fall;
   logic signed [17:0] b_plus_net;
-  logic signed [17:0] b_minus_two_rise;
+  logic signed [17:1] b_minus_two_rise;
 
   assign a_plus_fall      = {1'b0, in0} + {1'b0, early_fall[0]};
   assign a_minus_rise     = signed'({1'b0, in0} - {1'b0, early_rise[0]});
   assign a_minus_fall     = signed'({1'b0, in0} - {1'b0, early_fall[1 % CLONES]});
   assign a_plus_rise      = {1'b0, in0} + {1'b0, early_rise[1 % CLONES]};
-  assign b_plus_two_fall  = {2'b00, in1} + {1'b0, early_fall[2 % CLONES], 1'b0};
+  assign b_plus_two_fall  = {2'b00, in1[15:1]} + {1'b0, early_fall[2 % CLONES]};
   assign b_plus_net       = signed'({2'b00, in1} + {early_net[3 % CLONES][16], early_net[3 % CLONES]});
-  assign b_minus_two_rise = signed'({2'b00, in1} - {1'b0, early_rise[2 % CLONES], 1'b0});
+  assign b_minus_two_rise = signed'({2'b00, in1[15:1]} - {1'b0, early_rise[2 % CLONES]});
 
+  // Sums that share bit 0 with another register are held without it:
+  // a - f with a + f, a + r with a - r, and b + 2f and b - 2r with b.
   logic               valid_17;
   logic [15:0]        a_17;
   logic [15:0]        b_17;
-  logic [15:0]        a_minus_fall_17;     // only selected when it lies in 0..65535
-  logic [15:0]        a_plus_rise_17;
+  logic [15:1]        a_minus_fall_17;     // only selected when it lies in 0..65535
+  logic [15:1]        a_plus_rise_17;
   logic               b_below_17;          // b < a - f
   logic               b_above_17;          // b > a + r
   logic [16:0]        high_0_17;           // a + f
   logic signed [16:0] low_0_17;            // a - r
-  logic [17:0]        high_1_17;           // b + 2f
+  logic [17:1]        high_1_17;           // b + 2f
   logic signed [17:0] middle_1_17;         // b + f - r
-  logic signed [17:0] low_1_17;            // b - 2r
+  logic signed [17:1] low_1_17;            // b - 2r
 
   always_ff @(posedge clk_path) begin
     if (clear) begin
@@ -131,8 +125,8 @@ module et_slew #(
       valid_17        <= in_valid;
       a_17            <= in0;
       b_17            <= in1;
-      a_minus_fall_17 <= a_minus_fall[15:0];
-      a_plus_rise_17  <= a_plus_rise[15:0];
+      a_minus_fall_17 <= a_minus_fall[15:1];
+      a_plus_rise_17  <= a_plus_rise[15:1];
       b_below_17      <= signed'({1'b0, in1}) < a_minus_fall;
       b_above_17      <= {1'b0, in1} > a_plus_rise;
       high_0_17       <= a_plus_fall;
@@ -161,9 +155,9 @@ module et_slew #(
   assign y0_low           = p_wide > signed'({2'b00, high_0_17});
   assign y0_high          = p_wide < signed'({{2{low_0_17[16]}}, low_0_17});
   assign y0_pass          = !y0_low && !y0_high;
-  assign p_above_high_1   = p_wide > signed'({1'b0, high_1_17});
+  assign p_above_high_1   = p_wide > signed'({1'b0, high_1_17, b_17[0]});
   assign p_above_middle_1 = p_wide > signed'({middle_1_17[17], middle_1_17});
-  assign p_below_low_1    = p_wide < signed'({low_1_17[17], low_1_17});
+  assign p_below_low_1    = p_wide < signed'({low_1_17[17], low_1_17, b_17[0]});
 
   // p-dependent candidates
   logic [15:0] p_minus_fall;
@@ -210,8 +204,8 @@ module et_slew #(
             | ({16{select_y0_high}} & p_plus_rise);
 
   assign y1 = ({16{select_b}} & b_17)
-            | ({16{select_a_minus_fall}} & a_minus_fall_17)
-            | ({16{select_a_plus_rise}} & a_plus_rise_17)
+            | ({16{select_a_minus_fall}} & {a_minus_fall_17, high_0_17[0]})
+            | ({16{select_a_plus_rise}} & {a_plus_rise_17, low_0_17[0]})
             | ({16{select_p_minus_two_fall}} & p_minus_two_fall)
             | ({16{select_p_plus_net}} & p_plus_net)
             | ({16{select_p_plus_two_rise}} & p_plus_two_rise);

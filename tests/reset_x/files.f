@@ -1,0 +1,3 @@
+../../tb/et_sram_models.sv
+../align/icg_cell.sv
+reset_x_tb.sv

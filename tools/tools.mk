@@ -78,6 +78,9 @@ FLOORPLAN_INPUTS = $(SYNTH_NETLIST) flow/floorplan.tcl flow/common.tcl flow/sett
 PDN_INPUTS = $(BUILD)/floorplan/$(TOP).odb flow/pdn.tcl flow/common.tcl flow/settings.tcl
 SCAN_INPUTS = $(BUILD)/pdn/$(TOP).odb flow/scan_swap.tcl flow/common.tcl flow/settings.tcl
 PLACE_INPUTS = $(BUILD)/scan/$(TOP).odb flow/place.tcl flow/scan_stitch.tcl flow/common.tcl flow/settings.tcl constraints/fethiye_et_func.sdc constraints/fethiye_et_common.sdc
+TIMING_INPUTS = flow/corners.tcl flow/reports.tcl flow/settings.tcl constraints/fethiye_et_func.sdc constraints/fethiye_et_common.sdc
+CTS_INPUTS = $(BUILD)/place/$(TOP).odb flow/cts.tcl $(TIMING_INPUTS)
+ROUTE_INPUTS = $(BUILD)/cts/$(TOP).odb flow/route.tcl $(TIMING_INPUTS)
 
 $(BUILD)/floorplan/inputs.sha256: $(SYNTH_NETLIST) FORCE
 	$(call stamp,$(FLOORPLAN_INPUTS),$(PNR_VERSION))
@@ -87,6 +90,10 @@ $(BUILD)/scan/inputs.sha256: $(BUILD)/pdn/$(TOP).odb FORCE
 	$(call stamp,$(SCAN_INPUTS),$(PNR_VERSION))
 $(BUILD)/place/inputs.sha256: $(BUILD)/scan/$(TOP).odb FORCE
 	$(call stamp,$(PLACE_INPUTS),$(PNR_VERSION))
+$(BUILD)/cts/inputs.sha256: $(BUILD)/place/$(TOP).odb FORCE
+	$(call stamp,$(CTS_INPUTS),$(PNR_VERSION))
+$(BUILD)/route/inputs.sha256: $(BUILD)/cts/$(TOP).odb FORCE
+	$(call stamp,$(ROUTE_INPUTS),$(PNR_VERSION))
 
 $(BUILD)/floorplan/$(TOP).odb: $(BUILD)/floorplan/inputs.sha256
 	$(call layout_stage,floorplan,floorplan)
@@ -96,6 +103,10 @@ $(BUILD)/scan/$(TOP).odb: $(BUILD)/scan/inputs.sha256
 	$(call layout_stage,scan,scan_swap)
 $(BUILD)/place/$(TOP).odb: $(BUILD)/place/inputs.sha256
 	$(call layout_stage,place,place)
+$(BUILD)/cts/$(TOP).odb: $(BUILD)/cts/inputs.sha256
+	$(call layout_stage,cts,cts)
+$(BUILD)/route/$(TOP).odb: $(BUILD)/route/inputs.sha256
+	$(call layout_stage,route,route)
 
 define layout_stage
 	@start=$$(date +%s); \
@@ -103,6 +114,13 @@ define layout_stage
 	  || { tail -20 $(BUILD)/$(1)/$(1).log; exit 1; }; \
 	echo "$(1): $$(( $$(date +%s) - start )) s"
 endef
+
+# CLOCK REPORTS
+# Skew and insertion of each clock at SS and FF, from the stage's database.
+$(BUILD)/%/clock.rpt: $(BUILD)/%/$(TOP).odb flow/clock_report.tcl $(TIMING_INPUTS)
+	CLOCK_DB=$< CLOCK_REPORT=$@ $(FLOW_ENV) $(PNR) flow/clock_report.tcl > $(@D)/clock.log 2>&1 \
+	  || { tail -5 $(@D)/clock.log; exit 1; }
+	grep '^clock ' $@
 
 # CHECKS
 # The checker reads the database, which holds the routing layer limits that a DEF does not.
@@ -133,3 +151,5 @@ $(BUILD)/%/layout.png: $(BUILD)/%/$(TOP).odb flow/picture.tcl
 	PICTURE_DEF=$(BUILD)/$*/$(TOP).def PICTURE_PNG=$@ $(VIEWER) flow/picture.tcl > $(BUILD)/$*/picture.log 2>&1 \
 	  || { tail -5 $(BUILD)/$*/picture.log; exit 1; }
 	test -s $@
+
+include tools/equiv.mk

@@ -6,7 +6,7 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).synth.v
 RTL_FILES ?= $(shell test -f $(DESIGN_JSON) && python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
 .DELETE_ON_ERROR:
-.PHONY: synth equiv sim floorplan pdn scan place check check-fails picture early ci FORCE
+.PHONY: equiv-place synth equiv sim floorplan pdn scan place cts route gds signoff check check-fails picture early ci FORCE
 
 # STAGES
 synth: $(SYNTH_NETLIST)
@@ -14,6 +14,9 @@ floorplan: $(BUILD)/floorplan/$(TOP).odb
 pdn: $(BUILD)/pdn/$(TOP).odb
 scan: $(BUILD)/scan/$(TOP).odb
 place: $(BUILD)/place/$(TOP).odb
+cts: $(BUILD)/cts/$(TOP).odb $(BUILD)/cts/clock.rpt
+route: $(BUILD)/route/$(TOP).odb $(BUILD)/route/clock.rpt
+gds: $(BUILD)/final/$(TOP).gds
 picture: $(BUILD)/floorplan/layout.png $(BUILD)/place/layout.png
 
 # CHECKS
@@ -22,9 +25,25 @@ check: $(BUILD)/floorplan/check.log $(BUILD)/place/check.log
 # Constraints and taps against the signoff limits, before routing.
 early: $(BUILD)/place/$(TOP).odb
 	test -f signoff/$(TOP).toml || { echo "FAIL early: signoff/$(TOP).toml is missing"; exit 1; }
-	signoff run signoff/$(TOP).toml --early $(BUILD)/place/$(TOP).def
+	signoff run signoff/$(TOP).toml -j $(THREADS) --early $(BUILD)/place/$(TOP).def --out $(BUILD)/signoff_early
 
-ci: check check-fails
+# LANDING CHECK
+# The testbench, unit tests, the flow through placement with its checks, equivalence of the
+# placed netlist and the early sign-off of its constraints. Each sign-off call has its own folder.
+SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
+
+ci:
+	signoff run signoff/$(TOP).toml -j $(THREADS) --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff_ci
+	tests/align/run.sh
+	tools/run_reset_x.sh
+	$(MAKE) place check check-fails equiv-place
+	$(MAKE) early
+
+
+# The configuration names build/final, so sign-off runs on the default build folder alone.
+signoff: $(BUILD)/final/$(TOP).gds
+	test "$(BUILD)" = build || { echo "FAIL signoff: signoff/$(TOP).toml reads build/final, run it with BUILD=build"; exit 1; }
+	signoff run signoff/$(TOP).toml
 
 # A stamp holds the hashes of a stage's inputs and is rewritten only when they change, so a stage
 # reruns on new content and never on a new date alone.
@@ -35,3 +54,22 @@ define stamp
 endef
 
 include tools/tools.mk
+
+# GDS
+# The final database and DEF are the routed ones. The merge reads the DEF with the kit's cell
+# layouts and reruns only when they, the DEF or the script change.
+PYTHON_EXE ?= python3
+KLAYOUT_VERSION = $(shell $(PYTHON_EXE) -c 'import klayout; print("klayout", klayout.__version__)')
+CELL_GDS = $(wildcard $(FLOW_HOME)/platforms/asap7/gds/*.gds)
+GDS_INPUTS = $(BUILD)/route/$(TOP).odb $(BUILD)/route/$(TOP).def flow/gds.py flow/settings.tcl $(CELL_GDS)
+
+$(BUILD)/final/inputs.sha256: $(BUILD)/route/$(TOP).odb FORCE
+	$(call stamp,$(GDS_INPUTS),$(KLAYOUT_VERSION))
+
+$(BUILD)/final/$(TOP).gds: $(BUILD)/final/inputs.sha256
+	@start=$$(date +%s); \
+	cp $(BUILD)/route/$(TOP).odb $(BUILD)/route/$(TOP).def $(BUILD)/final/ && \
+	$(PYTHON_EXE) flow/gds.py --def $(BUILD)/final/$(TOP).def --out $@ > $(BUILD)/final/gds.log 2>&1 \
+	  || { tail -20 $(BUILD)/final/gds.log; exit 1; }; \
+	grep '^gds:' $(BUILD)/final/gds.log; \
+	echo "gds: $$(( $$(date +%s) - start )) s"

@@ -31,7 +31,7 @@ module fethiye_et (
   output logic [15:0] scan_out
 );
 
-  localparam int LAGS = 14;
+  localparam int LAGS = 15;
 
   // RESETS
   logic reset;

@@ -4,7 +4,7 @@ set -u -o pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=$root/build/unit/align
 seed=${SEED:-1}
-models=${ALIGN_MODELS:-"$root/tb/et_sram_models.sv $root/tests/align/icg_cell.sv"}
+models=${ALIGN_MODELS:-"$root/tb/et_sram_models.sv $root/tb/et_cell_models.sv"}
 bench=$root/tests/align/et_align_tb.sv
 
 fail() {

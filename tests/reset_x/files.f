@@ -1,3 +1,3 @@
 ../../tb/et_sram_models.sv
-../align/icg_cell.sv
+../../tb/et_cell_models.sv
 reset_x_tb.sv

@@ -25,7 +25,8 @@ Serious findings
        the Farrow's three Horner steps took mu on three clocks.
      - Settings travel with the data: each consuming stage has its own
        copy, loaded by a strobe that moves with the first new sample. The
-       specification names that sample (``doc/interface.rst``, Commands).
+       interface specification names that sample (Fethiye-ET interface,
+       section Commands).
      - ``test=settings`` (random settings applied in mid-stream, compared
        cycle by cycle with the model)
    * - R2

@@ -3,8 +3,7 @@ Fethiye-ET interface
 
 This note gives what is seen at the ports and in the registers of
 ``fethiye_et``, fully enough to verify the block from outside. The
-arithmetic that the registers control is in the specification
-(``doc/plan.rst``).
+arithmetic that the registers control is in the Fethiye-ET specification.
 
 Ports
 -----

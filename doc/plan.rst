@@ -9,7 +9,7 @@ instances, one per transmit chain. The block is hardened flat as one ASAP7
 macro, ``fethiye_et``.
 
 The ports, the registers and every ordering rule seen from outside are in
-the interface specification (``doc/interface.rst``). This note fixes the
+the Fethiye-ET interface. This note fixes the
 arithmetic, the pipeline, the memories, the clocks and resets, and the
 floorplan.
 

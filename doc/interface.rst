@@ -68,7 +68,8 @@ A transfer starts at a rising edge of ``pclk`` at which ``apb_sel`` is high,
 no transfer is in progress and the ``pclk`` domain is out of reset. The
 transfer ends at the edge at which ``apb_enable`` and ``apb_ready`` are both
 high; ``apb_ready`` is high for that one cycle only, and ``apb_rdata`` and
-``apb_slverr`` are valid in it. The master must hold the address, direction
+``apb_slverr`` are valid in it. In every other cycle ``apb_ready`` and
+``apb_slverr`` are low. The master must hold the address, direction
 and data until then, as APB requires.
 
 * A register access (``0x0000`` to ``0x00FF``, other than ``STATUS``,

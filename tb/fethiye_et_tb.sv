@@ -141,6 +141,7 @@ class et_bench;
   bit          impulse_pending /*verilator public*/ = 0;
   longint      impulse_cycle /*verilator public*/ = -1;
   int          echo_lag /*verilator public*/ = 23;
+  bit [3:0]    echo_fill /*verilator public*/ = 4'b0000;  // low bits of the echoed power
   logic [11:0] env_history[128] /*verilator public*/;
 
   function int random_sample();
@@ -219,7 +220,7 @@ class et_bench;
       end
       FEEDBACK_ECHO: begin
         pins.fb_valid = 1;
-        pins.fb_power = {env_history[int'((cycle + 1 - echo_lag) & 127)], 4'b0000};
+        pins.fb_power = {env_history[int'((cycle + 1 - echo_lag) & 127)], echo_fill};
       end
       default: ;
     endcase
@@ -631,6 +632,7 @@ class et_bench;
   bit [31:0] reply_data /*verilator public*/;
   bit        reply_error /*verilator public*/;
   int        reply_waits /*verilator public*/;
+  bit        access_phase /*verilator public*/ = 0;  // apb_enable driven high
 
   task agent();
     forever begin
@@ -649,6 +651,7 @@ class et_bench;
 
       @(negedge pins.pclk);
       pins.apb_enable = 1'b1;
+      access_phase = 1;
       reply_waits = 0;
       while (pins.apb_ready !== 1'b1) begin
         if (pins.apb_ready !== 1'b0 && pins.preset_n === 1'b1)
@@ -669,9 +672,28 @@ class et_bench;
       #0.5;
       pins.apb_sel = 1'b0;
       pins.apb_enable = 1'b0;
+      access_phase = 0;
       if (pins.apb_ready !== 1'b0)
         fail("apb_ready high for more than one cycle");
       agent_busy = 0;
+    end
+  endtask
+
+  // Ready and error are looked at in every pclk cycle once the pclk domain has
+  // first left reset. The sample is taken just after the falling edge, when the
+  // agent has set up that cycle and the outputs are settled.
+  task apb_monitor();
+    wait (pins.preset_n === 1'b1);
+    forever begin
+      @(negedge pins.pclk);
+      #0.2;
+      if (pins.apb_ready !== 1'b0 && pins.apb_ready !== 1'b1)
+        fail($sformatf("apb_ready is %b", pins.apb_ready));
+      else if (pins.apb_ready === 1'b1 && !access_phase)
+        fail("apb_ready high outside the access phase of a transfer");
+      else if (pins.apb_ready === 1'b0 && pins.apb_slverr !== 1'b0)
+        fail($sformatf("apb_slverr is %b outside the last cycle of a transfer",
+                       pins.apb_slverr));
     end
   endtask
 
@@ -979,6 +1001,51 @@ class et_bench;
         table_write(lane, 0, entry, table_word(lane, 0, entry));
   endtask
 
+  // FARROW ROUNDING CASES
+  function longint farrow_out(longint h0);
+    return et_clamp(et_rhe(h0 * 43691, 22), 0, 4095);
+  endfunction
+
+  function void horner(longint p0, longint p1, longint p2, longint p3, int fraction,
+                       output longint h1, output longint h0);
+    longint c3 = -p0 + 3 * p1 - 3 * p2 + p3;
+    longint c2 = 3 * p0 - 6 * p1 + 3 * p2;
+    longint c1 = -2 * p0 - 3 * p1 + 6 * p2 - p3;
+    longint h2 = et_rhe(c3 * fraction, 16) + c2;
+    h1 = et_rhe(h2 * fraction, 16) + c1;
+    h0 = et_rhe(h1 * fraction, 16) + 6 * p1;
+  endfunction
+
+  // Lane 0 holds level A and lane 1 alternates between P and Q, so one lane's
+  // four points are P, A, Q, A or A, P, A, Q. The draw puts h1 * M within 32 of
+  // a rounding tie, on the side given by below, and h0 on a step of the output,
+  // so that a small error in the last product changes the sample at the pins.
+  function bit rounding_case(bit points_first, bit below, output int level_a, output int level_p,
+                             output int level_q, output int fraction);
+    longint h1;
+    longint h0;
+    longint remainder;
+    for (int draw = 0; draw < 4_000_000; draw++) begin
+      level_a = random_range(0, 65535);
+      level_p = random_range(0, 65535);
+      level_q = random_range(0, 65535);
+      fraction = random_range(1, 65535);
+      if (points_first)
+        horner(level_p, level_a, level_q, level_a, fraction, h1, h0);
+      else
+        horner(level_a, level_p, level_a, level_q, fraction, h1, h0);
+      remainder = (h1 * fraction) & 65535;
+      if (below ? (remainder < 32736 || remainder > 32767)
+                : (remainder < 32769 || remainder > 32799))
+        continue;
+      if (farrow_out(h0) == 0 || farrow_out(h0) == 4095)
+        continue;
+      if (farrow_out(below ? h0 + 1 : h0 - 1) != farrow_out(h0))
+        return 1;
+    end
+    return 0;
+  endfunction
+
   // RESETS
   // The pins pass two synchronizer flip-flops, so the clk domain clears at the
   // third edge after rst_n falls and captures again from the third edge after
@@ -1195,6 +1262,8 @@ class et_bench;
 
   task test_corners();
     et_settings settings;
+    int fractions[10] = '{16'h0000, 16'h5555, 16'haaaa, 16'h6666, 16'h9999, 16'h3333, 16'hcccc,
+                          16'hffff, 16'h8000, 16'h7fff};
     int patterns[6][2] = '{'{-32768, -32768}, '{32767, 32767}, '{-32768, 0}, '{0, -32768},
                            '{32767, -32768}, '{0, 0}};
 
@@ -1271,6 +1340,46 @@ class et_bench;
     for (int round = 0; round < 4; round++) begin
       traffic = TRAFFIC_EXTREME;
       apply_settings(random_settings(1));
+      wait_cycles(60);
+    end
+    run_traffic(TRAFFIC_IDLE, 60);
+
+    // fractions whose radix-4 digits take every value in every row
+    foreach (fractions[index]) begin
+      settings = new();
+      settings.fraction = fractions[index];
+      settings.shift = index % 2;
+      settings.tap = random_range(0, 16);
+      traffic = TRAFFIC_EXTREME;
+      apply_settings(settings);
+      wait_cycles(60);
+    end
+
+    // Farrow products next to a rounding tie
+    constant_i = 20000;
+    constant_q = -9000;
+    traffic = TRAFFIC_ALTERNATE;
+    for (int round = 0; round < 16; round++) begin
+      int lane = round % 2;
+      int shift = (round / 4) % 2;
+      bit below = (round / 2) % 2;
+      int level_a;
+      int level_p;
+      int level_q;
+      int entry;
+      settings = new();
+      foreach (settings.hb_coef[j])
+        settings.hb_coef[j] = 0;
+      settings.shift = shift;
+      if (!rounding_case(lane != shift, below, level_a, level_p, level_q, settings.fraction)) begin
+        fail("no Farrow operands found next to a rounding tie");
+        break;
+      end
+      entry = int'(et_gain(et_cordic(constant_i, constant_q), settings.gain) >> 8);
+      table_write(0, !active_bank, 0, {16'(level_a), 16'h0000});
+      table_write(1, !active_bank, 0, {16'(level_q), 16'h0000});
+      table_write(1, !active_bank, entry, {16'(level_p), 16'h0000});
+      apply_settings(settings, CMD_SWAP);
       wait_cycles(60);
     end
     run_traffic(TRAFFIC_IDLE, 60);
@@ -1439,6 +1548,7 @@ class et_bench;
 
   task test_capture();
     bit [31:0] status;
+    int peak_lags[4] = '{2, 32, 46, 63};
 
     start_up(1);
     traffic = TRAFFIC_RANDOM;
@@ -1513,6 +1623,27 @@ class et_bench;
       fail("apb_irq high after CLEAR");
     buffer_read(0, 100, 0);
     buffer_read(1, 100, 1);
+
+    // full-scale sweeps, peaks early, mid-range and at the last lag
+    traffic = TRAFFIC_EXTREME;
+    valid_percent = 100;
+    echo_fill = 4'hf;
+    foreach (peak_lags[index]) begin
+      echo_lag = peak_lags[index];
+      wait_cycles(140);
+      command(CMD_CAPTURE);
+      wait_capture();
+      if (buffer_image == null || !buffer_image.all_known())
+        fail("capture holds samples the model could not predict");
+      command(CMD_SWEEP);
+      wait_cycles(SWEEP_MIN);
+      wait_sweep();
+      read_peak();
+      if (peak_result == null || peak_result.peak_lag != echo_lag)
+        fail($sformatf("model peak not at the echo lag %0d", echo_lag));
+      else
+        $display("correlator peak at lag %0d, sum %0d", peak_result.peak_lag, peak_result.peak);
+    end
   endtask
 
   task test_enable();
@@ -1813,6 +1944,7 @@ module fethiye_et_tb;
     bench = new(pins);
     fork
       bench.agent();
+      bench.apb_monitor();
     join_none
     bench.run();
   end

@@ -13,6 +13,13 @@ module reset_x_tb;
   logic rst_n = 1'b0;
   logic preset_n = 1'b0;
 
+  // APB
+  logic        apb_sel = 1'b0;
+  logic        apb_enable = 1'b0;
+  logic        apb_write = 1'b0;
+  logic [13:0] apb_addr = '0;
+  logic [31:0] apb_wdata = '0;
+
   // DUT
   logic        env_valid;
   logic [11:0] env_sample0;
@@ -36,11 +43,11 @@ module reset_x_tb;
     .fb_power    (16'd0),
     .pclk        (pclk),
     .preset_n    (preset_n),
-    .apb_sel     (1'b0),
-    .apb_enable  (1'b0),
-    .apb_write   (1'b0),
-    .apb_addr    (14'd0),
-    .apb_wdata   (32'd0),
+    .apb_sel     (apb_sel),
+    .apb_enable  (apb_enable),
+    .apb_write   (apb_write),
+    .apb_addr    (apb_addr),
+    .apb_wdata   (apb_wdata),
     .apb_rdata   (apb_rdata),
     .apb_ready   (apb_ready),
     .apb_slverr  (apb_slverr),
@@ -80,13 +87,48 @@ module reset_x_tb;
     end
   end
 
+  // Once IRQ_ENABLE is set, apb_irq shows the DONE flag, which must read 0.
+  bit irq_enabled = 1'b0;
+  int irq_errors = 0;
+
   always @(negedge pclk) begin
     if (checking) begin
       check_output("apb_ready", 12'(apb_ready));
       check_output("apb_slverr", 12'(apb_slverr));
       check_output("apb_irq", 12'(apb_irq));
+      if (irq_enabled && apb_irq !== 1'b0) begin
+        if (irq_errors == 0)
+          $display("ERROR %t: apb_irq is %b with IRQ_ENABLE set and no sweep run", $realtime,
+                   apb_irq);
+        irq_errors++;
+      end
     end
   end
+
+  // one APB write, inputs changed at the falling edge
+  task automatic apb_write_word(input logic [13:0] address, input logic [31:0] data);
+    int waits = 0;
+    @(negedge pclk);
+    apb_sel = 1'b1;
+    apb_write = 1'b1;
+    apb_addr = address;
+    apb_wdata = data;
+    @(negedge pclk);
+    apb_enable = 1'b1;
+    while (apb_ready !== 1'b1 && waits < 20) begin
+      @(negedge pclk);
+      waits++;
+    end
+    if (apb_ready !== 1'b1 || apb_slverr !== 1'b0) begin
+      $display("ERROR %t: write of 0x%04h ended with ready %b and slverr %b", $realtime,
+               address, apb_ready, apb_slverr);
+      irq_errors++;
+    end
+    @(posedge pclk);
+    #0.5;
+    apb_sel = 1'b0;
+    apb_enable = 1'b0;
+  endtask
 
   // SEQUENCE
   int no_reset = 0;
@@ -113,6 +155,12 @@ module reset_x_tb;
     repeat (3) @(negedge pclk);
     preset_n = 1'b1;
     if (no_reset == 0) phase = "after release";
+    repeat (8) @(negedge pclk);
+
+    // IRQ_ENABLE set, then DONE seen through the synchronizer
+    apb_write_word(14'h0054, 32'h1);
+    repeat (3) @(negedge pclk);
+    irq_enabled = 1'b1;
     repeat (AFTER_PCLK) @(negedge pclk);
     checking = 1'b0;
 
@@ -122,6 +170,9 @@ module reset_x_tb;
     end else if (unknowns != 0) begin
       $error("%0d output samples were X or Z", unknowns);
       $display("FAIL reset_x: %0d of %0d samples X or Z", unknowns, samples);
+    end else if (irq_errors != 0) begin
+      $error("apb_irq not low with IRQ_ENABLE set");
+      $display("FAIL reset_x: %0d cycles of apb_irq not low with IRQ_ENABLE set", irq_errors);
     end else begin
       $display("PASS reset_x: %0d samples, control outputs known from %0d pclk cycles into reset",
                samples, SETTLE_PCLK);

@@ -78,6 +78,9 @@ FLOORPLAN_INPUTS = $(SYNTH_NETLIST) flow/floorplan.tcl flow/common.tcl flow/sett
 PDN_INPUTS = $(BUILD)/floorplan/$(TOP).odb flow/pdn.tcl flow/common.tcl flow/settings.tcl
 SCAN_INPUTS = $(BUILD)/pdn/$(TOP).odb flow/scan_swap.tcl flow/common.tcl flow/settings.tcl
 PLACE_INPUTS = $(BUILD)/scan/$(TOP).odb flow/place.tcl flow/scan_stitch.tcl flow/common.tcl flow/settings.tcl constraints/fethiye_et_func.sdc constraints/fethiye_et_common.sdc
+# laypnr's tree builder spends skew on timing unless -max_skew bounds it. 20 ps leaves room in
+# the 30 ps aim for routing, which added about 5 ps on this block.
+CTS_ARGS = -max_skew 20
 TIMING_INPUTS = flow/corners.tcl flow/reports.tcl flow/settings.tcl constraints/fethiye_et_func.sdc constraints/fethiye_et_common.sdc
 CTS_INPUTS = $(BUILD)/place/$(TOP).odb flow/cts.tcl $(TIMING_INPUTS)
 ROUTE_INPUTS = $(BUILD)/cts/$(TOP).odb flow/route.tcl $(TIMING_INPUTS)
@@ -91,7 +94,7 @@ $(BUILD)/scan/inputs.sha256: $(BUILD)/pdn/$(TOP).odb FORCE
 $(BUILD)/place/inputs.sha256: $(BUILD)/scan/$(TOP).odb FORCE
 	$(call stamp,$(PLACE_INPUTS),$(PNR_VERSION))
 $(BUILD)/cts/inputs.sha256: $(BUILD)/place/$(TOP).odb FORCE
-	$(call stamp,$(CTS_INPUTS),$(PNR_VERSION))
+	$(call stamp,$(CTS_INPUTS),$(PNR_VERSION) $(CTS_ARGS))
 $(BUILD)/route/inputs.sha256: $(BUILD)/cts/$(TOP).odb FORCE
 	$(call stamp,$(ROUTE_INPUTS),$(PNR_VERSION))
 
@@ -105,6 +108,7 @@ $(BUILD)/place/$(TOP).odb: $(BUILD)/place/inputs.sha256
 	$(call layout_stage,place,place)
 $(BUILD)/cts/$(TOP).odb: $(BUILD)/cts/inputs.sha256
 	$(call layout_stage,cts,cts)
+$(BUILD)/cts/$(TOP).odb: FLOW_ENV += CTS_ARGS="$(CTS_ARGS)"
 $(BUILD)/route/$(TOP).odb: $(BUILD)/route/inputs.sha256
 	$(call layout_stage,route,route)
 
@@ -153,3 +157,4 @@ $(BUILD)/%/layout.png: $(BUILD)/%/$(TOP).odb flow/picture.tcl
 	test -s $@
 
 include tools/equiv.mk
+include tools/own_checks.mk

@@ -43,7 +43,7 @@ ci:
 # The configuration names build/final, so sign-off runs on the default build folder alone.
 signoff: $(BUILD)/final/$(TOP).gds
 	test "$(BUILD)" = build || { echo "FAIL signoff: signoff/$(TOP).toml reads build/final, run it with BUILD=build"; exit 1; }
-	signoff run signoff/$(TOP).toml
+	signoff run signoff/$(TOP).toml -j $(THREADS)
 
 # A stamp holds the hashes of a stage's inputs and is rewritten only when they change, so a stage
 # reruns on new content and never on a new date alone.
@@ -60,7 +60,7 @@ include tools/tools.mk
 # layouts and reruns only when they, the DEF or the script change.
 PYTHON_EXE ?= python3
 KLAYOUT_VERSION = $(shell $(PYTHON_EXE) -c 'import klayout; print("klayout", klayout.__version__)')
-CELL_GDS = $(wildcard $(FLOW_HOME)/platforms/asap7/gds/*.gds)
+CELL_GDS = $(wildcard $(or $(PLATFORM_DIR),$(FLOW_HOME)/platforms/asap7)/gds/*.gds)
 GDS_INPUTS = $(BUILD)/route/$(TOP).odb $(BUILD)/route/$(TOP).def flow/gds.py flow/settings.tcl $(CELL_GDS)
 
 $(BUILD)/final/inputs.sha256: $(BUILD)/route/$(TOP).odb FORCE

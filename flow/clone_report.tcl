@@ -1,0 +1,150 @@
+source flow/settings.tcl
+set_thread_count $threads
+
+set passed 0
+set failed 0
+set lines {}
+
+proc verdict {name ok detail} {
+  global passed failed lines
+  set line [format "%s %s: %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
+  puts $line
+  lappend lines $line
+  if {$ok} { incr passed } else { incr failed }
+}
+
+# BROADCAST SETS
+# Each set as {name pattern}, matched against the register name less its bit indices and the
+# synthesis suffix. The plain fraction copies of stages 22 and 23 feed the rounding row and
+# belong to the fraction set.
+set clone_sets {
+  {fraction {u_main_path\.u_farrow\.(digits_2[123]|fraction_2[23])}}
+  {coef     {u_main_path\.u_halfband\.coef_clone}}
+  {slew     {u_main_path\.u_slew\.(early|late)_(rise|fall|net)}}
+  {tap      {u_main_path\.u_delay_line\.select}}
+  {shift    {u_main_path\.u_farrow\.shift_clone}}
+}
+set load_limit 16
+
+proc register_name {name} {
+  set name [string map {\\ ""} $name]
+  regsub {\$.*$} $name "" name
+  return $name
+}
+
+proc matches {pattern name} {
+  return [regexp [string cat {^(?:} $pattern {)(?:\[[0-9]+\])*$}] $name]
+}
+
+# Buffers and inverters are told by their Liberty function.
+proc is_repeater {master} {
+  global repeater_of
+  set name [$master getName]
+  if {![info exists repeater_of($name)]} {
+    set cell [lindex [get_lib_cells -quiet */$name] 0]
+    set repeater_of($name) [expr {$cell ne "" && ([$cell is_buffer] || [$cell is_inverter])}]
+  }
+  return $repeater_of($name)
+}
+
+# Gate inputs and ports that a register output reaches through buffers and inverters, as
+# {loads scan_inputs repeaters}.
+proc clone_loads {inst} {
+  set pending {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend pending [$iterm getNet] }
+  }
+  set seen {}
+  set loads 0
+  set scan 0
+  set repeaters 0
+  for {set index 0} {$index < [llength $pending]} {incr index} {
+    set net [lindex $pending $index]
+    if {[dict exists $seen $net]} continue
+    dict set seen $net 1
+    incr loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      if {[is_repeater [$load getMaster]]} {
+        incr repeaters
+        foreach output [$load getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+        }
+        continue
+      }
+      incr loads
+      if {[[$iterm getMTerm] getName] eq "SI"} { incr scan }
+    }
+  }
+  return [list $loads $scan $repeaters]
+}
+
+proc check_all {} {
+  global clone_sets load_limit lines
+  set block [ord::get_db_block]
+
+  foreach entry $clone_sets {
+    lassign $entry set_name pattern
+    dict set members $set_name {}
+  }
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![regexp {^(SDF|DFF)} [$master getName]]} continue
+    set name [register_name [$inst getName]]
+    foreach entry $clone_sets {
+      lassign $entry set_name pattern
+      if {[matches $pattern $name]} { dict set members $set_name [$inst getName] $inst }
+    }
+  }
+
+  # LOADS BY CLONE BIT
+  lappend lines [format "%-8s %5s %4s %9s  %s" set loads scan repeaters register]
+  foreach entry $clone_sets {
+    set set_name [lindex $entry 0]
+    set bits [dict get $members $set_name]
+    if {![dict size $bits]} {
+      verdict clones_$set_name 0 "no register matches [lindex $entry 1]"
+      continue
+    }
+    set worst -1
+    set worst_name ""
+    set over 0
+    set scan_total 0
+    foreach key [lsort -dictionary [dict keys $bits]] {
+      set inst [dict get $bits $key]
+      set name [register_name $key]
+      lassign [clone_loads $inst] loads scan repeaters
+      lappend lines [format "%-8s %5d %4d %9d  %s" $set_name $loads $scan $repeaters $name]
+      if {$loads > $worst} { set worst $loads; set worst_name $name }
+      if {$loads > $load_limit} { incr over }
+      incr scan_total $scan
+    }
+    verdict clones_$set_name [expr {$worst > 0 && !$over}] \
+      "[dict size $bits] clone bits, at most $worst loads ($worst_name), $over above $load_limit, $scan_total scan inputs among the loads"
+  }
+}
+
+# RUN
+# Anything that stops the report counts as a failure, never as a pass.
+set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : ""}]
+set report_file [expr {[info exists ::env(CHECK_REPORT)] ? $::env(CHECK_REPORT) : ""}]
+if {[catch {
+  if {$report_file eq ""} { error "CHECK_REPORT is not set" }
+  if {![file exists $database]} { error "no database '$database'" }
+  foreach lib $lib_files { read_liberty $lib }
+  read_db $database
+  check_all
+} message]} {
+  verdict clone_report 0 $message
+}
+lappend lines "$passed passed, $failed failed"
+puts "$passed passed, $failed failed"
+if {$report_file ne ""} {
+  file mkdir [file dirname $report_file]
+  set report [open $report_file w]
+  puts $report "generated by flow/clone_report.tcl from $database"
+  puts $report [join $lines "\n"]
+  close $report
+}
+exit [expr {$failed ? 1 : 0}]

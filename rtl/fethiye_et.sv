@@ -31,7 +31,7 @@ module fethiye_et (
   output logic [15:0] scan_out
 );
 
-  localparam int LAGS = 15;
+  localparam int LAGS = 10;
 
   // RESETS
   logic reset;

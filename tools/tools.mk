@@ -158,3 +158,4 @@ $(BUILD)/%/layout.png: $(BUILD)/%/$(TOP).odb flow/picture.tcl
 
 include tools/equiv.mk
 include tools/own_checks.mk
+include tools/scan.mk

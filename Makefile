@@ -30,7 +30,7 @@ early: $(BUILD)/place/$(TOP).odb
 # LANDING CHECK
 # The testbench, unit tests, the flow through placement with its checks, equivalence of the
 # placed netlist and the early sign-off of its constraints. Each sign-off call has its own folder.
-SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 ci:
 	signoff run signoff/$(TOP).toml -j $(THREADS) --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff_ci
@@ -41,9 +41,14 @@ ci:
 
 
 # The configuration names build/final, so sign-off runs on the default build folder alone.
+# The project's own scripts follow: stage and clone reports, SLVT, outline and M7 on the
+# routed database, the clock report, the scan shift and the four-state reset simulations.
 signoff: $(BUILD)/final/$(TOP).gds
 	test "$(BUILD)" = build || { echo "FAIL signoff: signoff/$(TOP).toml reads build/final, run it with BUILD=build"; exit 1; }
-	signoff run signoff/$(TOP).toml -j $(THREADS)
+	status=0; signoff run signoff/$(TOP).toml -j $(THREADS) || status=1; \
+	$(MAKE) -k own-checks own-checks-fail $(BUILD)/route/clock.rpt scan-sim || status=1; \
+	tools/run_reset_x.sh || status=1; \
+	exit $$status
 
 # A stamp holds the hashes of a stage's inputs and is rewritten only when they change, so a stage
 # reruns on new content and never on a new date alone.

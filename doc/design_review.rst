@@ -27,8 +27,8 @@ Serious findings
        copy, loaded by a strobe that moves with the first new sample. The
        interface specification names that sample (Fethiye-ET interface,
        section Commands).
-     - ``test=settings`` (random settings applied in mid-stream, compared
-       cycle by cycle with the model)
+     - ``test=workload``, ``test=random`` (random settings applied in
+       mid-stream, compared cycle by cycle with the model)
    * - R2
      - A reset of one domain left the channel's toggles out of step, so the
        ``clk`` side repeated the last command, or each answer went to the
@@ -36,21 +36,22 @@ Serious findings
      - One channel that a reset of either domain resets at both ends, with
        each internal reset stretched until the other side has seen it, and
        pending accesses ending with an error.
-     - ``test=reset_clk`` and ``test=reset_apb`` (each reset alone in
-       mid-traffic, an access in the first cycle after it)
+     - ``test=resets`` (each reset alone in mid-traffic, an access in the
+       first cycle after it, short pulses)
    * - R3
      - Clock gates blocked synchronous resets (done flag unknown in a
        four-state run), copies and clones kept old settings after a
        ``clk`` reset, and disabling froze ``env_valid`` at 1.
      - Every gate's enable is ORed with its domain's reset, copies reset to
        the defaults, and disabling clears the path before its gate closes.
-     - Four-state reset run (``tests/reset_x``), ``test=reset_clk``,
+     - Four-state reset run (``tests/reset_x``, with the interrupt
+       enabled so that an unknown DONE shows), ``test=resets``,
        ``test=enable``
    * - R4
      - Gated delay-line rows gave stale samples when the tap rose from 4 to
        12.
      - The delay line runs ungated with the main path.
-     - ``test=settings`` (tap changes in mid-stream), ``test=corners``
+     - ``test=random`` (tap changes in mid-stream), ``test=corners``
        (taps 0 and 16)
    * - R5
      - ``LAGS`` = 12 read past the capture buffer and reported lags 64 to
@@ -64,8 +65,8 @@ Serious findings
        the registers.
      - ``apb_addr[13:0]`` with registers at 0x0000, tables at 0x1000 and
        capture buffers at 0x2000.
-     - ``test=errors`` and ``test=align`` (every region accessed, and every
-       error case)
+     - ``test=apb``, ``test=tables`` and ``test=capture`` (every region
+       accessed, and every error case)
    * - R7
      - The two SRAM rows overlapped in x at 176 x 88 um, and the correlator
        did not fit between the capture buffers.
@@ -76,7 +77,8 @@ Serious findings
    * - R8
      - A hand-built trunk to over 30 gates gave 84 ps of skew.
      - The tree builder builds the whole tree through few, large gates.
-     - Clock skew report at the first placed trial (not yet run)
+     - Clock report on the routed trials: 13 to 25 ps of register skew
+       at SS (``runs/``), and the sign-off clock check
    * - R9
      - The per-stage logic budget was 660 ps, not 720, once setup,
        clock-to-output and the derate on unshared clock paths are counted.
@@ -109,13 +111,14 @@ Minor findings
      - The delay tap and the Farrow tap select were missing from the
        broadcast sets.
      - Both are broadcast sets with clones; the tap is decoded to one-hot.
-     - Clone load report on the routed database (not yet run)
+     - Clone load report on the routed database (``flow/clone_report.tcl``)
    * - R13
      - A wide M5 pitch left an SRAM with one strap, and V6-M7-V7 stacks on
        both free tracks were 0.032 um apart.
      - A macro grid gives each SRAM a VDD and a VSS strap, and the stacks
        are staggered.
-     - Power grid check of the sign-off run (not yet run)
+     - Grid and drop checks of the sign-off run, and the M7 reservation
+       check on the routed database
    * - R14
      - Scan chains crossing from ``pclk`` to ``clk`` got no hold check in
        shift.

@@ -127,8 +127,8 @@ the outputs, which always lie between 0 and 65535, are u16. After a clear
 p is 0. The defaults r = f = 65535 let every step through.
 
 The RTL forms everything that does not depend on p in the first stage
-(a - r, a + f, b - 2r, b + 2f, b - r + f, b + r - f and the order of a
-and b against each other's bounds). The second stage then compares p
+(a - r, a + f, b - 2r, b + 2f, b + f - r and the order of a and b
+against each other's bounds). The second stage then compares p
 against those thresholds, side by side with the sums p + r, p - f, p + 2r,
 p - 2f and p + r - f, and selects y0 and y1 one-hot. The loop holds one
 19-bit compare and a 6:1 select.
@@ -203,7 +203,8 @@ Stage  Unit                             Register contents
 7      Gain                             product m * G
 8      Gain                             g, rounded
 9      Halfband                         pre-added tap pairs
-10     Halfband                         eight products
+10     Halfband                         eight products, each as two halves
+                                        (one per coefficient clone group)
 11     Halfband                         two partial sums
 12     Halfband                         e0 rounded, e1
 13     Shaping                          SRAM address register (inside the macro)
@@ -214,7 +215,8 @@ Stage  Unit                             Register contents
 18     Slew                             y0, y1 (and p)
 19     Delay line                       selected tap
 20     Farrow                           C0 to C3
-21-23  Farrow                           h2, h1, h0
+21-23  Farrow                           h2, h1, h0, each as its upper part
+                                        and a round-to-even flag
 24     Farrow                           h0 * 43691
 25     Farrow                           w, rounded and saturated
 26     Envelope output register (east)  env_sample0, env_sample1, env_valid
@@ -275,7 +277,19 @@ Farrow fraction (16 bits to six multipliers), the halfband coefficients
 (eight of 18 bits to their multipliers), the slew steps and their derived
 sums, the delay tap (decoded to one-hot in its copy) and the Farrow tap
 select. The number of clones of each set is a parameter of the RTL, set
-from placed timing.
+from the clone report on the routed trial:
+
+=========================  ======  ==========================================
+Set                        Clones  Consumers
+=========================  ======  ==========================================
+Farrow fraction            18      six Horner multipliers, held as radix-4
+                                   Booth digits
+Halfband coefficients      3       eight multipliers, one 6-bit group of the
+                                   pre-added pair for each clone
+Slew steps and sums        2       each of the two slew stages
+Delay tap (one-hot)        5       the 33 bits of the tap multiplexer
+Farrow shift               12      the 80 bits of the window multiplexer
+=========================  ======  ==========================================
 
 Memories
 --------
@@ -318,8 +332,12 @@ u38). Every lag up to 63 keeps n + l inside the buffer for these 961
 samples. A pass takes 1,024 clocks and a sweep ceil(64 / ``LAGS``) passes.
 Where ``LAGS`` does not divide 64, accumulators whose lag would pass 63 read
 nothing and take no part in the peak. The peak is the largest R[l] over
-lags 0 to 63, the lowest lag on a tie. ``LAGS`` is set from the cell count
-at trial synthesis.
+lags 0 to 63, the lowest lag on a tie.
+
+``LAGS`` is set from the cell count. Routed trials gave 49,571 cells at
+``LAGS`` = 10, 50,607 at 11 and 51,360 at 12, so ``LAGS`` = 10, the
+nearest to the planned 50,000. A sweep then takes seven passes (7,168
+clocks), and the last pass leaves six accumulators idle.
 
 Clocks, modes and resets
 ------------------------

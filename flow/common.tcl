@@ -327,7 +327,7 @@ proc buffer_tree {net_name buffer_name fanout} {
       }
       set count [llength $cluster]
       incr added
-      set buffer [odb::dbInst_create $block $master "${net_name}_tree_${level}_${added}"]
+      set buffer [odb::dbInst_create $block $master "${net_name}_buffer_${level}_${added}"]
       $buffer setLocation [expr {$x / $count}] [expr {$y / $count}]
       $buffer setPlacementStatus PLACED
       set branch [odb::dbNet_create $block "${net_name}_tree_${level}_${added}"]

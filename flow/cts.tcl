@@ -111,7 +111,7 @@ foreach entry $sram_clock_pins {
   }
 
   set name "[$sram getName]_clock"
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $sram_clock_buffers 0]] $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $sram_clock_buffers 0]] ${name}_buffer]
   set branch [odb::dbNet_create $block $name]
   $branch setSigType CLOCK
   $buffer setLocation $pin_x $pin_y

@@ -122,9 +122,11 @@ proc check_all {} {
   set core_height [microns [$core dy]]
 
   # DIE
-  set ratio [expr {$core_width / $core_height}]
+  set die_width [microns [$die dx]]
+  set die_height [microns [$die dy]]
+  set ratio [expr {$die_width / $die_height}]
   verdict aspect [expr {abs($ratio - $aspect_ratio) <= 0.01 * $aspect_ratio}] \
-    [format "core %.2f x %.2f um, %.3f to 1" $core_width $core_height $ratio]
+    [format "die %.2f x %.2f um, %.3f to 1, core %.2f x %.2f um" $die_width $die_height $ratio $core_width $core_height]
 
   # UTILIZATION
   # Plain flops count at the area of their scan twins, so the figure is the same before and after

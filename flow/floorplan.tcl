@@ -33,10 +33,14 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
 }
 set core_target [expr {($cell_area + $macro_area) / $target_utilization}]
-set core_height [expr {round(sqrt($core_target / $aspect_ratio) / $row_height) * $row_height}]
-set core_width [expr {$aspect_ratio * $core_height}]
-set die_width [expr {$core_width + 2 * $core_margin}]
+# The outline is 2:1, and the core is the outline less its margin. Solved from
+# (a h - 2 m) (h - 2 m) = core_target for the die height h.
+set margin_sum [expr {2 * $core_margin * ($aspect_ratio + 1)}]
+set die_height_target [expr {($margin_sum + sqrt($margin_sum ** 2 - 4 * $aspect_ratio * (4 * $core_margin ** 2 - $core_target))) / (2 * $aspect_ratio)}]
+set core_height [expr {round(($die_height_target - 2 * $core_margin) / $row_height) * $row_height}]
 set die_height [expr {$core_height + 2 * $core_margin}]
+set die_width [expr {$aspect_ratio * $die_height}]
+set core_width [expr {$die_width - 2 * $core_margin}]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, utilization %.2f%%" \
   $cell_area $macro_area $core_width $core_height [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 

@@ -127,9 +127,9 @@ proc check_outline {} {
   set core [list [$core_rect xMin] [$core_rect yMin] [$core_rect xMax] [$core_rect yMax]]
   note "die [box_text $die], core [box_text $core]"
 
-  set ratio [expr {double([$core_rect dx]) / [$core_rect dy]}]
+  set ratio [expr {double([$die_rect dx]) / [$die_rect dy]}]
   verdict aspect [expr {abs($ratio - $aspect_ratio) <= 0.01 * $aspect_ratio}] \
-    [format "core %.3f to 1, planned %.1f to 1 within 1%%" $ratio $aspect_ratio]
+    [format "die %.3f to 1, planned %.1f to 1 within 1%%" $ratio $aspect_ratio]
 
   lassign [read_floorplan_def $floorplan_def] planned_die planned_core planned_cells planned_macros
   set problems {}

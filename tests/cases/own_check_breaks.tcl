@@ -91,8 +91,10 @@ switch $break {
     $block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] + round(1.08 * $dbu)}] [$die yMax]]
   }
   core {
-    # Ten rows less of core height, about 3% off the 2:1 aspect.
+    # Ten rows less of die and core height, about 3% off the 2:1 outline.
+    set die [$block getDieArea]
     set core [$block getCoreArea]
+    $block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMax] - round(2.7 * $dbu)}]]
     $block setCoreArea [odb::new_Rect [$core xMin] [$core yMin] [$core xMax] [expr {[$core yMax] - round(2.7 * $dbu)}]]
   }
   m7_power {

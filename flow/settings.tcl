@@ -68,9 +68,9 @@ set m6_pitch 10.8
 set m8_width 1.6
 set m9_width 1.6
 set m9_pitch 21.6
-set stack_step 10                     ;# track groups from one V6-M7-V7 stack to the next
+set stack_step 5                      ;# track groups from one V6-M7-V7 stack to the next
 set macro_m5_width 0.12
-set macro_m5_pitch 4.32
+set macro_m5_pitch 2.16
 
 # SCAN
 set scan_chains 16

@@ -1,10 +1,10 @@
 // Envelope main path from the IQ input register to the Farrow output, stages 1 to 25.
 module et_main_path #(
-  parameter int CLONES_COEF     = 3,
+  parameter int CLONES_COEF     = 4,
   parameter int CLONES_SLEW     = 2,
   parameter int CLONES_TAP      = 5,
-  parameter int CLONES_SHIFT    = 12,
-  parameter int CLONES_FRACTION = 18
+  parameter int CLONES_SHIFT    = 14,
+  parameter int CLONES_FRACTION = 24
 ) (
   input  logic               clk,
   input  logic               clk_path,

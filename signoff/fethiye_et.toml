@@ -59,7 +59,7 @@ reason = "channel request and answer toggles, and the sweep done level for the i
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb_regs.staged_*", "u_apb_regs.request_*"]
+from = ["u_apb_regs.staged_*", "u_apb_regs.g_coef[*].coef_q", "u_apb_regs.request_*"]
 reason = "staged settings and the held request, stable while the request toggle is outstanding"
 
 [[crossing]]
@@ -71,3 +71,9 @@ reason = "answer data, held while the answer toggle is outstanding"
 scheme = "static"
 from = ["test_mode", "scan_en"]
 reason = "test pins, constant in functional operation"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["apb_addr[0]", "apb_addr[1]"]
+reason = "every register is a 32-bit word, so the two low bits of the byte address are ignored"

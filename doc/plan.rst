@@ -277,18 +277,19 @@ Farrow fraction (16 bits to six multipliers), the halfband coefficients
 (eight of 18 bits to their multipliers), the slew steps and their derived
 sums, the delay tap (decoded to one-hot in its copy) and the Farrow tap
 select. The number of clones of each set is a parameter of the RTL, set
-from the clone report on the routed trial:
+from the clone report on the routed database, which counts a clone's scan
+input as one of its loads:
 
 =========================  ======  ==========================================
 Set                        Clones  Consumers
 =========================  ======  ==========================================
-Farrow fraction            18      six Horner multipliers, held as radix-4
+Farrow fraction            24      six Horner multipliers, held as radix-4
                                    Booth digits
-Halfband coefficients      3       eight multipliers, one 6-bit group of the
+Halfband coefficients      4       eight multipliers, one 5-bit group of the
                                    pre-added pair for each clone
 Slew steps and sums        2       each of the two slew stages
 Delay tap (one-hot)        5       the 33 bits of the tap multiplexer
-Farrow shift               12      the 80 bits of the window multiplexer
+Farrow shift               14      the 80 bits of the window multiplexer
 =========================  ======  ==========================================
 
 Memories
@@ -378,9 +379,16 @@ Floorplan
 ---------
 
 The outline is a rectangle twice as wide as high, sized so that the scan
-netlist's cells and the six macros fill 54% of the core. It is provisional
-until RTL freeze. From the first estimate (5,500 um2 of cells and
-2,810 um2 of SRAM) it comes near 176 x 88 um.
+netlist's cells and the six macros fill 54% of the core, with a core margin
+of 1.08 um on every side. The first estimate (5,500 um2 of cells and
+2,810 um2 of SRAM) put it near 176 x 88 um. The frozen netlist, with its
+final clone counts, gives the outline:
+
+==============  ==========================================
+Die             193.86 x 96.93 um, 18,791 um2
+Core            191.70 x 94.77 um, 18,167 um2
+Utilization     54.11% at the floorplan, 57.3% routed
+==============  ==========================================
 
 * Table SRAMs against the north edge at about x = 35 to 100 um, as two pairs
   whose pin edges face each other across a channel of about 10 um that holds
@@ -424,3 +432,13 @@ few and large (one per unit section and per enable group). The SRAM clock
 pins join the register tree after it is built. The aims are a skew within
 30 ps and an insertion delay within 300 ps at the slow corner. ``pclk`` has
 a small local tree in the APB block.
+
+RTL freeze
+----------
+
+The RTL is frozen at ``LAGS`` = 10, after the first whole sign-off runs
+(recorded in the runs folder under first_pass). The outline above is fixed
+with it. From here an RTL change needs a reason from a report, a review or
+a failing test. One has been made since: the clone report of the first
+complete run found fraction, coefficient and shift clone bits with 17 or
+18 loads, so those sets took 24, 4 and 14 clones.

@@ -83,3 +83,7 @@ min = 2211.84
 [[goal]]
 figure = "bench_latency_cycles"   # FIGURE latency_cycles: IQ input register to envelope output register
 max = 31
+
+[[goal]]
+figure = "die_area_um2"        # outline fixed at RTL freeze: 193.86 x 96.93 um, 2:1, 54% at the floorplan
+max = 18791

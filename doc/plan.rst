@@ -443,8 +443,11 @@ Utilization     54.10% at the floorplan, 56.5% routed (run F)
 * Capture SRAMs against the south edge from about x = 105 um to the east
   edge, pins facing each other across a channel of about 40 um that holds
   the correlator and the capture logic, sized for ``LAGS`` = 16. The power
-  buffer lies under the ``fb_*`` pins, the envelope buffer nearer the east
-  edge. The two SRAM rows are 42 um tall each and never share an x range.
+  buffer is the western one and the envelope buffer the one at the east
+  edge. The ``fb_*`` pins enter the channel a quarter of its width east of
+  the power buffer's pin edge, next to the capture registers, so that no
+  feedback bit crosses a macro. The two SRAM rows are 42 um tall each and
+  never share an x range.
 * The main path follows the data from west to east: input register at the
   west edge, CORDIC and gain in the west fifth, halfband south of the table
   row's west end, shaping lanes in and under the table channels, the slew

@@ -230,8 +230,8 @@ proc check_all {} {
   set mid_y [expr {($die_y0 + $die_y1) / 2}]
   check_pin_group iq [concat iq_valid [interleave [bus_bits iq_i] [bus_bits iq_q]]] west $west_layer $die_y0 $die_y1
   check_pin_group env [concat env_valid [interleave [bus_bits env_sample0] [bus_bits env_sample1]]] east $east_layer $mid_y $die_y1
-  set power_box [$power_buffer getBBox]
-  check_pin_group fb [concat fb_valid [bus_bits fb_power]] south $south_layer [$power_box xMin] [$power_box xMax]
+  check_pin_group fb [concat fb_valid [bus_bits fb_power]] south $south_layer \
+    [[$power_buffer getBBox] xMax] [[$envelope_buffer getBBox] xMin]
   set third [expr {($die_x1 - $die_x0) / 3}]
   check_pin_group apb [concat pclk preset_n apb_sel apb_enable apb_write [bus_bits apb_addr] [bus_bits apb_wdata] \
     clk rst_n [bus_bits apb_rdata] apb_ready apb_slverr apb_irq] south $south_layer [expr {$die_x0 + $third}] [expr {$die_x1 - $third}]

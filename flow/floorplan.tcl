@@ -120,7 +120,10 @@ set test_pins [concat scan_en test_mode [interleave [bus_bits scan_in] [bus_bits
 
 place_pin_row $west_pins west $west_layer [expr {($core_y0 + $core_y1) / 2.0}] $pin_pitch_tracks
 place_pin_row $east_pins east $east_layer [expr {$core_y0 + 0.75 * $core_height}] $pin_pitch_tracks
-set fb_centre [expr {([[$power_buffer getBBox] xMin] + [[$power_buffer getBBox] xMax]) / 2.0 / $dbu}]
+# The feedback pins enter the capture channel a quarter of its width from the power buffer, next
+# to its pins and the capture registers. Under the buffer itself each bit had to climb over the
+# macro's M1 to M4 obstruction, which crowded M4 along its east edge.
+set fb_centre [expr {[[$power_buffer getBBox] xMax] / double($dbu) + $capture_channel / 4.0}]
 set fb_span [place_pin_row $fb_pins south $south_layer $fb_centre $pin_pitch_tracks]
 set centre_span [place_pin_row $centre_pins south $south_layer [expr {($core_x0 + $core_x1) / 2.0}] $centre_pin_pitch_tracks]
 set test_span [place_pin_row $test_pins south $south_layer [expr {$core_x0 + 0.2 * $core_width}] $pin_pitch_tracks]

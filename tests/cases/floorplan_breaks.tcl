@@ -3,6 +3,7 @@
 set breaks {
   facing            macro_facing
   pin_edge          pins_iq
+  fb_under_macro    pins_fb
   reservation       track_reservation
   utilization       utilization
   chain             scan_chains
@@ -42,6 +43,23 @@ switch $break {
     odb::dbBPin_destroy $bpin
     set bpin [odb::dbBPin_create [$block findBTerm {iq_i[3]}]]
     odb::dbBox_create $bpin $layer [expr {[$die xMax] - $width}] $y [$die xMax] [expr {$y + $height}]
+    $bpin setPlacementStatus FIRM
+  }
+  fb_under_macro {
+    set power_box {}
+    foreach inst [$block getInsts] {
+      if {[string match *power_buffer* [$inst getName]] && [[$inst getMaster] isBlock]} { set power_box [$inst getBBox] }
+    }
+    set bpin [lindex [[$block findBTerm fb_valid] getBPins] 0]
+    set box [lindex [$bpin getBoxes] 0]
+    set layer [$box getTechLayer]
+    set width [$box dx]
+    set height [$box dy]
+    set y [$box yMin]
+    set x [expr {([$power_box xMin] + [$power_box xMax]) / 2}]
+    odb::dbBPin_destroy $bpin
+    set bpin [odb::dbBPin_create [$block findBTerm fb_valid]]
+    odb::dbBox_create $bpin $layer $x $y [expr {$x + $width}] [expr {$y + $height}]
     $bpin setPlacementStatus FIRM
   }
   reservation {

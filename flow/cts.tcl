@@ -11,13 +11,6 @@ set_wire_rc -clock -layer $clock_rc_layer
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
-# PORT BUFFERS
-# Every port that switches needs a buffer of its own, and placement leaves the ports on the
-# logic. buffer_ports skips the clock inputs, which the tree drives, and the test pins that case
-# analysis holds constant in every mode.
-buffer_ports -inputs -outputs
-detailed_placement
-
 # SRAM CLOCK PINS
 # The tree builder puts SRAMs on a macro tree of their own, which can be clocked far from the
 # registers around them and then costs hold buffers on every SRAM input. Their clock pins are

@@ -11,6 +11,13 @@ set_wire_rc -clock -layer $clock_rc_layer
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
+# PORT BUFFERS
+# Every port that switches gets a buffer of its own before global placement, so that placement and
+# its repair see the port paths as they will be built. Clock inputs and the test pins held
+# constant by case analysis are left out. The scan inputs have no loads and the scan outputs are
+# tied off until the chains are stitched, so they get their buffers after stitching.
+buffer_ports -inputs -outputs
+
 # GLOBAL PLACEMENT
 # The scan enable gets its own tree once the chains are stitched, so the placer must not buffer it.
 set enable_net [[$block findBTerm $scan_enable_port] getNet]
@@ -25,6 +32,26 @@ $enable_net setDoNotTouch 0
 puts "place: $scan_enable_port drives [llength [$enable_net getITerms]] pins before the tree"
 set tree [buffer_tree [$enable_net getName] $scan_buffer $scan_fanout]
 puts "place: $tree buffers in the $scan_enable_port tree"
+
+# SCAN PORT BUFFERS
+# Another call on the outputs would buffer the functional outputs a second time, so each scan
+# output gets its buffer here. The last flop of a chain also drives functional logic, and the
+# buffer feeds the port alone.
+buffer_ports -inputs
+set db [ord::get_db]
+foreach port [bus_bits scan_out] {
+  set bterm [$block findBTerm $port]
+  set chain_net [$bterm getNet]
+  set name "[string map {[ _ ] {}} $port]_buffer"
+  set buffer [odb::dbInst_create $block [$db findMaster $scan_buffer] $name]
+  set port_net [odb::dbNet_create $block "${name}_net"]
+  $bterm disconnect
+  [$buffer findITerm A] connect $chain_net
+  [$buffer findITerm Y] connect $port_net
+  $bterm connect $port_net
+  $buffer setLocation [[$bterm getBBox] xMin] [[$block getCoreArea] yMin]
+  $buffer setPlacementStatus PLACED
+}
 
 # REPAIR
 estimate_parasitics -placement

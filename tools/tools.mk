@@ -160,3 +160,4 @@ include tools/equiv.mk
 include tools/own_checks.mk
 include tools/scan.mk
 include tools/views.mk
+include tools/reports.mk

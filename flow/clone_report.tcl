@@ -13,27 +13,23 @@ proc verdict {name ok detail} {
   if {$ok} { incr passed } else { incr failed }
 }
 
-# BROADCAST SETS
-# Each set as {name pattern}, matched against the register name less its bit indices and the
-# synthesis suffix. The plain fraction copies of stages 22 and 23 feed the rounding row and
-# belong to the fraction set.
-set clone_sets {
-  {fraction {u_main_path\.u_farrow\.(digits_2[123]|fraction_2[23])}}
-  {coef     {u_main_path\.u_halfband\.coef_clone}}
-  {slew     {u_main_path\.u_slew\.(early|late)_(rise|fall|net)}}
-  {tap      {u_main_path\.u_delay_line\.select}}
-  {shift    {u_main_path\.u_farrow\.shift_clone}}
-}
 set load_limit 16
 
-proc register_name {name} {
+proc clean_name {name} {
   set name [string map {\\ ""} $name]
   regsub {\$.*$} $name "" name
   return $name
 }
 
-proc matches {pattern name} {
-  return [regexp [string cat {^(?:} $pattern {)(?:\[[0-9]+\])*$}] $name]
+# The register name less its trailing bit and clone indices.
+proc register_group {name} {
+  regsub {(\[[0-9]+\])+$} [clean_name $name] "" name
+  return $name
+}
+
+proc is_register {inst} {
+  set master [$inst getMaster]
+  return [expr {![$master isBlock] && [regexp {^(SDF|DFF|ICG|DHL|DLL)} [$master getName]]}]
 }
 
 # Buffers and inverters are told by their Liberty function.
@@ -47,13 +43,18 @@ proc is_repeater {master} {
   return $repeater_of($name)
 }
 
+proc output_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
+  }
+  return $nets
+}
+
 # Gate inputs and ports that a register output reaches through buffers and inverters, as
 # {loads scan_inputs repeaters}.
 proc clone_loads {inst} {
-  set pending {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend pending [$iterm getNet] }
-  }
+  set pending [output_nets $inst]
   set seen {}
   set loads 0
   set scan 0
@@ -68,9 +69,7 @@ proc clone_loads {inst} {
       set load [$iterm getInst]
       if {[is_repeater [$load getMaster]]} {
         incr repeaters
-        foreach output [$load getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
-        }
+        lappend pending {*}[output_nets $load]
         continue
       }
       incr loads
@@ -80,49 +79,138 @@ proc clone_loads {inst} {
   return [list $loads $scan $repeaters]
 }
 
+# SHADOW SETTINGS
+# The shadows are the command unit's registers on the clock of its shadow gate, found through the
+# clock buffers. path_enable is clocked there too but reaches the main path as its clear, which
+# no copy holds, so it is left out.
+proc shadow_registers {block} {
+  set gate [$block findInst u_command.u_shadow_gate.u_icg]
+  if {$gate eq "NULL"} { error "no shadow gate u_command.u_shadow_gate" }
+  set pending [output_nets $gate]
+  set seen {}
+  set shadows {}
+  for {set index 0} {$index < [llength $pending]} {incr index} {
+    set net [lindex $pending $index]
+    if {[dict exists $seen $net]} continue
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[is_repeater [$inst getMaster]]} {
+        lappend pending {*}[output_nets $inst]
+      } elseif {[$iterm isClocked] && [is_register $inst]} {
+        if {[register_group [$inst getName]] ne "u_command.path_enable"} { lappend shadows $inst }
+      }
+    }
+  }
+  return $shadows
+}
+
+proc set_of {shadow} {
+  set setting [string range [register_group [$shadow getName]] [string length u_command.] end]
+  return [string map {rise slew fall slew} $setting]
+}
+
+# Main-path registers whose D input the shadow drives through logic alone.
+proc settings_copies {shadow} {
+  set pending [output_nets $shadow]
+  set seen {}
+  set copies {}
+  for {set index 0} {$index < [llength $pending]} {incr index} {
+    set net [lindex $pending $index]
+    if {[dict exists $seen $net]} continue
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[$iterm isClocked] || [[$inst getMaster] isBlock]} continue
+      if {[is_register $inst]} {
+        if {[[$iterm getMTerm] getName] eq "D" && [string match u_main_path.* [clean_name [$inst getName]]]} {
+          lappend copies $inst
+        }
+        continue
+      }
+      lappend pending {*}[output_nets $inst]
+    }
+  }
+  return $copies
+}
+
 proc check_all {} {
-  global clone_sets load_limit lines
+  global load_limit lines
   set block [ord::get_db_block]
 
-  foreach entry $clone_sets {
-    lassign $entry set_name pattern
-    dict set members $set_name {}
-  }
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || ![regexp {^(SDF|DFF)} [$master getName]]} continue
-    set name [register_name [$inst getName]]
-    foreach entry $clone_sets {
-      lassign $entry set_name pattern
-      if {[matches $pattern $name]} { dict set members $set_name [$inst getName] $inst }
-    }
-  }
-
-  # LOADS BY CLONE BIT
-  lappend lines [format "%-8s %5s %4s %9s  %s" set loads scan repeaters register]
-  foreach entry $clone_sets {
-    set set_name [lindex $entry 0]
-    set bits [dict get $members $set_name]
-    if {![dict size $bits]} {
-      verdict clones_$set_name 0 "no register matches [lindex $entry 1]"
+  # COPIES BY SET
+  set shadows [shadow_registers $block]
+  if {![llength $shadows]} { error "the shadow gate clocks no register" }
+  set members {}
+  set sources {}
+  foreach shadow $shadows {
+    set set_name [set_of $shadow]
+    dict lappend sources $set_name [register_group [$shadow getName]]
+    set copies [settings_copies $shadow]
+    if {![llength $copies]} {
+      verdict clones_$set_name 0 "[clean_name [$shadow getName]] loads no main-path register"
       continue
     }
+    foreach inst $copies { dict set members $set_name [clean_name [$inst getName]] $inst }
+  }
+
+  # LOADS BY COPY BIT
+  set bit_lines {}
+  set group_lines {}
+  lappend group_lines [format "%-8s %-52s %5s %6s %6s" set register bits worst over]
+  lappend bit_lines [format "%-8s %5s %4s %9s  %s" set loads scan repeaters register]
+  foreach set_name [lsort [dict keys $members]] {
+    set bits [dict get $members $set_name]
     set worst -1
     set worst_name ""
     set over 0
     set scan_total 0
-    foreach key [lsort -dictionary [dict keys $bits]] {
-      set inst [dict get $bits $key]
-      set name [register_name $key]
-      lassign [clone_loads $inst] loads scan repeaters
-      lappend lines [format "%-8s %5d %4d %9d  %s" $set_name $loads $scan $repeaters $name]
+    set groups {}
+    foreach name [lsort -dictionary [dict keys $bits]] {
+      lassign [clone_loads [dict get $bits $name]] loads scan repeaters
+      lappend bit_lines [format "%-8s %5d %4d %9d  %s" $set_name $loads $scan $repeaters $name]
       if {$loads > $worst} { set worst $loads; set worst_name $name }
       if {$loads > $load_limit} { incr over }
       incr scan_total $scan
+
+      set group [register_group $name]
+      if {![dict exists $groups $group]} { dict set groups $group {0 0 0} }
+      lassign [dict get $groups $group] group_bits group_worst group_over
+      dict set groups $group [list [incr group_bits] [expr {max($group_worst, $loads)}] \
+        [expr {$group_over + ($loads > $load_limit)}]]
     }
+    foreach group [lsort -dictionary [dict keys $groups]] {
+      lassign [dict get $groups $group] group_bits group_worst group_over
+      lappend group_lines [format "%-8s %-52s %5d %6d %6d" $set_name $group $group_bits $group_worst $group_over]
+    }
+    set registers {}
+    foreach group [dict keys $groups] { lappend registers [lindex [split $group .] end] }
+    set registers [join [lsort -unique $registers] ", "]
+    set from [join [lsort -unique [dict get $sources $set_name]] ", "]
     verdict clones_$set_name [expr {$worst > 0 && !$over}] \
-      "[dict size $bits] clone bits, at most $worst loads ($worst_name), $over above $load_limit, $scan_total scan inputs among the loads"
+      "[dict size $bits] bits of $registers from $from, at most $worst loads ($worst_name), $over above $load_limit, $scan_total scan inputs among the loads"
   }
+
+  # BANK SELECT
+  # The bank select changes on SWAP rather than APPLY and has no copies, so its main-path
+  # registers are listed without the load limit.
+  set bank ""
+  foreach inst [$block getInsts] {
+    if {[clean_name [$inst getName]] eq "u_command.bank_q"} { set bank $inst }
+  }
+  if {$bank eq ""} { error "no bank select u_command.bank_q" }
+  foreach inst [settings_copies $bank] {
+    set name [clean_name [$inst getName]]
+    lassign [clone_loads $inst] loads scan repeaters
+    lappend bit_lines [format "%-8s %5d %4d %9d  %s" bank $loads $scan $repeaters $name]
+    set line "NOTE bank: $name has $loads loads, $scan of them scan inputs, loaded from u_command.bank_q with no limit applied"
+    puts $line
+    lappend lines $line
+  }
+
+  lappend lines "" {*}$group_lines "" {*}$bit_lines
 }
 
 # RUN

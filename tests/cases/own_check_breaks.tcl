@@ -3,6 +3,7 @@
 set breaks {
   latency      stage_report  latency
   clone_merge  clone_report  clones_slew
+  floor_source clone_report  clones_floor
   slvt         own_checks    slvt_share
   die          own_checks    outline
   core         own_checks    aspect
@@ -72,6 +73,12 @@ switch $break {
         $iterm disconnect
         $iterm connect $to
       }
+    }
+  }
+  floor_source {
+    # The floor copies of both lanes lose their D inputs, so the floor shadow loads no copy.
+    foreach name [array names instance_of {u_main_path.g_lane*.u_shaper.floor_copy*}] {
+      [$instance_of($name) findITerm D] disconnect
     }
   }
   slvt {

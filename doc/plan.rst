@@ -323,21 +323,38 @@ a clone (counted through buffers to the last gate input). The sets are the
 Farrow fraction (16 bits to six multipliers), the halfband coefficients
 (eight of 18 bits to their multipliers), the slew steps and their derived
 sums, the delay tap (decoded to one-hot in its copy) and the Farrow tap
-select. The number of clones of each set is a parameter of the RTL, set
-from the clone report on the routed database, which counts a clone's scan
-input as one of its loads:
+select. ``GAIN`` and ``FLOOR`` have a single copy (``FLOOR`` one for each
+lane) and no clones. The number of clones of each set is a parameter of the
+RTL, set from the clone report on the routed database, which counts a
+clone's scan input as one of its loads:
 
-=========================  ======  ==========================================
-Set                        Clones  Consumers
-=========================  ======  ==========================================
-Farrow fraction            24      six Horner multipliers, held as radix-4
-                                   Booth digits
-Halfband coefficients      4       eight multipliers, one 5-bit group of the
-                                   pre-added pair for each clone
-Slew steps and sums        2       each of the two slew stages
-Delay tap (one-hot)        5       the 33 bits of the tap multiplexer
-Farrow shift               14      the 80 bits of the window multiplexer
-=========================  ======  ==========================================
+=========================  ==========  ======================================
+Set                        Copies      Consumers
+=========================  ==========  ======================================
+Farrow fraction            24          six Horner multipliers, held as
+                                       radix-4 Booth digits
+Halfband coefficients      4           eight multipliers, one 5-bit group of
+                                       the pre-added pair for each clone
+Slew steps and sums        2           each of the two slew stages
+Delay tap (one-hot)        5           the 33 bits of the tap multiplexer
+Farrow shift               14          the 80 bits of the window multiplexer
+Gain                       1           the gain multiplier
+Floor                      1 a lane    the floor compare and select
+=========================  ==========  ======================================
+
+The clone report holds every copy to the same limit. It finds the copies
+without a list of names. It takes the shadow registers of the command unit
+and follows each one through logic to the main-path registers that it
+loads, so a copy added to the RTL is checked without a change to the
+report. The bank select registers of the table wrappers are listed with
+their loads but not held to the limit, because the bank changes by command
+and has no copies.
+
+On the routed database of run F (commit 6aefb24) the five clone sets keep
+the limit, with 15 loads at most, and the ``FLOOR`` copies have 5 at most.
+The ``GAIN`` copy does not. Its bit 2 has 40 loads and four of its bits
+have more than 16, so the gain multiplier needs clones. That is an RTL
+change after the freeze and is open. The bank selects have 34 loads each.
 
 Memories
 --------
@@ -408,6 +425,30 @@ and ``test_mode`` are high, both clocks run at 100 MHz from the tester and
 the 16 chains shift. Capture is timed as ``func``. Each chain stays within
 one clock domain, so shift needs no lockup latch.
 
+The chains of run F (commit 6aefb24), traced on its routed database from
+each ``scan_in`` pin to its ``scan_out`` pin by ``flow/scan_report.tcl``:
+
+=========  ========  ==================  ========================
+Chains     Clock     Flip-flops a chain  Synchronizer flip-flops
+=========  ========  ==================  ========================
+0 to 14    ``clk``   420                 7 on chain 6, 1 on
+                                         chain 7
+15         ``pclk``  328                 10
+=========  ========  ==================  ========================
+
+All 6,628 flip-flops are on a chain. The synchronizer flip-flops stay on
+the chains as well. The pattern ``sync_pattern`` of the flow settings only
+keeps them from the last place of a chain. The clocked cells on no chain
+are not scan cells:
+
+==================  =====  ===============================================
+Cell                Count  Reason
+==================  =====  ===============================================
+SRAM macro          6      the macros' storage has no scan access
+Clock-gate latch    38     the latch inside each ICG cell, whose test
+                           enable is tied to ``scan_en``
+==================  =====  ===============================================
+
 ``rst_n`` resets the ``clk`` domain and ``preset_n`` the ``pclk`` domain.
 Both are active low and asynchronous at the pin, and each is synchronized
 by two flip-flops in its own domain. ASAP7 scan flip-flops have no
@@ -470,6 +511,27 @@ across its M4 supply stripes. The drop limit is 3% of 0.63 V, 18.9 mV a
 rail at the slow corner, fed from the M9 pins, with 3 mW for each
 ``fakeram7_256x32`` and 4 mW for each ``fakeram_256x64``.
 
+Sign-off adds these stated figures to whatever the macros' own Liberty
+gives, and that Liberty already gives each macro about 3.1 mW. Power and
+IR drop therefore count the SRAMs above their stated figures, so both are
+pessimistic. The split of run F (commit 6aefb24, the workload at SS, from
+the sign-off's power report) is:
+
+==============================  ========
+Part                            Power
+==============================  ========
+Sequential cells                1.37 mW
+Combinational cells             2.37 mW
+Clock tree                      0.85 mW
+SRAMs, from their Liberty       18.64 mW
+SRAMs, stated figures added     20.00 mW
+Total                           43.23 mW
+==============================  ========
+
+The drop of run F (2.91% on ``VSS``) was computed from the same 43.2 mW.
+With the stated figures alone the block would draw about 24.6 mW. The
+limit and the analysis settings stay as they are.
+
 Clock tree
 ~~~~~~~~~~
 
@@ -479,6 +541,14 @@ few and large (one per unit section and per enable group). The SRAM clock
 pins join the register tree after it is built. The aims are a skew within
 30 ps and an insertion delay within 300 ps at the slow corner. ``pclk`` has
 a small local tree in the APB block.
+
+The timer's own skew figure is much larger (206.6 ps on ``clk`` at SS in
+run F), because its worst pair is the clock-gating check of the main path's
+gate ``u_path_gate``. Its enable is launched by the register
+``path_enable_q`` at a leaf of the tree (clock arrival 223.5 ps) and
+checked at the gate's own clock pin near the root (38.8 ps). Between registers the arrivals of run F spread
+by 24.4 ps mid to mid and by 52.8 ps from the latest late to the earliest
+early arrival, so no register pair sees a skew of that size.
 
 RTL freeze
 ----------

@@ -266,6 +266,8 @@ may connect to. The top grid joins the block on M9:
   highest layer. The block's drop of run F,
   2.91% on ``VSS`` (18.3 mV against the 3% limit of 18.9 mV), was judged
   that way, so any drop in the top's grid up to the pins comes on top of it.
+  That drop counts the SRAMs above their stated figures (see Estimates
+  below), so it is pessimistic.
 * Lay no other M8 or M9 across the block.
 
 M7 reservation
@@ -323,8 +325,13 @@ Figures that rest on it are estimates:
   and 443.5 ps out of them at SS, hold 16.3 ps into and 175.0 ps out of
   them at FF (``fethiye_et_func_timing.rpt``),
 * the SRAMs' clock offsets from the register mean in the clock report,
-* the block's power, 43.2 mW at SS of which 38.6 mW is SRAM, and its drop
-  of 2.91% (run F), which take the stated 3 and 4 mW for each SRAM.
+* the block's power, 43.2 mW at SS on the workload, and its drop of 2.91%
+  (run F, commit 6aefb24). Sign-off takes each SRAM at the power of its
+  Liberty (18.6 mW for the six) and adds the stated 3 and 4 mW (20.0 mW),
+  so both figures count the SRAMs above their stated figures and are
+  pessimistic. The standard cells take 4.6 mW of the total (1.4 mW
+  sequential, 2.4 mW combinational and 0.8 mW clock tree). With the stated
+  figures alone the block would draw about 24.6 mW.
 
 The port arcs of the models are not estimates. No timed path joins a port
 and an SRAM in either mode (``fethiye_et_func_timing.rpt`` and

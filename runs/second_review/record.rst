@@ -108,6 +108,45 @@ differs in a few cells. Setup lost 12.5 ps at the Farrow's rounding stage
 (stage 23, +18.4 ps in the stage report) and stays positive, so no ECO
 followed.
 
+Later reports on run F's database
+---------------------------------
+
+These reports were made after sign-off from run F's routed database
+(``build/route/fethiye_et.odb``, commit 6aefb24) with later versions of the
+scripts. The flow was not run again.
+
+* ``clone_settings.txt`` holds the verdicts and the table of registers of
+  ``flow/clone_report.tcl``, now widened to every setting copy of the main
+  path. The lines for each bit are left out. The five clone sets read as in
+  ``clone_summary.txt``, which the earlier script wrote at sign-off, but
+  the single ``GAIN`` copy fails with up to 40 loads against 16:
+
+  .. code-block:: text
+
+     FAIL clones_gain: 16 bits of gain_copy from u_command.gain, at most 40
+          loads (u_main_path.u_gain.gain_copy[2]), 4 above 16
+
+* ``clock_report.txt`` was written again by ``flow/clock_report.tcl``. Its
+  figures are unchanged, and it now names the launch and capture pins
+  behind the timer's skew, which is a clock-gate enable check in each
+  clock and corner.
+* ``scan_report.txt`` is the chain report of ``flow/scan_report.tcl``.
+* ``placement.png`` is the placement view drawn by ``flow/picture.tcl``
+  from the routed DEF, with the units coloured, the SRAMs named and the
+  pin clusters marked along the edges. The routed view stays in
+  ``layout.png``, and the routed view that the same command writes beside
+  the placement view was not kept. The command was:
+
+  .. code-block:: text
+
+     PICTURE_DEF=build/route/fethiye_et.def PICTURE_PNG=runs/second_review/placement.png \
+       env QT_QPA_PLATFORM=offscreen openroad -no_splash -threads 2 -exit flow/picture.tcl
+
+The power split in the specification (section Power grid) is read from
+run F's sign-off power report and was not computed again. The clock
+report has no verdict of its own, and only its failure on a missing
+database was seen. The picture was checked by eye.
+
 Not shown
 ---------
 

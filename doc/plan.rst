@@ -220,8 +220,9 @@ Stage  Unit                             Register contents
 1      CORDIC                           fold to the first octant, guard bits
 2-6    CORDIC                           micro-rotations 0-1, 2-3, 4-5, 6-7, 8-9
                                         (stage 6 also rounds to m)
-7      Gain                             product m * G
-8      Gain                             g, rounded
+7      Gain                             three partial products of m * G, one
+                                        for each gain clone
+8      Gain                             g, summed and rounded
 9      Halfband                         pre-added tap pairs
 10     Halfband                         eight products, each as two halves
                                         (one per coefficient clone group)
@@ -322,10 +323,10 @@ so each set has register clones beside its consumers, with at most 16 loads
 a clone (counted through buffers to the last gate input). The sets are the
 Farrow fraction (16 bits to six multipliers), the halfband coefficients
 (eight of 18 bits to their multipliers), the slew steps and their derived
-sums, the delay tap (decoded to one-hot in its copy) and the Farrow tap
-select. ``GAIN`` and ``FLOOR`` have a single copy (``FLOOR`` one for each
-lane) and no clones. The number of clones of each set is a parameter of the
-RTL, set from the clone report on the routed database, which counts a
+sums, the delay tap (decoded to one-hot in its copy), the Farrow tap
+select, the gain, the floor and the table bank select. ``FLOOR`` has a
+single copy for each lane. The number of clones of each set is a
+parameter of the RTL, set from the clone report on the routed database, which counts a
 clone's scan input as one of its loads:
 
 =========================  ==========  ======================================
@@ -338,23 +339,25 @@ Halfband coefficients      4           eight multipliers, one 5-bit group of
 Slew steps and sums        2           each of the two slew stages
 Delay tap (one-hot)        5           the 33 bits of the tap multiplexer
 Farrow shift               14          the 80 bits of the window multiplexer
-Gain                       1           the gain multiplier
+Gain                       3           the gain multiplier, one 6-bit group
+                                       of the magnitude for each clone
 Floor                      1 a lane    the floor compare and select
+Table bank select          3 a lane    the 32-bit read data multiplexer,
+                                       11 bits for each clone
 =========================  ==========  ======================================
 
 The clone report holds every copy to the same limit. It finds the copies
 without a list of names. It takes the shadow registers of the command unit
 and follows each one through logic to the main-path registers that it
 loads, so a copy added to the RTL is checked without a change to the
-report. The bank select registers of the table wrappers are listed with
-their loads but not held to the limit, because the bank changes by command
-and has no copies.
+report. The bank select registers of the table wrappers follow the bank
+setting and are held to the same limit.
 
-On the routed database of run F (commit 6aefb24) the five clone sets keep
-the limit, with 15 loads at most, and the ``FLOOR`` copies have 5 at most.
-The ``GAIN`` copy does not. Its bit 2 has 40 loads and four of its bits
-have more than 16, so the gain multiplier needs clones. That is an RTL
-change after the freeze and is open. The bank selects have 34 loads each.
+On the routed database of run F (commit 6aefb24) the five clone sets then
+in the RTL kept the limit, with 15 loads at most, and the ``FLOOR`` copies
+had 5 at most. The single ``GAIN`` copy did not (its bit 2 had 40 loads and
+four of its bits more than 16), and each bank select had 34 loads. The gain
+and the bank select therefore took three clones each.
 
 Memories
 --------
@@ -559,9 +562,12 @@ RTL freeze
 The RTL is frozen at ``LAGS`` = 10, after the first whole sign-off runs
 (recorded in the runs folder under first_pass). The outline above is fixed
 with it. From here an RTL change needs a reason from a report, a review or
-a failing test. Two have been made since. The clone report of the first
+a failing test. Three have been made since. The clone report of the first
 complete run found fraction, coefficient and shift clone bits with 17 or
 18 loads, so those sets took 24, 4 and 14 clones. Then a directed test of
 burst edges showed the first valid sample of each burst marked invalid
 with no window shift, and ``env_valid`` took the rule given under Farrow
-interpolator.
+interpolator. Last, the clone report widened to every setting copy found
+the gain copy and the table bank selects above 16 loads, so each took
+three clones. The gain product is now formed as three partial products in
+stage 7 and summed in stage 8, which leaves the latency at 26.

@@ -4,7 +4,9 @@ module et_main_path #(
   parameter int CLONES_SLEW     = 2,
   parameter int CLONES_TAP      = 5,
   parameter int CLONES_SHIFT    = 14,
-  parameter int CLONES_FRACTION = 24
+  parameter int CLONES_FRACTION = 24,
+  parameter int CLONES_GAIN     = 3,
+  parameter int CLONES_BANK     = 3
 ) (
   input  logic               clk,
   input  logic               clk_path,
@@ -76,7 +78,9 @@ module et_main_path #(
   logic        live_8;
   logic [16:0] sample_8;
 
-  et_gain u_gain (
+  et_gain #(
+    .CLONES (CLONES_GAIN)
+  ) u_gain (
     .clk          (clk),
     .clk_path     (clk_path),
     .reset        (reset),
@@ -209,7 +213,9 @@ module et_main_path #(
   end
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
-    et_shaper u_shaper (
+    et_shaper #(
+      .CLONES_BANK (CLONES_BANK)
+    ) u_shaper (
       .clk          (clk),
       .clk_path     (clk_path),
       .reset        (reset),

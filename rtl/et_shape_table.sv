@@ -1,5 +1,7 @@
 // Shaping table of one lane, two banks on the free clock.
-module et_shape_table (
+module et_shape_table #(
+  parameter int CLONES = 3                 // clones of the bank select
+) (
   input  logic        clk,
   input  logic        reset,
   input  logic        bank,                // active bank
@@ -17,14 +19,19 @@ module et_shape_table (
 
   // BANK SELECT
   // Registered beside the macro address, so that a swap between two reads
-  // never returns a word from a bank that was not read.
-  logic read_bank;
+  // never returns a word from a bank that was not read. Each clone selects
+  // one group of read data bits, which keeps every copy within 16 loads.
+  localparam int GROUP = (32 + CLONES - 1) / CLONES;
+
+  logic read_bank [CLONES];
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      read_bank <= 1'b0;
-    end else begin
-      read_bank <= bank;
+    for (int k = 0; k < CLONES; k++) begin
+      if (reset) begin
+        read_bank[k] <= 1'b0;
+      end else begin
+        read_bank[k] <= bank;
+      end
     end
   end
 
@@ -52,7 +59,12 @@ module et_shape_table (
     );
   end
 
-  assign read_word   = bank_word[read_bank];
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      read_word[i] = bank_word[read_bank[i / GROUP]][i];
+    end
+  end
+
   assign access_word = bank_word[access_bank];
 
 endmodule

@@ -1,5 +1,7 @@
 // Shaping of one lane by table lookup, interpolation and trough floor.
-module et_shaper (
+module et_shaper #(
+  parameter int CLONES_BANK = 3            // clones of the table's bank select
+) (
   input  logic               clk,
   input  logic               clk_path,
   input  logic               reset,
@@ -54,7 +56,9 @@ module et_shaper (
   assign above    = !negative && in_sample[20:16] != 5'd0;
   assign clamped  = negative ? 16'd0 : (above ? 16'hFFFF : in_sample[15:0]);
 
-  et_shape_table u_table (
+  et_shape_table #(
+    .CLONES (CLONES_BANK)
+  ) u_table (
     .clk          (clk),
     .reset        (reset),
     .bank         (bank),

@@ -38,11 +38,16 @@ set core_target [expr {($cell_area + $macro_area) / $target_utilization}]
 set margin_sum [expr {2 * $core_margin * ($aspect_ratio + 1)}]
 set die_height_target [expr {($margin_sum + sqrt($margin_sum ** 2 - 4 * $aspect_ratio * (4 * $core_margin ** 2 - $core_target))) / (2 * $aspect_ratio)}]
 set core_height [expr {round(($die_height_target - 2 * $core_margin) / $row_height) * $row_height}]
-set die_height [expr {$core_height + 2 * $core_margin}]
-set die_width [expr {$aspect_ratio * $die_height}]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, %.2f um high for %.0f%%" \
+  $cell_area $macro_area [expr {$core_height + 2 * $core_margin}] [expr {100.0 * $target_utilization}]]
+
+# The outline was fixed at RTL freeze and stays, so later netlist changes move the utilization
+# instead. The floorplan check holds it within a point of the target.
+lassign $frozen_outline die_width die_height
 set core_width [expr {$die_width - 2 * $core_margin}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, utilization %.2f%%" \
-  $cell_area $macro_area $core_width $core_height [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+set core_height [expr {$die_height - 2 * $core_margin}]
+puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um, utilization %.2f%%" \
+  $die_width $die_height $core_width $core_height [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \

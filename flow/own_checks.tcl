@@ -119,7 +119,7 @@ proc box_text {box} {
 }
 
 proc check_outline {} {
-  global floorplan_def aspect_ratio target_utilization
+  global floorplan_def aspect_ratio target_utilization frozen_outline
   set block [ord::get_db_block]
   set die_rect [$block getDieArea]
   set core_rect [$block getCoreArea]
@@ -135,8 +135,13 @@ proc check_outline {} {
   set problems {}
   if {$die ne $planned_die} { lappend problems "die [box_text $die] against [box_text $planned_die]" }
   if {$core ne $planned_core} { lappend problems "core [box_text $core] against [box_text $planned_core]" }
+  set dbu [$block getDbUnitsPerMicron]
+  lassign $frozen_outline frozen_width frozen_height
+  if {[$die_rect xMin] != 0 || [$die_rect yMin] != 0 || [$die_rect dx] != round($frozen_width * $dbu) || [$die_rect dy] != round($frozen_height * $dbu)} {
+    lappend problems "die [box_text $die] against the frozen $frozen_width x $frozen_height um"
+  }
   verdict outline [expr {![llength $problems]}] \
-    [expr {[llength $problems] ? [join $problems ", "] : "die and core as in $floorplan_def"}]
+    [expr {[llength $problems] ? [join $problems ", "] : "die and core as in $floorplan_def, die as frozen"}]
 
   # Plain flops count at the area of their scan twins, as at the floorplan.
   set db [ord::get_db]

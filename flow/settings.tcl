@@ -28,6 +28,7 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* D
 # FLOORPLAN
 set site asap7sc7p5t
 set target_utilization 0.54
+set frozen_outline {193.86 96.93}    ;# die width and height fixed at RTL freeze, um
 set aspect_ratio 2.0                  ;# width over height
 set core_margin 1.08
 set row_height 0.27

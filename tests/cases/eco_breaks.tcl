@@ -1,0 +1,74 @@
+# Each break spoils a copy of the routed database. The ECO stage must stop on it with the message
+# that begins with the word in the second column.
+set breaks {
+  short    extraction
+  frozen   timing
+  blocked  router
+  walled   overflow
+}
+
+if {[info exists ::env(BREAK_LIST)]} {
+  foreach {name message} $breaks { puts "break $name $message" }
+  exit 0
+}
+
+set break $::env(BREAK)
+read_db $::env(BREAK_SOURCE)
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+
+# The flop whose scan input had the least hold slack at FF on run F's routed database.
+set endpoint_name {u_align.u_correlator.product[165]$_DFF_P_}
+set endpoint [$block findInst $endpoint_name]
+if {$endpoint eq "NULL"} { error "no instance $endpoint_name" }
+
+proc first_segment {net layer_name} {
+  set shapes [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $shapes begin [$net getWire]
+  while {[$shapes next $shape]} {
+    if {![$shape isVia] && [[$shape getTechLayer] getName] eq $layer_name} {
+      return [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  error "[$net getName] has no $layer_name wire"
+}
+
+# Obstructions on the given layers over the endpoint and a margin in microns around it.
+proc close_layers {layer_names margin} {
+  global block tech dbu endpoint
+  set box [$endpoint getBBox]
+  set margin [expr {round($margin * $dbu)}]
+  foreach layer_name $layer_names {
+    odb::dbObstruction_create $block [$tech findLayer $layer_name] [expr {[$box xMin] - $margin}] \
+      [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
+  }
+}
+
+switch $break {
+  short {
+    # The clock net of the endpoint gets a copy of an M2 piece of its data net.
+    set data [[$endpoint findITerm D] getNet]
+    set clock [[$endpoint findITerm CLK] getNet]
+    set swire [odb::dbSWire_create $clock ROUTED]
+    odb::dbSBox_create $swire [$tech findLayer M2] {*}[first_segment $data M2] STRIPE
+  }
+  frozen {
+    # Every cell and net is dont-touch, so the repair can change nothing and hold at FF stays
+    # under its margin.
+    foreach inst [$block getInsts] { $inst setDoNotTouch 1 }
+    foreach net [$block getNets] { $net setDoNotTouch 1 }
+  }
+  blocked {
+    # The endpoint and the cells beside it are closed from M2 to M4, so the router cannot reach
+    # their pins.
+    close_layers {M2 M3 M4} 0.27
+  }
+  walled {
+    # A 10 um square without any routing layer leaves the incremental global route no way out.
+    close_layers {M2 M3 M4 M5 M6 M7} 5
+  }
+  default { error "no break $break" }
+}
+write_db $::env(BREAK_DB)

@@ -84,6 +84,11 @@ CTS_ARGS = -max_skew 20
 TIMING_INPUTS = flow/corners.tcl flow/reports.tcl flow/settings.tcl constraints/fethiye_et_func.sdc constraints/fethiye_et_common.sdc
 CTS_INPUTS = $(BUILD)/place/$(TOP).odb flow/cts.tcl $(TIMING_INPUTS)
 ROUTE_INPUTS = $(BUILD)/cts/$(TOP).odb flow/route.tcl $(TIMING_INPUTS)
+# laypnr's hold repair also pads ends that already meet the margin. On run F's routed database
+# that took 748 buffers and 253 resized cells for 7 ends under 10 ps, against 6 buffers and one
+# resized cell with -hold_missed_only, so the ECO repairs only the ends that miss.
+ECO_HOLD_ARGS = -hold_missed_only
+ECO_INPUTS = $(BUILD)/route/$(TOP).odb flow/eco.tcl $(TIMING_INPUTS)
 
 $(BUILD)/floorplan/inputs.sha256: $(SYNTH_NETLIST) FORCE
 	$(call stamp,$(FLOORPLAN_INPUTS),$(PNR_VERSION))
@@ -97,6 +102,8 @@ $(BUILD)/cts/inputs.sha256: $(BUILD)/place/$(TOP).odb FORCE
 	$(call stamp,$(CTS_INPUTS),$(PNR_VERSION) $(CTS_ARGS))
 $(BUILD)/route/inputs.sha256: $(BUILD)/cts/$(TOP).odb FORCE
 	$(call stamp,$(ROUTE_INPUTS),$(PNR_VERSION))
+$(BUILD)/eco/inputs.sha256: $(BUILD)/route/$(TOP).odb FORCE
+	$(call stamp,$(ECO_INPUTS),$(PNR_VERSION) $(ECO_HOLD_ARGS))
 
 $(BUILD)/floorplan/$(TOP).odb: $(BUILD)/floorplan/inputs.sha256
 	$(call layout_stage,floorplan,floorplan)
@@ -111,6 +118,9 @@ $(BUILD)/cts/$(TOP).odb: $(BUILD)/cts/inputs.sha256
 $(BUILD)/cts/$(TOP).odb: FLOW_ENV += CTS_ARGS="$(CTS_ARGS)"
 $(BUILD)/route/$(TOP).odb: $(BUILD)/route/inputs.sha256
 	$(call layout_stage,route,route)
+$(BUILD)/eco/$(TOP).odb: $(BUILD)/eco/inputs.sha256
+	$(call layout_stage,eco,eco)
+$(BUILD)/eco/$(TOP).odb: FLOW_ENV += ECO_HOLD_ARGS="$(ECO_HOLD_ARGS)"
 
 define layout_stage
 	@start=$$(date +%s); \
@@ -149,6 +159,33 @@ check-fails: $(BUILD)/floorplan/$(TOP).odb $(BUILD)/place/$(TOP).odb
 	    echo "FAIL $$name: exit $$result, $$expected not reported"; status=1; \
 	  fi; \
 	done < $(BUILD)/breaks/list; exit $$status
+
+# The ECO stage must stop on each broken copy of the routed database, and on a missing one, with
+# the message that the break names. Databases are deleted once their run is checked, since each
+# is as large as the routed one.
+ECO_BREAK_DIR = $(BUILD)/eco_breaks
+
+eco-fails: $(BUILD)/route/$(TOP).odb
+	@mkdir -p $(ECO_BREAK_DIR)
+	@BREAK_LIST=1 $(PNR) tests/cases/eco_breaks.tcl 2>&1 | grep '^break ' > $(ECO_BREAK_DIR)/list || true
+	@test -s $(ECO_BREAK_DIR)/list || { echo "FAIL eco-fails: no breaks listed"; exit 1; }
+	@echo "break no_database no" >> $(ECO_BREAK_DIR)/list
+	@status=0; while read -r word name expected; do \
+	  source=$(ECO_BREAK_DIR)/$$name.odb; \
+	  if [ $$name != no_database ]; then \
+	    BREAK=$$name BREAK_SOURCE=$(BUILD)/route/$(TOP).odb BREAK_DB=$$source \
+	      $(PNR) tests/cases/eco_breaks.tcl > $(ECO_BREAK_DIR)/$$name.log 2>&1 \
+	      || { echo "FAIL $$name: the break did not apply"; status=1; continue; }; \
+	  fi; \
+	  ECO_SOURCE_DB=$$source ECO_DIR=$(ECO_BREAK_DIR)/$$name ECO_HOLD_ARGS="$(ECO_HOLD_ARGS)" $(FLOW_ENV) \
+	    $(PNR) flow/eco.tcl > $(ECO_BREAK_DIR)/$$name.eco 2>&1; result=$$?; \
+	  if [ $$result -ne 0 ] && grep -q "eco: $$expected " $(ECO_BREAK_DIR)/$$name.eco; then \
+	    echo "PASS $$name: $$(grep -o "eco: $$expected .*" $(ECO_BREAK_DIR)/$$name.eco | head -1 | cut -c1-110)"; \
+	  else \
+	    echo "FAIL $$name: exit $$result, no message eco: $$expected"; status=1; \
+	  fi; \
+	  rm -f $$source $(ECO_BREAK_DIR)/$$name/*.odb $(ECO_BREAK_DIR)/$$name/*.def $(ECO_BREAK_DIR)/$$name/*.spef; \
+	done < $(ECO_BREAK_DIR)/list; exit $$status
 
 # PICTURES
 $(BUILD)/%/layout.png: $(BUILD)/%/$(TOP).odb flow/picture.tcl

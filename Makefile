@@ -6,7 +6,7 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).synth.v
 RTL_FILES ?= $(shell test -f $(DESIGN_JSON) && python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
 .DELETE_ON_ERROR:
-.PHONY: equiv-place synth equiv sim floorplan pdn scan place cts route gds signoff check check-fails picture early ci FORCE
+.PHONY: equiv-place synth equiv sim floorplan pdn scan place cts route eco gds signoff check check-fails eco-fails picture early ci FORCE
 
 # STAGES
 synth: $(SYNTH_NETLIST)
@@ -16,6 +16,7 @@ scan: $(BUILD)/scan/$(TOP).odb
 place: $(BUILD)/place/$(TOP).odb
 cts: $(BUILD)/cts/$(TOP).odb $(BUILD)/cts/clock.rpt
 route: $(BUILD)/route/$(TOP).odb $(BUILD)/route/clock.rpt
+eco: $(BUILD)/eco/$(TOP).odb $(BUILD)/eco/clock.rpt
 gds: $(BUILD)/final/$(TOP).gds
 picture: $(BUILD)/floorplan/layout.png $(BUILD)/place/layout.png
 
@@ -42,11 +43,11 @@ ci:
 
 # The configuration names build/final, so sign-off runs on the default build folder alone.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv. The project's own scripts follow: stage and clone reports, SLVT, outline and M7 on the
-# routed database, the clock report, the scan shift, the hand-off views and the four-state reset simulation.
+# ECO database, its clock report, the scan shift, the hand-off views and the four-state reset simulation.
 signoff: $(BUILD)/final/$(TOP).gds
 	test "$(BUILD)" = build || { echo "FAIL signoff: signoff/$(TOP).toml reads build/final, run it with BUILD=build"; exit 1; }
 	status=0; signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k own-checks own-checks-fail $(BUILD)/route/clock.rpt scan-sim views || status=1; \
+	$(MAKE) -k own-checks own-checks-fail $(BUILD)/eco/clock.rpt scan-sim views || status=1; \
 	tools/run_reset_x.sh || status=1; \
 	exit $$status
 
@@ -61,19 +62,19 @@ endef
 include tools/tools.mk
 
 # GDS
-# The final database and DEF are the routed ones. The merge reads the DEF with the kit's cell
-# layouts and reruns only when they, the DEF or the script change.
+# The final database and DEF are those of the ECO stage, which follows routing. The merge reads
+# the DEF with the kit's cell layouts and reruns only when they, the DEF or the script change.
 PYTHON_EXE ?= python3
 KLAYOUT_VERSION = $(shell $(PYTHON_EXE) -c 'import klayout; print("klayout", klayout.__version__)')
 CELL_GDS = $(wildcard $(or $(PLATFORM_DIR),$(FLOW_HOME)/platforms/asap7)/gds/*.gds)
-GDS_INPUTS = $(BUILD)/route/$(TOP).odb $(BUILD)/route/$(TOP).def flow/gds.py flow/settings.tcl $(CELL_GDS)
+GDS_INPUTS = $(BUILD)/eco/$(TOP).odb $(BUILD)/eco/$(TOP).def flow/gds.py flow/settings.tcl $(CELL_GDS)
 
-$(BUILD)/final/inputs.sha256: $(BUILD)/route/$(TOP).odb FORCE
+$(BUILD)/final/inputs.sha256: $(BUILD)/eco/$(TOP).odb FORCE
 	$(call stamp,$(GDS_INPUTS),$(KLAYOUT_VERSION))
 
 $(BUILD)/final/$(TOP).gds: $(BUILD)/final/inputs.sha256
 	@start=$$(date +%s); \
-	cp $(BUILD)/route/$(TOP).odb $(BUILD)/route/$(TOP).def $(BUILD)/final/ && \
+	cp $(BUILD)/eco/$(TOP).odb $(BUILD)/eco/$(TOP).def $(BUILD)/final/ && \
 	$(PYTHON_EXE) flow/gds.py --def $(BUILD)/final/$(TOP).def --out $@ > $(BUILD)/final/gds.log 2>&1 \
 	  || { tail -20 $(BUILD)/final/gds.log; exit 1; }; \
 	grep '^gds:' $(BUILD)/final/gds.log; \

@@ -1,9 +1,9 @@
 # OWN CHECKS
 # Stage timing and latency, clone loads, threshold mix, outline and the M7 reservation, read from
-# a routed database. OWN_CHECK_BUILD names the build folder that holds it, for example
-# OWN_CHECK_BUILD=build/route_dev, and the reports go to OWN_CHECK_DIR.
+# the ECO stage's database, which the GDS is made from. OWN_CHECK_BUILD names the build folder
+# that holds it, for example OWN_CHECK_BUILD=build/route_dev, and the reports go to OWN_CHECK_DIR.
 OWN_CHECK_BUILD ?= $(BUILD)
-OWN_CHECK_DB = $(OWN_CHECK_BUILD)/route/$(TOP).odb
+OWN_CHECK_DB = $(OWN_CHECK_BUILD)/eco/$(TOP).odb
 OWN_CHECK_FLOORPLAN = $(OWN_CHECK_BUILD)/floorplan/$(TOP).def
 OWN_CHECK_DIR ?= $(BUILD)/owncheck
 OWN_BREAK_DIR = $(OWN_CHECK_DIR)/breaks

@@ -5,30 +5,32 @@ One row per run that decided something. Setup figures are at the slow corner
 (SS, 0.63 V, 100 C) with 5% derates and 27 ps of uncertainty, on ideal clocks
 before the clock tree, unless the stage says otherwise.
 
-=============  =====  ==========  =========  ========  ====  ========  ===  ============  ======================================
-Run            LAGS   Stage       WNS (ps)   TNS (ns)  Hold  Overflow  DRC  Placed cells  Notes
-=============  =====  ==========  =========  ========  ====  ========  ===  ============  ======================================
-first_synth    8      placement   -171       -1.25     -     -         -    36,265        adder cells, no timing repair
-adders         16     placement   -315       -7.96     -     -         -    not counted   adder cells, no timing repair
-no_adders      16     placement   -204       -3.42     -     -         -    not counted   adder cells barred, no timing repair
-repair         16     placement   -130       -1.76     -     -         -    51,976        adder cells barred, setup repair
-lags12         12     placement   0          0         -     -         -    47,479        as ``repair``
-lags14         14     placement   0          0         -     -         -    49,410        as ``repair``, 16-load clones
-trial          15     placement   0          0         -     -         -    50,308        see ``trial/record.rst``
-clones         15     placement   -24        -0.07     -     -         -    51,854        16-load clone counts
-route_l12      12     route       +38.1      0         +7.9  0         0    51,360        routed cells, as ``clones``
-route_l11      11     route       +19.8      0         +6.9  0         0    50,607        as ``route_l12``
-route_l10      10     route       +14.4      0         +7.2  0         0    49,571        chosen ``LAGS``
-signoff_a      10     sign-off    -          -         -     -         -    -             stopped, ``first_pass``
-signoff_b      10     sign-off    +22.2      0         +8.4  0         0    49,571        ``first_pass/record.rst``
-signoff_c      10     sign-off    +29.7      0         +9.1  0         0    49,236        drop fixed, clone miss
-signoff_e      10     sign-off    +35.2      0         +9.3  0         0    50,743        SIGNOFF PASS
-signoff_f      10     sign-off    +22.7      0         +8.8  0         0    49,930        SIGNOFF PASS, ``second_review``
-=============  =====  ==========  =========  ========  ====  ========  ===  ============  ======================================
+=============  =====  ==========  =========  ========  =====  ========  ===  ============  ======================================
+Run            LAGS   Stage       WNS (ps)   TNS (ns)  Hold   Overflow  DRC  Placed cells  Notes
+=============  =====  ==========  =========  ========  =====  ========  ===  ============  ======================================
+first_synth    8      placement   -171       -1.25     -      -         -    36,265        adder cells, no timing repair
+adders         16     placement   -315       -7.96     -      -         -    not counted   adder cells, no timing repair
+no_adders      16     placement   -204       -3.42     -      -         -    not counted   adder cells barred, no timing repair
+repair         16     placement   -130       -1.76     -      -         -    51,976        adder cells barred, setup repair
+lags12         12     placement   0          0         -      -         -    47,479        as ``repair``
+lags14         14     placement   0          0         -      -         -    49,410        as ``repair``, 16-load clones
+trial          15     placement   0          0         -      -         -    50,308        see ``trial/record.rst``
+clones         15     placement   -24        -0.07     -      -         -    51,854        16-load clone counts
+route_l12      12     route       +38.1      0         +7.9   0         0    51,360        routed cells, as ``clones``
+route_l11      11     route       +19.8      0         +6.9   0         0    50,607        as ``route_l12``
+route_l10      10     route       +14.4      0         +7.2   0         0    49,571        chosen ``LAGS``
+signoff_a      10     sign-off    -          -         -      -         -    -             stopped, ``first_pass``
+signoff_b      10     sign-off    +22.2      0         +8.4   0         0    49,571        ``first_pass/record.rst``
+signoff_c      10     sign-off    +29.7      0         +9.1   0         0    49,236        drop fixed, clone miss
+signoff_e      10     sign-off    +35.2      0         +9.3   0         0    50,743        SIGNOFF PASS
+signoff_f      10     sign-off    +22.7      0         +8.8   0         0    49,930        SIGNOFF PASS, ``second_review``
+eco_f          10     ECO         +18.4      0         +10.1  0         0    49,920        run F routed, ``eco/record.rst``
+=============  =====  ==========  =========  ========  =====  ========  ===  ============  ======================================
 
 Route rows give the flow's own figures after detailed routing (setup at SS,
-hold at FF, router violations). Sign-off rows give the sign-off command's
-worst setup and hold over modes and corners, with extracted parasitics.
+hold at FF, router violations), and the ECO row gives them after the ECO
+stage. Sign-off rows give the sign-off command's worst setup and hold over
+modes and corners, with extracted parasitics.
 
 Area: the ``signoff_f`` die is 193.86 x 96.93 um (18,791 um2), with
 7,456 um2 of cells and 2,809 um2 of SRAM, 56.5% of the core once routed.

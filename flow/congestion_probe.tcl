@@ -10,10 +10,10 @@ set congestion_report $::env(PROBE_REPORT)
 if {![file exists $database]} { error "no database $database" }
 
 read_db $database
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4-$max_routing_layer 0.25
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_bottom_layer-$max_routing_layer
+foreach {layers adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 set_global_routing_layer_adjustment $probe_layer $probe_adjustment
 
 file delete $congestion_report

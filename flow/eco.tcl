@@ -20,13 +20,12 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
 # LAYERS
-# These repeat the route stage's layers and adjustments, so that the nets routed again see the
-# capacities of the first global route. Change both scripts together.
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4 0.15
-set_global_routing_layer_adjustment M5-$max_routing_layer 0.25
+# The route stage's layers and adjustments, so that the nets routed again see the capacities of
+# the first global route.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_bottom_layer-$max_routing_layer
+foreach {layers adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 
 # A layout that the extraction refuses, for a short or an open, stops the stage.
 proc extract_routed {spef} {
@@ -42,12 +41,18 @@ proc report_worst_paths {file} {
   report_checks -path_delay min -format full_clock_expanded -corner SS >> $file
 }
 
+# HOLD TARGET
+# The sign-off timer read hold about 1 ps lower than this one on the same layout (10.8 against
+# 9.7 ps on run F's ECO), so hold is repaired to 2 ps above its margin. The stage still passes
+# at the margin itself.
+set hold_target [expr {$hold_margin + 2.0}]
+
 # TIMING BEFORE
 extract_routed $eco_dir/routed.spef
 set before [report_corner_timing eco_before]
 report_worst_paths $eco_dir/timing_before.rpt
 
-if {[timing_met $before $setup_margin $hold_margin]} {
+if {[timing_met $before $setup_margin $hold_target]} {
   puts "eco: setup and hold keep their margins on the routed database, which is written unchanged"
   write_db $eco_dir/$top.odb
   write_def $eco_dir/$top.def
@@ -102,7 +107,7 @@ set wires_before [wire_states]
 set hold_args [expr {[info exists ::env(ECO_HOLD_ARGS)] ? $::env(ECO_HOLD_ARGS) : ""}]
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin -skip_pin_swap {*}$hold_args
+repair_timing -hold -hold_margin $hold_target -skip_pin_swap {*}$hold_args
 detailed_placement
 
 # GLOBAL ROUTE
@@ -214,6 +219,7 @@ dict for {name state} $wires_before {
   }
 }
 puts "eco: $rerouted nets routed again, $moved_aside other wires changed, $unrouted other wires lost"
+if {$unrouted} { error "eco: $unrouted nets lost their wires" }
 
 # FILL
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -14,13 +14,10 @@ set_dont_use $dont_use_cells
 file mkdir $build_dir/route
 
 # LAYERS
-# Clock trunks keep to M4 and above, as the tree was estimated on M5. M2 and M3 give up more of
-# their capacity, since pin access fills them in detailed routing.
-set clock_bottom_layer M4
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_bottom_layer-$max_routing_layer
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4-$max_routing_layer 0.25
+foreach {layers adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 
 # GLOBAL ROUTE
 # The route may end congested so that the overflow can be counted, and the stage stops on any.

@@ -59,6 +59,10 @@ set min_routing_layer M2
 set max_routing_layer M7
 set reserved_layer M7
 set reserved_every 3                  ;# one track in three is kept for the top level
+set clock_bottom_layer M4             ;# clock trunks, as the tree was estimated on M5
+# Capacity given up in global routing. M2 and M3 give up more, since pin access fills them in
+# detailed routing.
+set layer_adjustments [list M2 0.5 M3 0.35 M4-$max_routing_layer 0.25]
 
 # POWER GRID
 set rail_width 0.018

@@ -7,6 +7,7 @@ set database $::env(VIEWS_DB)
 set views_dir $::env(VIEWS_DIR)
 set modes {func shift}
 set corners {SS FF}
+set supply_pin_layers {M8 M9}
 
 # Puts a first line into a written view that names this script and the database.
 proc mark_generated {path line} {
@@ -266,6 +267,59 @@ proc check_clock_to_output {} {
     : [format "FF below SS on %s (%.0f ps clock transition, %.0f fF)%s" [join $parts { and }] $slew $load $example]}]
 }
 
+proc first_five {problems} {
+  set more [expr {[llength $problems] - 5}]
+  return "[join [lrange $problems 0 4] {; }][expr {$more > 0 ? " and $more more" : ""}]"
+}
+
+# The supply pins of the abstract must hold every M8 and M9 strap of the database.
+proc check_lef_supply {} {
+  global views_dir top supply_pin_layers
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set lef $views_dir/$top.lef
+  if {![file exists $lef]} { error "no abstract $lef" }
+
+  set shapes {}
+  set file [open $lef]
+  set pin ""
+  set layer ""
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s*PIN\s+(\S+)\s*$} $line -> pin]} { set layer "" }
+    if {[regexp {^\s*END\s+(\S+)\s*$} $line -> name] && $name eq $pin} { set pin "" }
+    if {$pin eq ""} continue
+    regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer
+    if {[regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x0 y0 x1 y1]} {
+      dict set shapes [list $pin $layer {*}[lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * $dbu)} }]] 1
+    }
+  }
+  close $file
+
+  set problems {}
+  set parts {}
+  foreach name {VDD VSS} {
+    set counts {}
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [$box getWireShapeType] ne "STRIPE"} continue
+        set layer [[$box getTechLayer] getName]
+        if {$layer ni $supply_pin_layers} continue
+        dict incr counts $layer
+        if {![dict exists $shapes [list $name $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]} {
+          lappend problems [format "%s %s strap at %.3f %.3f not a pin shape" $name $layer \
+            [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+        }
+      }
+    }
+    foreach layer $supply_pin_layers {
+      if {![dict exists $counts $layer]} { lappend problems "no $name strap on $layer in the database" }
+    }
+    lappend parts "$name [join [lmap {layer count} $counts { format "%d on %s" $count $layer }] { and }]"
+  }
+  verdict lef_supply [expr {![llength $problems]}] [expr {[llength $problems] ? "$lef: [first_five $problems]" \
+    : "every strap is a pin shape in $lef, [join $parts {, }]"}]
+}
+
 # Every reserved track must be open over the block and every other track blocked over the
 # whole height, as the top level reads the abstract.
 proc check_lef_tracks {} {
@@ -343,7 +397,7 @@ proc check_lef_tracks {} {
 # input over its bits, latest and earliest clock-to-output of an output. Supply pins and the
 # clock tree paths of the models follow.
 proc write_port_report {} {
-  global views_dir top database corners slew load
+  global views_dir top database corners slew load supply_pin_layers
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set die [$block getDieArea]
@@ -357,11 +411,7 @@ proc write_port_report {} {
         set layer [[$box getTechLayer] getName]
         set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
         set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-        if {[$bterm getSigType] in {POWER GROUND}} {
-          dict lappend supplies $name [list $layer $x [expr {double([$box dx]) / $dbu}] \
-            [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
-          continue
-        }
+        if {[$bterm getSigType] in {POWER GROUND}} continue
         if {[$box xMin] == [$die xMin]} {
           set edge west
           set along $y
@@ -379,6 +429,25 @@ proc write_port_report {} {
         }
         regsub {\[[0-9]+\]$} $name "" group
         dict lappend groups $group [list $name [string tolower [$bterm getIoType]] $edge $layer $along]
+      }
+    }
+  }
+
+  # The supply pins of the abstract are the grid's straps on these layers.
+  foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [$box getWireShapeType] ne "STRIPE"} continue
+        set layer [[$box getTechLayer] getName]
+        if {$layer ni $supply_pin_layers} continue
+        if {[$box dy] > [$box dx]} {
+          set strap [list x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {double([$box dx]) / $dbu}] \
+            y [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+        } else {
+          set strap [list y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] [expr {double([$box dy]) / $dbu}] \
+            x [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]]
+        }
+        dict lappend supplies [list $name $layer] $strap
       }
     }
   }
@@ -435,16 +504,18 @@ proc write_port_report {} {
   }
 
   lappend lines "Supply pins."
-  foreach name [lsort [dict keys $supplies]] {
-    set straps [lsort -real -index 1 [dict get $supplies $name]]
-    set layers [lsort -unique [lmap strap $straps { lindex $strap 0 }]]
+  foreach key [lsort [dict keys $supplies]] {
+    lassign $key name layer
+    set straps [lsort -real -index 1 [dict get $supplies $key]]
+    set across [lsort -unique [lmap strap $straps { lindex $strap 0 }]]
+    set along [lsort -unique [lmap strap $straps { lindex $strap 3 }]]
     set widths [lsort -unique -real [lmap strap $straps { format %.3f [lindex $strap 2] }]]
     set centres [lmap strap $straps { lindex $strap 1 }]
     set steps [lmap a [lrange $centres 0 end-1] b [lrange $centres 1 end] { format %.3f [expr {$b - $a}] }]
-    lappend lines [format "%-4s %s, %d straps %s um wide, centres x %.3f to %.3f um, pitch %s um, y %.3f to %.3f um" \
-      $name [join $layers /] [llength $straps] [join $widths /] [lindex $centres 0] [lindex $centres end] \
-      [join [lsort -unique $steps] /] [tcl::mathfunc::min {*}[lmap strap $straps { lindex $strap 3 }]] \
-      [tcl::mathfunc::max {*}[lmap strap $straps { lindex $strap 4 }]]]
+    lappend lines [format "%-4s %s, %d straps %s um wide, centres %s %.3f to %.3f um, pitch %s um, %s %.3f to %.3f um" \
+      $name $layer [llength $straps] [join $widths /] [join $across /] [lindex $centres 0] [lindex $centres end] \
+      [join [lsort -unique $steps] /] [join $along /] [tcl::mathfunc::min {*}[lmap strap $straps { lindex $strap 4 }]] \
+      [tcl::mathfunc::max {*}[lmap strap $straps { lindex $strap 5 }]]]
   }
 
   lappend lines [format "Clock tree paths of the models, ps at a %.0f ps transition on the clock pin." $slew]
@@ -460,7 +531,7 @@ proc write_port_report {} {
   set report [open $views_dir/ports.rpt w]
   puts $report [join $lines "\n"]
   close $report
-  puts "NOTE port_report: [dict size $groups] signal pin groups and [dict size $supplies] supplies in $views_dir/ports.rpt"
+  puts "NOTE port_report: [dict size $groups] signal pin groups and [dict size $supplies] supply layers in $views_dir/ports.rpt"
 }
 
 switch $step {
@@ -479,6 +550,36 @@ switch $step {
 
   abstract {
     read_db $database
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+
+    # SUPPLY PINS
+    # The grid makes pins of its M9 straps only. The M8 straps are added to the same pins, in this
+    # session alone, so that the abstract shows the block's whole upper grid.
+    foreach name {VDD VSS} {
+      set bpins [[$block findBTerm $name] getBPins]
+      if {[llength $bpins] != 1} { error "abstract: $name has [llength $bpins] pins, expected one" }
+      set added {}
+      foreach swire [[$block findNet $name] getSWires] {
+        foreach box [$swire getWires] {
+          if {[$box isVia] || [$box getWireShapeType] ne "STRIPE"} continue
+          set layer [$box getTechLayer]
+          if {[$layer getName] ni $supply_pin_layers} continue
+          set shape [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          set present 0
+          foreach pin_box [[lindex $bpins 0] getBoxes] {
+            if {$shape eq [list [[$pin_box getTechLayer] getName] [$pin_box xMin] [$pin_box yMin] [$pin_box xMax] [$pin_box yMax]]} { set present 1 }
+          }
+          if {$present} continue
+          odb::dbBox_create [lindex $bpins 0] $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+          dict incr added [$layer getName]
+        }
+      }
+      set text [lmap {layer count} $added { format "%d %s straps" $count $layer }]
+      puts "abstract: the $name pin takes [expr {[llength $text] ? [join $text { and }] : {no further strap}}]"
+    }
+
     set lef $views_dir/$top.lef
     write_abstract_lef -bloat_occupied_layers $lef
 
@@ -486,9 +587,6 @@ switch $step {
     # The abstract blocks all of M7, like every other layer in use. The blockage is cut back to
     # strips over the block's own two tracks of each three, so that the top level can route on
     # the reserved track. Each strip stops one spacing short of the reserved wire.
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set die [$block getDieArea]
     set layer [[ord::get_db_tech] findLayer $reserved_layer]
     set clearance [expr {[$layer getWidth] / 2 + [$layer getSpacing]}]
     set strips {}
@@ -656,7 +754,7 @@ switch $step {
       verdict views_check 0 $message
     } else {
       foreach {name command} {views check_views clock_to_output check_clock_to_output lef_m7 check_lef_tracks
-        port_report write_port_report} {
+        lef_supply check_lef_supply port_report write_port_report} {
         if {[catch $command message]} { verdict $name 0 $message }
       }
     }

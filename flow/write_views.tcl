@@ -43,8 +43,9 @@ proc reserved_tracks {} {
 }
 
 # MODEL READING
-# Reads a timing model as the model writer lays it out, and returns {pins tables}: the direction
-# of each pin, and one entry a table as {pin related type early kind axes values}. The writer puts
+# Reads a timing model as the model writer lays it out, and returns {pins tables capacitances
+# clocks}: the direction of each pin, one entry a table as {pin related type early kind axes
+# values}, the capacitance attribute of each pin as written, and the pins marked as clocks. The writer puts
 # the early times of a port arc in the group that carries an sdf_cond. Units other than ps and fF,
 # or a table that does not read as numbers, stop the check.
 proc read_model {path} {
@@ -59,6 +60,8 @@ proc read_model {path} {
   set template ""
   set pins {}
   set pin ""
+  set capacitances {}
+  set clocks {}
   set related ""
   set type ""
   set early 0
@@ -96,6 +99,8 @@ proc read_model {path} {
       if {[regexp {^\s*bus\s*\(} $line]} { set pin "" }
       if {[regexp {^\s*pin\s*\("([^"]+)"\)} $line -> pin]} { dict set pins $pin "" }
       if {[regexp {^\s*direction\s*:\s*(\w+)} $line -> direction] && $pin ne ""} { dict set pins $pin $direction }
+      if {[regexp {^\s*capacitance\s*:\s*([^;]*);} $line -> value] && $pin ne ""} { dict set capacitances $pin [string trim $value] }
+      if {[regexp {^\s*clock\s*:\s*true\s*;} $line] && $pin ne ""} { dict set clocks $pin 1 }
       if {[regexp {^\s*timing\s*\(\s*\)} $line]} {
         set related ""
         set type ""
@@ -134,7 +139,7 @@ proc read_model {path} {
     error "$path: units $units, expected 1ps and 1,fF"
   }
   if {![llength $tables]} { error "$path: no timing table" }
-  set models($path) [list $pins $tables]
+  set models($path) [list $pins $tables $capacitances $clocks]
   return $models($path)
 }
 
@@ -267,9 +272,141 @@ proc check_clock_to_output {} {
     : [format "FF below SS on %s (%.0f ps clock transition, %.0f fF)%s" [join $parts { and }] $slew $load $example]}]
 }
 
+# PORT TIMING
+# What every model must give a port, by the first entry whose name or pattern matches: a clock,
+# setup and hold or clock-to-output against one clock, setup alone, or no arc. A port with less
+# than setup and hold carries its reason, which the port report repeats.
+set port_rules {
+  {clk pclk}                    clock        -     {}
+  {rst_n}                       bounded      clk   {asynchronous into a synchronizer, held to 0.9 ns by set_max_delay, no hold check}
+  {preset_n}                    bounded      pclk  {asynchronous into a synchronizer, held to 0.9 ns by set_max_delay, no hold check}
+  {scan_en test_mode}           none         -     {static, set by set_case_analysis in both modes}
+  {apb_addr[0] apb_addr[1]}     none         -     {byte address bits that no register reads}
+  {scan_in[15] scan_out[15] apb_*} synchronous pclk {}
+  {*}                           synchronous  clk   {}
+}
+
+proc port_rule {name} {
+  global port_rules
+  foreach {patterns kind clock reason} $port_rules {
+    foreach pattern $patterns {
+      if {$name eq $pattern || ([string first * $pattern] >= 0 && [string match $pattern $name])} {
+        return [list $kind $clock $reason]
+      }
+    }
+  }
+  error "no port rule for $name"
+}
+
+# The ports of the top module of a netlist, bit by bit, with their directions.
+proc netlist_ports {path} {
+  global top
+  if {![file exists $path]} { error "no netlist $path" }
+  set file [open $path]
+  set ports {}
+  set inside 0
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s*module\s+([^\s(]+)} $line -> name]} { set inside [expr {$name eq $top}] }
+    if {!$inside} continue
+    if {[regexp {^\s*endmodule\M} $line]} break
+    if {![regexp {^\s*(input|output|inout)\s+(\[\s*(\d+)\s*:\s*(\d+)\s*\]\s*)?([^\s;]+)\s*;} $line -> direction - msb lsb name]} continue
+    if {$msb eq ""} {
+      dict set ports $name $direction
+      continue
+    }
+    for {set bit [expr {min($msb, $lsb)}]} {$bit <= max($msb, $lsb)} {incr bit} { dict set ports "$name\[$bit\]" $direction }
+  }
+  close $file
+  if {![dict size $ports]} { error "no port of $top in $path" }
+  return $ports
+}
+
 proc first_five {problems} {
   set more [expr {[llength $problems] - 5}]
   return "[join [lrange $problems 0 4] {; }][expr {$more > 0 ? " and $more more" : ""}]"
+}
+
+# The clocks that arcs of the given timing types relate a pin to.
+proc arc_clocks {arcs pin pattern} {
+  set clocks {}
+  if {![dict exists $arcs $pin]} { return {} }
+  dict for {type related} [dict get $arcs $pin] {
+    if {[string match $pattern $type]} { lappend clocks {*}[dict keys $related] }
+  }
+  return [lsort -unique $clocks]
+}
+
+# Every port of the netlist must be in every model, with its direction, its capacitance and the
+# arcs that its rule asks for.
+proc check_liberty_ports {} {
+  global views_dir top modes corners
+  set ports [netlist_ports $views_dir/$top.v]
+  set problems {}
+  set counts {}
+  foreach mode $modes {
+    foreach corner $corners {
+      set model ${top}_${mode}_$corner.lib
+      lassign [read_model $views_dir/$model] pins tables capacitances clocks
+      set arcs {}
+      foreach table $tables {
+        lassign $table pin related type
+        dict set arcs $pin $type $related 1
+      }
+      dict for {pin direction} $pins {
+        if {![dict exists $ports $pin]} { lappend problems "$model has $pin, which the netlist lacks" }
+      }
+      dict for {port direction} $ports {
+        if {![dict exists $pins $port]} {
+          lappend problems "$model lacks $port"
+          continue
+        }
+        if {[dict get $pins $port] ne $direction} {
+          lappend problems "$model gives $port as [dict get $pins $port], the netlist as $direction"
+          continue
+        }
+        set capacitance [expr {[dict exists $capacitances $port] ? [dict get $capacitances $port] : "none"}]
+        if {![string is double -strict $capacitance] || $capacitance < 0 || ($direction eq "input" && $capacitance == 0)} {
+          lappend problems "$model gives $port capacitance $capacitance"
+        }
+
+        lassign [port_rule $port] kind clock
+        set setup [arc_clocks $arcs $port setup_*]
+        set hold [arc_clocks $arcs $port hold_*]
+        set output [arc_clocks $arcs $port *_edge]
+        set all [arc_clocks $arcs $port *]
+        switch $kind {
+          clock {
+            if {![dict exists $clocks $port] || [arc_clocks $arcs $port min_pulse_width] ne $port} {
+              lappend problems "$model gives clock $port no clock attribute or pulse width"
+            }
+          }
+          synchronous {
+            if {$direction eq "input" && ($setup ne $clock || $hold ne $clock || $output ne "")} {
+              lappend problems "$model times $port with setup on {$setup} and hold on {$hold}, expected $clock"
+            } elseif {$direction eq "output" && ($output ne $clock || $setup ne "" || $hold ne "")} {
+              lappend problems "$model times $port clock-to-output from {$output}, expected $clock"
+            }
+          }
+          bounded {
+            if {$setup ne $clock || $hold ne ""} {
+              lappend problems "$model times $port with setup on {$setup} and hold on {$hold}, expected setup on $clock alone"
+            }
+          }
+          none {
+            if {$all ne ""} { lappend problems "$model times $port against {$all}, where no arc is expected" }
+          }
+        }
+        if {$mode eq [lindex $modes 0] && $corner eq [lindex $corners 0]} { dict incr counts $kind }
+      }
+    }
+  }
+  set summary [lmap {kind text} {synchronous "with setup and hold or clock-to-output" clock clocks
+    bounded "with setup alone" none "without arcs"} {
+    if {![dict exists $counts $kind]} continue
+    format "%d %s" [dict get $counts $kind] $text
+  }]
+  verdict liberty_ports [expr {![llength $problems]}] [expr {[llength $problems] ? [first_five $problems] \
+    : "[dict size $ports] netlist ports in each of [expr {[llength $modes] * [llength $corners]}] models, with capacitance, [join $summary {, }]"}]
 }
 
 # The supply pins of the abstract must hold every M8 and M9 strap of the database.
@@ -501,6 +638,13 @@ proc write_port_report {} {
       [llength [lsort -unique [lmap pin $pins { lindex $pin 0 }]]] [join $edges /] [join $layers /] \
       [tcl::mathfunc::min {*}$alongs] [tcl::mathfunc::max {*}$alongs] [expr {[llength $clocks] ? [join $clocks /] : "-"}] $text]
     lappend lines [string trimright $line]
+  }
+
+  lappend lines "Ports that the models give less than setup and hold, and why."
+  foreach {patterns kind clock reason} $::port_rules {
+    if {$kind ni {bounded none}} continue
+    set arcs [expr {$kind eq "bounded" ? "setup on $clock alone" : "no arc"}]
+    lappend lines "[join $patterns {, }]: $arcs, $reason"
   }
 
   lappend lines "Supply pins."
@@ -753,8 +897,8 @@ switch $step {
     } message]} {
       verdict views_check 0 $message
     } else {
-      foreach {name command} {views check_views clock_to_output check_clock_to_output lef_m7 check_lef_tracks
-        lef_supply check_lef_supply port_report write_port_report} {
+      foreach {name command} {views check_views clock_to_output check_clock_to_output liberty_ports check_liberty_ports
+        lef_m7 check_lef_tracks lef_supply check_lef_supply port_report write_port_report} {
         if {[catch $command message]} { verdict $name 0 $message }
       }
     }

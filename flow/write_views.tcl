@@ -906,5 +906,153 @@ switch $step {
     exit [expr {$failed ? 1 : 0}]
   }
 
+  readback {
+    # READ-BACK
+    # The views are read as the top level reads them, in a fresh session for each mode and corner:
+    # the kit's LEF and Liberty, the abstract, the mode's model, the netlist linked against the
+    # kit, the corner's parasitics and the mode's SDC. Each read is caught, so that one bad view
+    # fails its own line and the others are still read.
+    set mode $::env(VIEWS_MODE)
+    set corner $::env(VIEWS_CORNER)
+    if {$mode ni $modes || $corner ni $corners} { error "readback: no mode $mode or no corner $corner" }
+    set passed 0
+    set failed 0
+    set lines {}
+    set where "$mode $corner"
+    set model_library ${top}_${mode}_$corner
+    set linked 0
+
+    proc read_file {command path} {
+      if {![file exists $path]} { error "no file $path" }
+      if {[catch {{*}$command $path} message]} { error "$path: $message" }
+    }
+
+    # LIBRARIES
+    set problems {}
+    define_corners $corner
+    foreach lib $lib_files {
+      if {$corner eq "FF"} { set lib [string map {_SS_ _FF_} $lib] }
+      if {[catch {read_file [list read_liberty -corner $corner] $lib} message]} { lappend problems $message }
+    }
+    if {[catch {read_file [list read_liberty -corner $corner] $views_dir/$model_library.lib} message]} {
+      lappend problems $message
+    } elseif {![llength [get_lib_cells -quiet $model_library/$top]]} {
+      lappend problems "no cell $top in $model_library.lib"
+    }
+    verdict read_liberty [expr {![llength $problems]}] \
+      "$where: [expr {[llength $problems] ? [join $problems {; }] : "kit and $model_library.lib read, cell $top"}]"
+
+    set problems {}
+    foreach lef [concat $lef_files [list $views_dir/$top.lef]] {
+      if {[catch {read_file read_lef $lef} message]} { lappend problems $message }
+    }
+    set master [[ord::get_db] findMaster $top]
+    if {$master eq "NULL"} { lappend problems "no macro $top" }
+    verdict read_lef [expr {![llength $problems]}] \
+      "$where: [expr {[llength $problems] ? [join $problems {; }] : "kit and $top.lef read, macro $top"}]"
+
+    # NETLIST
+    if {[catch {
+      read_file read_verilog $views_dir/$top.v
+      link_design $top
+      set instances [llength [[ord::get_db_block] getInsts]]
+      if {!$instances} { error "no instance linked" }
+      set linked 1
+    } message]} {
+      verdict link 0 "$where: $message"
+    } else {
+      verdict link 1 "$where: $top.v linked against the kit, $instances instances"
+    }
+
+    # PARASITICS
+    if {[catch {
+      if {!$linked} { error "no netlist linked" }
+      read_file [list read_spef -corner $corner] $views_dir/${top}_$corner.spef
+      with_output_to_variable text { report_parasitic_annotation }
+      if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]
+          || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
+        error "unread annotation report: [string trim $text]"
+      }
+      if {$unannotated || $partial} { error "$unannotated drivers without parasitics, $partial in part" }
+    } message]} {
+      verdict read_spef 0 "$where: $message"
+    } else {
+      verdict read_spef 1 "$where: ${top}_$corner.spef read, every driver annotated"
+    }
+
+    # CONSTRAINTS
+    if {[catch {
+      if {!$linked} { error "no netlist linked" }
+      read_file read_sdc $views_dir/${top}_$mode.sdc
+      set clocks [lsort [lmap clock [all_clocks] { get_name $clock }]]
+      if {$clocks ne {clk pclk}} { error "clocks {$clocks}, expected clk and pclk" }
+      set setup [sta::worst_slack -max]
+      set hold [sta::worst_slack -min]
+    } message]} {
+      verdict read_sdc 0 "$where: $message"
+    } else {
+      verdict read_sdc 1 [format "%s: %s read, clocks %s, worst setup %.1f ps and hold %.1f ps" \
+        $where ${top}_$mode.sdc [join $clocks { and }] $setup $hold]
+    }
+
+    # PORTS
+    if {[catch {
+      if {!$linked || $master eq "NULL"} { error "no netlist or no macro to compare" }
+      set cell [get_lib_cells -quiet $model_library/$top]
+      if {![llength $cell]} { error "no cell $top in $model_library" }
+      set sources {}
+      foreach port [get_ports *] { dict set sources netlist [get_full_name $port] [get_property $port direction] }
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        dict set sources abstract [$mterm getName] [string tolower [$mterm getIoType]]
+      }
+      foreach pin [get_lib_pins -of_objects $cell] { dict set sources model [get_name $pin] [get_property $pin direction] }
+      set problems {}
+      foreach source {abstract model} {
+        dict for {name direction} [dict get $sources netlist] {
+          if {![dict exists $sources $source $name]} {
+            lappend problems "$name missing from the $source"
+          } elseif {[dict get $sources $source $name] ne $direction} {
+            lappend problems "$name is $direction in the netlist, [dict get $sources $source $name] in the $source"
+          }
+        }
+        dict for {name direction} [dict get $sources $source] {
+          if {![dict exists $sources netlist $name]} { lappend problems "$name of the $source missing from the netlist" }
+        }
+      }
+      if {[llength $problems]} { error "[llength $problems] port differences: [join [lrange $problems 0 4] {; }]" }
+    } message]} {
+      verdict ports 0 "$where: $message"
+    } else {
+      verdict ports 1 "$where: [dict size [dict get $sources netlist]] ports alike in the netlist, the abstract and $model_library"
+    }
+
+    # SUPPLY PINS
+    if {[catch {
+      if {$master eq "NULL"} { error "no macro $top" }
+      set found {}
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} continue
+        foreach mpin [$mterm getMPins] {
+          foreach box [$mpin getGeometry] { dict incr found "[$mterm getName] [[$box getTechLayer] getName]" }
+        }
+      }
+      set missing {}
+      foreach name {VDD VSS} {
+        foreach layer $supply_pin_layers {
+          if {![dict exists $found "$name $layer"]} { lappend missing "$name on $layer" }
+        }
+      }
+      if {[llength $missing]} { error "no pin shape for [join $missing {, }]" }
+    } message]} {
+      verdict supply_pins 0 "$where: $message"
+    } else {
+      verdict supply_pins 1 "$where: [join [lmap {key count} $found { format "%s %d" $key $count }] {, }] pin shapes in $top.lef"
+    }
+
+    puts "$passed passed, $failed failed"
+    exit [expr {$failed ? 1 : 0}]
+  }
+
   default { error "no views step $step" }
 }

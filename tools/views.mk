@@ -1,8 +1,10 @@
 # HAND-OFF VIEWS
 # Abstract, timing models of each mode at SS and FF, parasitics, signed-off SDC and netlist of the
-# routed block, each written by the router in a session of its own. VIEWS_DB names another
-# database and VIEWS_DIR another folder, for example VIEWS_DIR=build/views_dev.
+# routed block, each written by laypnr in a session of its own, with the GDS and the stage report
+# beside them. VIEWS_DB names another database and VIEWS_DIR another folder, for example
+# VIEWS_DIR=build/views_dev. The GDS is the one beside the database.
 VIEWS_DB ?= $(BUILD)/final/$(TOP).odb
+VIEWS_GDS ?= $(VIEWS_DB:.odb=.gds)
 VIEWS_DIR ?= $(BUILD)/views
 VIEWS_CONSTRAINTS ?= constraints
 VIEWS_LOG_DIR = $(VIEWS_DIR)/logs
@@ -14,7 +16,9 @@ VIEWS_SPEF = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spe
 VIEWS_SDC = $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc)
 VIEWS_LIB = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(mode)_$(corner).lib))
 VIEWS_TIMING = $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(TOP)_$(mode)_timing.rpt)
-VIEWS = $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_SPEF) $(VIEWS_SDC) $(VIEWS_LIB)
+VIEWS = $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_SPEF) $(VIEWS_SDC) $(VIEWS_LIB) \
+  $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/stage.rpt
+VIEWS_LISTED = $(VIEWS) $(VIEWS_TIMING) $(VIEWS_DIR)/ports.rpt $(VIEWS_DIR)/check.log $(VIEWS_DIR)/readback.log
 VIEWS_MODEL_SDC = $(foreach file,$(notdir $(wildcard constraints/*.sdc)),$(VIEWS_DIR)/constraints/$(file))
 VIEWS_INPUTS = $(VIEWS_DB) flow/write_views.tcl flow/write_netlist.tcl flow/settings.tcl flow/corners.tcl \
   flow/reports.tcl $(wildcard constraints/*.sdc)
@@ -22,7 +26,7 @@ VIEWS_ENV = VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR) $(FLOW_ENV)
 
 .PHONY: views views-check-fail
 
-views: $(VIEWS_DIR)/check.log
+views: $(VIEWS_DIR)/MANIFEST
 
 $(VIEWS_DIR)/inputs.sha256: $(VIEWS_DB) FORCE
 	$(call stamp,$(VIEWS_INPUTS),$(PNR_VERSION))
@@ -59,6 +63,16 @@ $(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/inputs.sha256 $(VIEWS_SPEF) $(VIEWS_MODE
 $(VIEWS_DIR)/$(TOP)_%.sdc $(VIEWS_DIR)/$(TOP)_%_timing.rpt: $(VIEWS_DIR)/inputs.sha256 $(VIEWS_SPEF)
 	$(call views_session,sdc,VIEWS_MODE=$*,sdc_$*)
 
+# The layout and the stage report are copied as they are. The stage report is taken only from an
+# own-checks run that passed.
+$(VIEWS_DIR)/$(TOP).gds: $(VIEWS_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/stage.rpt: $(OWN_CHECK_DIR)/stage.log
+	@mkdir -p $(@D)
+	cp $(OWN_CHECK_DIR)/stage.rpt $@
+
 $(VIEWS_DIR)/$(TOP).v: $(VIEWS_DIR)/inputs.sha256
 	@mkdir -p $(VIEWS_LOG_DIR)
 	NETLIST_DB=$(VIEWS_DB) NETLIST_OUT=$@.body $(FLOW_ENV) $(PNR) flow/write_netlist.tcl > $(VIEWS_LOG_DIR)/netlist.log 2>&1 \
@@ -67,43 +81,118 @@ $(VIEWS_DIR)/$(TOP).v: $(VIEWS_DIR)/inputs.sha256
 	rm -f $@.body
 
 # Every view must be there and not empty, each FF model's clock-to-output below the SS one on
-# every output, and the reserved M7 tracks open in the abstract. The check also writes the port
-# report. Its log stays when it fails, as make deletes only the target.
+# every output, every port of the netlist in every model with its capacitance and the arcs its
+# rule asks for, the reserved M7 tracks open in the abstract and every M8 and M9 strap a supply
+# pin shape. The check also writes the port report. Its log stays when it fails, as make deletes
+# only the target.
+$(VIEWS_DIR)/ports.rpt: $(VIEWS_DIR)/check.log
+
 $(VIEWS_DIR)/check.log: $(VIEWS) $(VIEWS_TIMING) flow/write_views.tcl
 	@VIEWS_STEP=check $(VIEWS_ENV) $(PNR) flow/write_views.tcl > $(VIEWS_LOG_DIR)/check.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|NOTE)|passed,' $(VIEWS_LOG_DIR)/check.log; \
 	  cp $(VIEWS_LOG_DIR)/check.log $@; exit $$status
 	@ls -l $(VIEWS) | awk '{ printf "views %10d %s\n", $$5, $$9 }'
 
-# Each check must fail on a broken copy of the views, which links every view but the broken one,
-# and the constraint copy must fail on a driving cell that the line filter misses.
+# READ-BACK
+# A fresh laypnr session for each mode and corner reads every view with the router's own
+# readers. Every ERROR and every WARNING fails it, because the readers warn and go on where a
+# number or a layer does not parse (STA-3359, ODB-0176). The fill cells are the one exception:
+# they have LEF and no Liberty in the kit. A session that ends before its summary line fails too.
+VIEWS_READBACK_ALLOWED = ^\[WARNING ORD-2011\] LEF master FILLER[A-Za-z0-9_]* has no liberty cell\.$$
+VIEWS_READBACK_CHECKS = read_liberty read_lef link read_spef read_sdc ports supply_pins messages readback
+
+define views_readback_sh
+readback() { \
+  readback_dir=$$1; readback_status=0; mkdir -p $$readback_dir/logs; \
+  for mode in $(VIEWS_MODES); do for corner in $(VIEWS_CORNERS); do \
+    session_log=$$readback_dir/logs/readback_$${mode}_$$corner.log; \
+    env VIEWS_STEP=readback VIEWS_MODE=$$mode VIEWS_CORNER=$$corner VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$$readback_dir $(FLOW_ENV) \
+      $(PNR) flow/write_views.tcl > $$session_log 2>&1 || readback_status=1; \
+    grep -E '^(PASS|FAIL|NOTE) ' $$session_log; \
+    grep -q -E '^[0-9]+ passed, [0-9]+ failed$$' $$session_log \
+      || { echo "FAIL readback: $$mode $$corner: the session ended early, see $$session_log"; readback_status=1; }; \
+    if grep -E '^\[(ERROR|WARNING) ' $$session_log | grep -v -E '$(VIEWS_READBACK_ALLOWED)' > $$session_log.messages; then \
+      sed "s/^/FAIL messages: $$mode $$corner: /" $$session_log.messages; readback_status=1; \
+    fi; \
+  done; done; \
+  return $$readback_status; \
+}
+endef
+
+$(VIEWS_DIR)/readback.log: $(filter-out %.gds %/stage.rpt,$(VIEWS)) flow/write_views.tcl
+	@$(views_readback_sh); readback $(VIEWS_DIR) > $@.new; status=$$?; \
+	  cat $@.new; echo "$$(grep -c '^PASS' $@.new) passed, $$(grep -c '^FAIL' $@.new) failed" | tee -a $@.new; \
+	  grep -q '^FAIL' $@.new && status=1; mv $@.new $@; exit $$status
+
+# MANIFEST
+# Each hand-off file with its SHA-256 and size, the commit and state of the work tree that wrote
+# them, and the database with its stamp. It is written on every call, so that it names the
+# current commit, and fails when a listed file is missing or empty.
+VIEWS_DB_STAMP = $(dir $(VIEWS_DB))inputs.sha256
+
+define views_manifest_sh
+manifest() { \
+  manifest_dir=$$1; manifest_out=$$2; shift 2; \
+  for manifest_file in "$$@"; do \
+    test -s $$manifest_dir/$$manifest_file || { echo "FAIL manifest: $$manifest_dir/$$manifest_file is missing or empty"; return 1; }; \
+  done; \
+  for manifest_file in $(VIEWS_DB) $(VIEWS_DB_STAMP) $$manifest_dir/inputs.sha256; do \
+    test -s $$manifest_file || { echo "FAIL manifest: $$manifest_file is missing or empty"; return 1; }; \
+  done; \
+  commit=$$(git rev-parse HEAD) || { echo "FAIL manifest: no commit"; return 1; }; \
+  state=$$(git status --porcelain) || { echo "FAIL manifest: no work tree state"; return 1; }; \
+  { echo "# Generated by tools/views.mk for make views"; \
+    echo "commit $$commit $$(test -z "$$state" && echo clean || echo modified)"; \
+    echo "database $(VIEWS_DB) $$(stat -c %s $(VIEWS_DB)) bytes sha256 $$(sha256sum < $(VIEWS_DB) | cut -c1-64)"; \
+    echo "database stamp $(VIEWS_DB_STAMP) sha256 $$(sha256sum < $(VIEWS_DB_STAMP) | cut -c1-64)"; \
+    echo "views stamp $$manifest_dir/inputs.sha256 sha256 $$(sha256sum < $$manifest_dir/inputs.sha256 | cut -c1-64)"; \
+    echo "files $$#, sha256, bytes and name"; \
+    for manifest_file in "$$@"; do \
+      printf '%s %10d %s\n' $$(sha256sum < $$manifest_dir/$$manifest_file | cut -c1-64) $$(stat -L -c %s $$manifest_dir/$$manifest_file) $$manifest_file; \
+    done; } > $$manifest_out; \
+}
+endef
+
+$(VIEWS_DIR)/MANIFEST: $(VIEWS_LISTED) FORCE
+	@$(views_manifest_sh); manifest $(VIEWS_DIR) $@ $(notdir $(VIEWS_LISTED))
+	@sed -n '2,6p' $@
+
+# Each check must fail on a broken copy of the views, which links every view but the broken one
+# (tests/cases/view_breaks.sh), and the constraint copy must fail on a driving cell that the line
+# filter misses. A break is run through the check, the read-back or the manifest, as its
+# expected failure names.
 VIEWS_BREAKS = same_liberty:clock_to_output unread_table:clock_to_output missing_view:views empty_view:views \
-  blocked_m7:lef_m7
+  blocked_m7:lef_m7 lef_supply:lef_supply liberty_capacitance:liberty_ports liberty_hold:liberty_ports \
+  lef_port:ports lef_layer:messages liberty_syntax:read_liberty spef_truncated:read_spef spef_nets:read_spef \
+  sdc_exit:readback missing_gds:manifest
 
 views-check-fail: $(VIEWS)
 	@rm -rf $(VIEWS_BREAK_DIR)
 	@status=0; \
+	$(views_readback_sh); \
+	$(views_manifest_sh); \
 	expect_fail() { \
 	  name=$$1; expected=$$2; log=$$3; shift 3; \
 	  "$$@" > $$log 2>&1; result=$$?; \
 	  if [ $$result -ne 0 ] && grep -q "^FAIL $$expected:" $$log; then \
-	    echo "PASS $$name: fails on $$expected"; grep "^FAIL $$expected:" $$log | cut -c1-160; \
+	    echo "PASS $$name: fails on $$expected"; grep "^FAIL $$expected:" $$log | head -4 | cut -c1-160; \
 	  else \
 	    echo "FAIL $$name: exit $$result, $$expected not reported"; status=1; \
 	  fi; \
 	}; \
 	for entry in $(VIEWS_BREAKS); do \
-	  name=$${entry%%:*}; dir=$(VIEWS_BREAK_DIR)/$$name; mkdir -p $$dir; \
-	  for view in $(VIEWS); do ln -s $(abspath $(VIEWS_DIR))/$$(basename $$view) $$dir/; done; \
-	  case $$name in \
-	    same_liberty) rm $$dir/$(TOP)_func_FF.lib; cp $(VIEWS_DIR)/$(TOP)_func_SS.lib $$dir/$(TOP)_func_FF.lib ;; \
-	    unread_table) rm $$dir/$(TOP)_func_FF.lib; sed '0,/values("/s//values("x/' $(VIEWS_DIR)/$(TOP)_func_FF.lib > $$dir/$(TOP)_func_FF.lib ;; \
-	    missing_view) rm $$dir/$(TOP).v ;; \
-	    empty_view) rm $$dir/$(TOP)_FF.spef; touch $$dir/$(TOP)_FF.spef ;; \
-	    blocked_m7) rm $$dir/$(TOP).lef; sed '/^ *LAYER M7 ;/a\     RECT  0 0 1000 1000 ;' $(VIEWS_DIR)/$(TOP).lef > $$dir/$(TOP).lef ;; \
+	  name=$${entry%%:*}; expected=$${entry#*:}; dir=$(VIEWS_BREAK_DIR)/$$name; mkdir -p $$dir; \
+	  for view in $(VIEWS) $(VIEWS_DIR)/inputs.sha256; do ln -s $(abspath $(VIEWS_DIR))/$$(basename $$view) $$dir/; done; \
+	  tests/cases/view_breaks.sh $$name $(VIEWS_DIR) $$dir $(TOP) || { echo "FAIL $$name: the break did not apply"; status=1; continue; }; \
+	  case " $(VIEWS_READBACK_CHECKS) " in \
+	    *" $$expected "*) expect_fail $$name $$expected $$dir/readback.log readback $$dir ;; \
+	    *) if [ $$expected = manifest ]; then \
+	         expect_fail $$name $$expected $$dir/manifest.log manifest $$dir $$dir/MANIFEST $(notdir $(VIEWS)); \
+	       else \
+	         expect_fail $$name $$expected $$dir/check.log \
+	           env VIEWS_STEP=check VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$$dir $(FLOW_ENV) $(PNR) flow/write_views.tcl; \
+	       fi ;; \
 	  esac; \
-	  expect_fail $$name $${entry#*:} $$dir/check.log \
-	    env VIEWS_STEP=check VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$$dir $(FLOW_ENV) $(PNR) flow/write_views.tcl; \
 	done; \
 	dir=$(VIEWS_BREAK_DIR)/driving_cell; mkdir -p $$dir/source; \
 	sed 's/^set_driving_cell.*$$/if {1} { & }/' constraints/$(TOP)_common.sdc > $$dir/source/$(TOP)_common.sdc; \

@@ -885,7 +885,7 @@ switch $step {
     set passed 0
     set failed 0
     set lines {}
-    set views [list $top.lef $top.v]
+    set views [list $top.lef $top.v $top.gds stage.rpt]
     foreach corner $corners { lappend views ${top}_$corner.spef }
     foreach mode $modes {
       lappend views ${top}_$mode.sdc

@@ -3,31 +3,33 @@ Fethiye-ET integration notes
 
 Fethiye-ET is hardened flat as one ASAP7 macro, ``fethiye_et``, of
 193.86 x 96.93 um with six SRAMs inside. It runs on ``clk`` at
-1105.92 MHz and ``pclk`` at 250 MHz, in the modes ``func`` and ``shift``,
-and the transceiver holds two instances, one per transmit chain. This note
-is for the team that places those instances at the top level.
+1105.92 MHz and ``pclk`` at 250 MHz, in the modes ``func`` and ``shift``.
+The transceiver holds two instances, one per transmit chain, and these
+notes are for the team that places them.
 
-We write the views from the routed database ``build/final/fethiye_et.odb``,
-the one that ``make signoff`` reads. Unless another source is named, every
-figure below comes from ``make views THREADS=8`` (42 s) on the database of
-sign-off run F (commit 6aefb24, recorded in the runs folder under
-second_review) and its reports in ``build/views``: ``ports.rpt`` for pins
-and model figures, ``fethiye_et_func_timing.rpt`` for slack, and
-``check.log``. Figures read from a timing model are taken at a 20 ps
-transition on clock and data pins and at the SDC's output load of 10 fF.
+Every figure comes from sign-off run F (commit 6aefb24, recorded in the
+runs folder under second_review). We wrote the views again from run F's
+routed database with ``make views THREADS=2``, using the view scripts of
+commit 9fffdf2, and each figure names the report it was read from. Reports
+without a folder are in ``build/views``. ``build/views/MANIFEST`` ties every
+file to that database (SHA-256 493c6928...c598). The figures will be
+refreshed from the release run. Figures read from a timing model are taken
+at a 20 ps transition on clock and data pins and at the SDC's output load
+of 10 fF.
 
 Views
 -----
 
-``make views`` builds all of them into ``build/views``. Each file is also a
-make target of its own, such as ``make build/views/fethiye_et_func_FF.lib``.
+``make views`` builds the whole hand-off folder, ``build/views``. Each file
+is also a make target of its own, such as
+``make build/views/fethiye_et_func_FF.lib``.
 
 ==================  ================================  ===========================================
 View                File                              Contents
 ==================  ================================  ===========================================
-Abstract            ``fethiye_et.lef``                outline, signal and supply pins, blockages
-                                                      on M1 to M9 with the reserved M7 tracks
-                                                      open
+Abstract            ``fethiye_et.lef``                outline, signal pins, ``VDD`` and ``VSS``
+                                                      pins on M8 and M9, blockages on M1 to M9
+                                                      with the reserved M7 tracks open
 Timing models       ``fethiye_et_func_SS.lib``,       one cell ``fethiye_et`` in each, a library
                     ``fethiye_et_func_FF.lib``,       for each mode and corner (SS at 0.63 V and
                     ``fethiye_et_shift_SS.lib``,      100 C, FF at 0.77 V and 0 C)
@@ -37,7 +39,15 @@ Parasitics          ``fethiye_et_SS.spef``,           extraction of the routed w
 Constraints         ``fethiye_et_func.sdc``,          the signed-off constraints of each mode,
                     ``fethiye_et_shift.sdc``          resolved on the routed database
 Netlist             ``fethiye_et.v``                  gate netlist of the routed block
-Layout              ``build/final/fethiye_et.gds``    built by ``make gds``, not by ``make views``
+Layout              ``fethiye_et.gds``                copy of ``build/final/fethiye_et.gds``
+Stage report        ``stage.rpt``                     worst arrival at each register stage and
+                                                      the latency, from a passing
+                                                      ``make own-checks``
+Port report         ``ports.rpt``                     pins by group with the models' figures,
+                                                      ports without setup and hold, supply straps
+Manifest            ``MANIFEST``                      SHA-256 and size of each file, the commit
+                                                      and whether the work tree was clean, the
+                                                      database with its stamps
 ==================  ================================  ===========================================
 
 * Each timing model is written by the router in a session of its own, with
@@ -51,64 +61,204 @@ Layout              ``build/final/fethiye_et.gds``    built by ``make gds``, not
   the same extraction. Both files are given so that a session for each
   corner reads its own by name.
 * The SDC of each mode is the committed constraint file read on the routed
-  database with the parasitics of both corners loaded, then written out
-  whole. It needs no other file. The port budgets name a reference register
-  near the mean clock arrival, such as
-  ``u_apb_regs.staged_gain[8]$_DFF_P_/CLK`` for ``pclk``. Sign-off reads
-  the committed file one corner at a time and may pick another register
-  near the same mean. The ``set_driving_cell`` lines name no library, so
-  the file reads with the FF libraries alone.
-* The netlist comes from ``flow/write_netlist.tcl``, the same writer as
-  for the scan shift simulation. It keeps the fill cells and leaves out
-  the tap cells and the supply connections.
+  database with the parasitics of both corners, then written out whole. Its
+  port budgets name a reference register near the mean clock arrival, such
+  as ``u_apb_regs.staged_gain[8]$_DFF_P_/CLK`` for ``pclk``. The
+  ``set_driving_cell`` lines name no library, so the file also reads with
+  the FF libraries alone.
+* The grid makes pins of its M9 straps only. The abstract adds the M8
+  straps to the same pins, so that the top sees the block's whole upper
+  grid. The database itself is not changed.
+* The netlist keeps the fill cells and leaves out the tap cells and the
+  supply connections.
 * The models' ``area`` attribute (10,207 um2) is not the footprint, which
   is the abstract's 193.86 x 96.93 um.
 
 Checks on the views
 ~~~~~~~~~~~~~~~~~~~
 
-``make views`` ends with a check, which fails when
+``make views`` ends with three steps, and each one fails the target:
 
-* a view is missing or empty,
-* an output has no clock-to-output arc in a model, or its clock-to-output
-  in the FF model of a mode is not below that of the SS model, on any arc
-  (early and late, rise and fall),
-* a reserved M7 track is blocked in the abstract, or another M7 track is
-  left open.
+* The check (``check.log``) fails on a missing or empty view, on an output
+  without a clock-to-output arc or whose FF clock-to-output is not below SS
+  on some arc, on a netlist port that a model lacks or gives with another
+  direction, no capacitance or other arcs than its rule below, on a
+  reserved M7 track that is blocked or another track left open, and on an
+  M8 or M9 strap of the database that is not a supply pin shape.
+* The read-back (``readback.log``) reads the views with the router's own
+  readers, in a fresh session for each mode and corner. A session reads the
+  kit's LEF and Liberty, the abstract, the mode's model, the netlist linked
+  against the kit, the corner's parasitics and the mode's SDC. It fails on
+  a missing file, a read error, any warning except the fill cells' missing
+  Liberty, a driver without parasitics, a missing clock, a port that the
+  netlist, the abstract and the model do not give alike, and a supply pin
+  without shapes on M8 and M9. A session that stops before its summary
+  line fails as well.
+* The manifest fails when a file it lists is missing or empty.
 
-A model that does not read as expected (units other than ps and fF, or a
-table whose values do not parse) fails the check too. The copies of the
-constraints fail the build if a ``set_driving_cell`` is left in them.
-``make views-check-fail`` breaks a linked copy of the views six ways and
-passes only if each break fails on its own item:
+Every port must carry these arcs in all four models:
 
-=================  ==========================================  ==================
-Break              Bad input                                   Fails on
-=================  ==========================================  ==================
-``same_liberty``   the SS ``func`` model copied over the FF    ``clock_to_output``
-                   one                                         (304 arcs)
-``unread_table``   one table value of the FF ``func`` model    ``clock_to_output``
-                   made unreadable
-``missing_view``   netlist removed                             ``views``
-``empty_view``     FF parasitics empty                         ``views``
-``blocked_m7``     one blockage over all of M7                 ``lef_m7`` (1010
-                                                               tracks)
-``driving_cell``   ``set_driving_cell`` inside an ``if``       ``views``
-=================  ==========================================  ==================
+=============================================  ===================================  ===========================================
+Ports                                          Arcs                                 Reason for fewer than setup and hold
+=============================================  ===================================  ===========================================
+``clk``, ``pclk``                              clock pin with pulse width
+``rst_n``, ``preset_n``                        setup on its own clock, no hold      asynchronous into a synchronizer, bounded
+                                                                                    to 0.9 ns by ``set_max_delay``
+``scan_en``, ``test_mode``                     none                                 static, set by case analysis in both modes
+``apb_addr[1:0]``                              none                                 byte address bits that no register reads
+``apb_*``, ``scan_in[15]``, ``scan_out[15]``   setup and hold or clock-to-output
+                                               on ``pclk``
+every other port                               setup and hold or clock-to-output
+                                               on ``clk``
+=============================================  ===================================  ===========================================
 
-On the views themselves the check passed: 76 outputs and 304 arcs in each
-mode with FF below SS, and 1010 reserved M7 tracks open with the 2019
-others blocked. For ``env_sample0[0]`` the late rising clock-to-output is
-351.7 ps at SS and 205.7 ps at FF.
+.. list-table::
+   :header-rows: 1
+   :widths: 12 68 20
+
+   * - Step
+     - Result on run F's database
+     - Report
+   * - Check
+     - 5 of 5 passed. All 197 ports in each of the four models, with
+       capacitance (189 with setup and hold or clock-to-output, 2 clocks,
+       2 with setup alone, 4 without arcs). FF below SS on 304 arcs of each
+       mode, such as 351.7 and 205.7 ps for the late rise of
+       ``env_sample0[0]``. 1,010 reserved M7 tracks open and 2,019 others
+       blocked. 9 M8 and 9 M9 straps of each supply in its pin.
+     - ``check.log``
+   * - Read-back
+     - 28 of 28 passed in four sessions, every driver annotated. Worst
+       ``func`` setup 18.4 ps at SS and hold 8.9 ps at FF as read back.
+     - ``readback.log``
+   * - Manifest
+     - 17 files listed, work tree clean
+     - ``MANIFEST``
+
+``make views THREADS=2`` took 1 min 46 s, most of it for rewriting the
+views. ``make views-check-fail THREADS=2`` (1 min 47 s) spoils a linked
+copy of the views in 16 ways (``tests/cases/view_breaks.sh``) and passes
+only when each one fails on its own item, which it did:
+
+=======================  ==================================================  ==================
+Break                    Bad input                                           Fails on
+=======================  ==================================================  ==================
+``same_liberty``         SS ``func`` model copied over the FF one            ``clock_to_output``
+``unread_table``         one table value of a model made unreadable          ``clock_to_output``
+``missing_view``         netlist removed                                     ``views``
+``empty_view``           FF parasitics empty                                 ``views``
+``blocked_m7``           one blockage over all of M7                         ``lef_m7``
+``lef_supply``           M8 shapes taken out of the ``VDD`` pin              ``lef_supply``
+``liberty_capacitance``  capacitance of ``iq_valid`` taken out               ``liberty_ports``
+``liberty_hold``         hold arc of ``fb_valid`` made a non-sequential one  ``liberty_ports``
+``lef_port``             pin ``iq_valid`` taken out of the abstract          ``ports``
+``lef_layer``            a pin shape on an unknown layer, which the reader   ``messages``
+                         only warns about
+``liberty_syntax``       a Liberty syntax error                              ``read_liberty``
+``spef_truncated``       SS parasitics cut in the middle of a net            ``read_spef``
+``spef_nets``            SS parasitics cut after a net, which still reads    ``read_spef`` (28,774
+                                                                             drivers left out)
+``sdc_exit``             ``exit 0`` at the end of the ``func`` SDC           ``readback``
+``missing_gds``          GDS removed                                         ``manifest``
+``driving_cell``         ``set_driving_cell`` inside an ``if``               ``views``
+=======================  ==================================================  ==================
+
+Placement
+---------
+
+Orientations
+~~~~~~~~~~~~
+
+The pins stand on three edges. ``iq_*`` (33 pins) is on the west edge and
+``env_*`` (25 pins) on the east edge, both on M4. The other 139 pins form
+one row on the south edge, on M5, from x = 33.084 to 130.764 um. The north
+edge has no pin.
+
+The grids follow the block's track grid (``build/final/fethiye_et.def``),
+which is the kit's. M7 tracks run upright at x = 0.016 + 0.064 n um, and
+the reserved ones at x = 0.016 + 0.192 k um from the block's origin
+(k = 0 to 1009). Pins lie on the M5 tracks at x = 0.012 + 0.048 n um and
+on the M4 tracks at y = 0.012 + 0.048 n um. The width, 193.86 um, is
+3029.0625 M7 pitches, 1009.6875 reservation periods and 4038.75 pitches of
+M4 and M5, so a mirror about the y axis moves every track and pin off the
+grid that it had.
+
+With the top on the kit's grid from its own origin, an instance at (X0, Y0)
+lands its pins and reserved tracks on the top's tracks as follows:
+
+===========  =======  =======  ==========  ===========================================  =========
+Orientation  West     East     Pin row     Placement                                    Use
+===========  =======  =======  ==========  ===========================================  =========
+R0           iq_*     env_*    south       X0 a multiple of 0.192 um, Y0 of 0.048 um    yes
+MX           iq_*     env_*    north       X0 as R0, Y0 = 0.006 um + a multiple of      yes
+                                           0.048 um
+MY           env_*    iq_*     south       none (see below)                             no
+R180         env_*    iq_*     north       none (see below)                             no
+===========  =======  =======  ==========  ===========================================  =========
+
+In MY and R180 the reserved tracks stand 0.016 um inside the right edge.
+The M7 grid then asks for X0 = 0.028 um plus a multiple of 0.064 um, and
+the M5 pins for X0 = 0.036 um plus a multiple of 0.048 um. These differ by
+0.008 um modulo 0.016 um, the largest step that both pitches share, so no
+X0 meets both. The top would have to move its M5 or M7 track offset over
+the instance, and we advise against it. On the top's 0.27 um rows the
+rules above become Y0 = 2.16 m um in R0 and Y0 = 1.35 + 2.16 m um in MX.
+
+The supply straps move with the instance. The M9 straps are upright, so
+MX keeps them where R0 has them (``VSS`` at X0 + 5.08 + 21.6 k um,
+``VDD`` 10.8 um to the right of each). MY would swap the order, with
+``VDD`` at X0 + 5.18 + 21.6 k um and ``VSS`` at X0 + 15.98 + 21.6 k um.
+The M8 straps run across the block, and MX mirrors them in y. In R0 the
+lowest one is ``VSS`` at 3.78 um above the instance's lower edge, and in MX
+it is ``VDD`` at 1.35 um. The top's own M8 cannot reach them, because the
+abstract blocks M8 over the whole block and the straps stop 4.28 um or
+more inside the west and east edges (``ports.rpt``). The top therefore
+aligns only its M9 grid with the block, as given under Supplies.
+
+Two instances
+~~~~~~~~~~~~~
+
+Two instances side by side in R0 would put the east instance's ``iq_*``
+against the west one's ``env_*``, and MY cannot be used to turn them
+apart. We therefore stack them in a column:
+
+* The lower instance is in R0 and the upper one in MX, at the same X0, so
+  that their pinless north edges face each other. Each keeps ``iq_*`` on
+  the west and ``env_*`` on the east, and the two pin rows face away from
+  each other, down and up.
+* The gap between them must be 0.036 um plus a multiple of 0.048 um, so
+  that both instances keep their M4 pins on the top's tracks. With
+  row-snapped positions it is 1.62 um. The highest wires of the routed DEF
+  (``build/final/fethiye_et.def``, M4 and M5) end 0.378 um below the north
+  edge, so the two blocks' shapes stay far beyond the kit's spacing rules.
+* The reserved M7 tracks and the M9 straps of both instances then lie at
+  the same x, so one M7 bus can cross both blocks straight and one top M9
+  grid serves both.
+
+Each instance needs a channel on its three pin edges, free of the top's
+cells. At the pin row the 139 wires turn onto M4 and M6 beyond the edge. At
+half of those layers' tracks (20.8 and 15.6 a micron) they need 7.6 um, so
+we give the channel 10 um. The 33 ``iq_*`` and 25 ``env_*`` wires need
+1.4 and 1.0 um on M3 and M5 by the same rule if they turn, and we give
+5 um on the west and east edges for the turns and the top's buffers. A row
+of two instances, if the floorplan forces one, needs at least 10 um between
+them for ``env_*`` and ``iq_*`` together.
+
+The other chain's DFE-to-DAC buses may cross the block on the reserved M7
+tracks only, upright, at x = X0 + 0.016 + 0.192 k um (k = 0 to 1009) with
+the M7 width of 0.032 um. Every other track and layer over the block is
+blocked in the abstract, and M8 and M9 carry the block's supply. The buses
+change layer outside the block, since M6 and M8 over it are blocked. The
+block's own M7 wires run on the two tracks between each pair of reserved
+ones, and no view includes the coupling of the buses onto them.
 
 Pins and budgets
 ----------------
 
-Every signal pin is a 0.024 x 0.084 um shape on the die edge, on M4 at the
-west and east edges and on M5 at the south edge. No pin is on the north
-edge. Positions are along the edge from the block's origin, from
-``ports.rpt``. Pins are 0.384 um apart (eight tracks) in the sample, feedback
-and test rows and 0.288 um apart (six tracks) in the APB row.
+Every signal pin is a 0.024 x 0.084 um shape on the die edge. Pins are
+0.384 um apart (eight tracks) in the sample, feedback and test groups and
+0.288 um apart (six tracks) in the APB group. Positions are along the edge
+from the block's origin in R0 (``ports.rpt``).
 
 .. list-table::
    :header-rows: 1
@@ -133,7 +283,7 @@ and test rows and 0.288 um apart (six tracks) in the APB row.
      - south
      - x 33.084 to 45.756
      - clk
-     - input 410 ps max, output 320 ps max, 0 min; chain 15 on pclk at
+     - input 410 ps max, output 320 ps max, 0 min, chain 15 on pclk at
        2000 ps
    * - ``pclk``, ``preset_n``, APB inputs
      - south
@@ -156,26 +306,25 @@ and test rows and 0.288 um apart (six tracks) in the APB row.
      - clk
      - input 450 ps max, 0 min
 
-The budgets are those of ``constraints/fethiye_et_func.sdc``. They count
-from the mean clock arrival at the block's own registers, not from the
-clock pin. An input budget of 410 ps leaves the top 410 ps at SS from the
-clock edge at the block's registers to the pin, and an output budget of
-320 ps leaves the top 320 ps from the pin to its capturing register,
-setup included. The
-block was signed off with a ``BUFx4_ASAP7_75t_L`` driving every input and
-10 fF on every output, and with 27 ps (``clk``) and 120 ps (``pclk``) of
-setup uncertainty and 8 ps of hold uncertainty. In ``shift`` both clocks
-run at 100 MHz and every port has 4000 ps max and 0 min.
+The budgets are those of ``constraints/fethiye_et_func.sdc``, and sign-off
+held the block to the same budgets at SS and at FF. They count from the
+mean clock arrival at the block's own registers, not from the clock pin.
+The top must meet the max budgets at SS and the min budgets at FF:
 
-``rst_n`` and ``preset_n`` are asynchronous. Only the wire to their
-synchronizers is bounded, to 0.9 ns, and they have no hold check. The
-models still carry a setup arc for each against its own clock, which the
-top should replace by the same bound.
-``scan_en`` and ``test_mode`` are held by case analysis in both modes, so
-the models have no arc on them and the top must treat them as static.
+* An input must arrive at the pin no later than its budget (410 ps for
+  ``iq_*``, 450 ps for ``fb_*``, 2000 ps for APB) after the clock edge at
+  the block's registers, and must not change before that edge.
+* An output leaves the top its budget (320 ps for ``env_*``, 2000 ps for
+  APB) from that edge to the capturing register, setup included, and the
+  top must meet hold on its side with no help from the block.
+* The block was signed off with a ``BUFx4_ASAP7_75t_L`` driving every
+  input, 10 fF on every output, 27 ps (``clk``) and 120 ps (``pclk``) of
+  setup uncertainty and 8 ps of hold uncertainty.
+* In ``shift`` both clocks run at 100 MHz and every port has 4000 ps max
+  and 0 min.
 
 The models state the same interface against the clock pins, with the
-block's clock tree inside. Worst bit of each group, in ps:
+block's clock tree inside. Worst bit of each group, in ps (``ports.rpt``):
 
 ===============  ===============  ===============
 Inputs           Setup SS / FF    Hold SS / FF
@@ -191,6 +340,8 @@ Inputs           Setup SS / FF    Hold SS / FF
 ``apb_sel``      325.3 / 157.8    1.6 / 13.4
 ``apb_enable``   59.0 / 22.5      38.7 / 35.0
 ``scan_in``      14.6 / -1.8      124.5 / 81.8
+``rst_n``        -122.7 / -85.7   none
+``preset_n``     -38.9 / -30.2    none
 ===============  ===============  ===============
 
 ===============  =================  ==================
@@ -206,13 +357,40 @@ Outputs          Latest SS / FF     Earliest SS / FF
 ``scan_out``     433.2 / 253.5      280.2 / 157.3
 ===============  =================  ==================
 
-Clocks
-------
+``apb_addr[1:0]`` have pins and a load of 0.007 fF but no arc, as every
+register is a 32-bit word. ``scan_en`` and ``test_mode`` have no arc in
+either mode and must be static at the top.
 
-``clk`` enters at x = 99.084 um and ``pclk`` at x = 84.396 um on the south
-edge. The clock report of the routed block (``flow/clock_report.tcl``,
-``build/route/clock.rpt``) gives the figures below, and the record of run F
-keeps the same lines.
+Hold at the top level
+---------------------
+
+Inside the block hold is repaired to 10 ps at SS and FF
+(``flow/corners.tcl``) and was signed off at +8.8 ps worst, at FF (run F).
+With the budgets' 0 ps minimum at every port, the block's own port paths
+hold by 10.4 ps at FF from the inputs and by 36.4 ps to the outputs
+(``fethiye_et_func_timing.rpt``). That margin is the block's, and we advise
+the top to spend none of it:
+
+* Time hold into and out of the block with the SS and the FF models of
+  both modes. The sample inputs need more at SS (``iq_i`` 86.5 ps) than
+  at FF (71.4 ps).
+* Keep the block's hold uncertainty of 8 ps on ``clk`` and ``pclk``, and
+  repair to a margin of at least the block's 10 ps.
+* Clock a top register that launches into ``iq_*``, ``fb_*`` or ``apb_*``
+  no earlier than the block's registers. The block's 10.4 ps count no
+  delay outside the pin, so the top's own clock-to-output and wire delay
+  add to them, and each picosecond by which its register runs ahead of the
+  block's comes off.
+* Check the final top flat as well, with each instance's netlist and
+  parasitics. A model reads the block's side from tables at its pins,
+  while flat timing follows each path through both levels.
+
+Clocks, resets and crossings
+----------------------------
+
+``clk`` enters at x = 99.084 um and ``pclk`` at x = 84.396 um on the pin
+row. The clock report of the routed block (``build/route/clock.rpt``, the
+same lines as in run F's record) gives:
 
 ========  ======  =========  =========  ======  ==========================
 Clock     Corner  Registers  Insertion  Skew    SRAMs against the register
@@ -228,118 +406,144 @@ Insertion is the latest arrival at a register or SRAM clock pin, and skew
 the spread of the registers' mid arrivals. The models carry the tree as the
 minimum and maximum clock tree path of each clock pin: ``clk`` 176.5 to
 223.3 ps at SS and 114.0 to 137.4 ps at FF, ``pclk`` 96.5 to 115.6 ps at SS
-and 62.7 to 72.7 ps at FF.
+and 62.7 to 72.7 ps at FF (``ports.rpt``).
 
 The budgets assume that the top's registers on the port paths are clocked
 together with the block's registers, so the top's tree must reach each
 clock pin earlier than its own registers by the block's insertion delay.
 A tree builder that reads the models' clock tree paths balances to it. One
 that takes the pin as a plain sink does not, and the top then needs delay
-on every input. The large input hold figures above come from the same
-insertion, since they count from the edge at the clock pin. The two clocks
-are asynchronous, and every path between them is bounded at 0.9 ns inside
-the block.
+on every input. The large input hold figures come from the same insertion,
+since they count from the edge at the clock pin.
+
+The two clocks are asynchronous and need no phase relation at the top.
+Inside the block every path between them ends on a two-flop synchronizer
+and is bounded at 0.9 ns, with no hold check. The top must not time or
+balance ``clk`` against ``pclk`` for the block's sake.
+
+``rst_n`` resets the ``clk`` domain and ``preset_n`` the ``pclk`` domain.
+Both are active low, asynchronous at the pin and synchronized by two
+flip-flops in their own domain. Inside, registers reset synchronously or
+not at all. The models show each as a setup arc against its own clock,
+which is the 0.9 ns bound to the first synchronizer stage. The top should
+give the same bound and no hold check. ``preset_n`` must stay low over at
+least three rising edges of ``pclk``, with ``apb_sel`` low meanwhile
+(Fethiye-ET interface, section Resets).
+
+Test mode and scan chains
+-------------------------
+
+In ``func`` the top holds ``scan_en``, ``test_mode`` and ``scan_in`` low.
+For shift the tester sets ``scan_en`` and ``test_mode`` high and runs both
+clocks at 100 MHz. While ``test_mode`` is high both internal resets are
+held inactive. Capture is timed as ``func``.
+
+=========  ======  =============  ==================================
+Chains     Clock   Flops          Ports
+=========  ======  =============  ==================================
+0 to 14    clk     420 each       ``scan_in[i]`` to ``scan_out[i]``
+15         pclk    328            ``scan_in[15]`` to ``scan_out[15]``
+=========  ======  =============  ==================================
+
+Chain i runs from ``scan_in[i]`` to ``scan_out[i]`` without inversion, and
+the 6,628 scan flops of the netlist are all on a chain
+(``build/scan_sim/netlist/chains.rpt``, traced from run F's routed
+netlist). The placement stage lists the same 16 lengths
+(``build/place/place.log``). Each chain stays in one clock domain, so no
+lockup latch is needed. A load takes 420 shift cycles, 4.2 us at 100 MHz,
+with chain 15 padded by 92 bits. The shift simulation of run F's routed
+netlist passed on all 16 chains with 272 bits each
+(``build/scan_sim/netlist/run.log``).
 
 Supplies
 --------
 
-``VDD`` and ``VSS`` are pins on M9 only, nine straps each, 1.6 um wide and
-upright across the block from ``ports.rpt``:
+``VDD`` and ``VSS`` are pins on M9 and M8 in the abstract, 1.6 um wide
+(``ports.rpt``):
 
-=======  ============================  ===================
-Net      Strap centres, x (um)         Extent, y (um)
-=======  ============================  ===================
-``VSS``  5.08 + 21.6 k, k = 0 to 8     1.071 to 95.859
-``VDD``  15.88 + 21.6 k, k = 0 to 8    1.071 to 96.380
-=======  ============================  ===================
+=======  =====  ==============================  =====================
+Net      Layer  Strap centres (um)              Extent (um)
+=======  =====  ==============================  =====================
+``VSS``  M9     x = 5.08 + 21.6 k, k = 0 to 8   y 1.071 to 95.859
+``VDD``  M9     x = 15.88 + 21.6 k, k = 0 to 8  y 1.071 to 96.380
+``VSS``  M8     y = 3.78 + 10.8 k, k = 0 to 8   x 4.280 to 178.680
+``VDD``  M8     y = 9.18 + 10.8 k, k = 0 to 8   x 15.080 to 189.480
+=======  =====  ==============================  =====================
 
-M8 inside the block carries its own straps. The abstract blocks M8 and M9
-over the whole block, and the pins are the only shapes there that the top
-may connect to. The top grid joins the block on M9:
+The top feeds the block on M9. The abstract blocks M8 and M9 over the
+whole block, so the pins are the only shapes there that the top may touch,
+and the M8 pins show the block's grid without being reachable.
 
-* Run the top's M9 straps onto the pins, at the same 21.6 um pitch with
-  each ``VDD`` strap 10.8 um right of a ``VSS`` strap, so that each top
-  strap lies on a pin over its whole length. With the top's ``VSS`` straps
-  at x = a + 21.6 k, the block's origin goes to a - 5.08 um plus a whole
-  number of pitches.
-* Feed all 18 straps. Sign-off feeds a block over its supply pins on their
-  highest layer. The block's drop of run F,
-  2.91% on ``VSS`` (18.3 mV against the 3% limit of 18.9 mV), was judged
-  that way, so any drop in the top's grid up to the pins comes on top of it.
+* Run the top's M9 straps onto the pins at the same 21.6 um pitch, each
+  ``VDD`` strap 10.8 um right of a ``VSS`` strap, so that each top strap
+  lies on a pin over its whole length. With the top's ``VSS`` straps at
+  x = a + 21.6 k, the block's origin goes to a - 5.08 um plus a whole
+  number of pitches. Together with the 0.192 um rule this leaves one x
+  position in every 43.2 um, and only if a - 5.08 um is a multiple of
+  0.096 um, so we place the column first and set a from it.
+* Feed all 18 M9 straps. Sign-off feeds a block over its supply pins on
+  their highest layer with ideal supplies there.
 * Lay no other M8 or M9 across the block.
 
-M7 reservation
---------------
+The drop limit is 3% of 0.63 V, 18.9 mV a rail, from the supply to every
+cell (Fethiye-ET specification, section Power grid). The block alone drops
+2.91% on ``VSS``, 18.3 mV, from its M9 pins (run F's record and the
+Fethiye-ET README, section Status, on the worse rail). Drops add across the
+levels, so the block uses 2.91% of the 3% and the top has 0.09%, 0.57 mV,
+from its supply to the block's pins. This is the budget as it stands. At
+the block's 43.2 mW at SS, about 69 mA a rail for each instance, 0.57 mV
+allows about 8 milliohm from the top's supply to the pins, which a top grid
+can hardly reach with two instances on it. The top's drop at the pins must
+be computed with both instances in place, and the total judged against the
+3% limit. If the top cannot keep within 0.57 mV, the split must be settled
+against the specification before tape-out. The block's share is
+pessimistic, as the next section explains.
 
-One M7 track in three is kept free across the block for the other chain's
-DFE-to-DAC buses (Fethiye-ET specification, section Floorplan). The
-reserved tracks lie at x = 0.016 + 0.192 k um from the block's origin,
-k = 0 to 1009, on the 0.064 um M7 pitch. The block's own check found all
-1010 clear of every block shape (run F, ``m7_reservation``). In the
-abstract each reserved track is open over the whole height with 0.032 um
-of clearance on each side, and the two tracks between them are blocked.
+Estimates and what was not run
+------------------------------
 
-For the buses to use them, the reserved tracks must fall on the top's M7
-tracks, and the pins on the top's M4 and M5 tracks (0.048 um pitch). In R0
-or MX the block's origin goes a whole number of M7 pitches from the top's
-M7 track offset less 0.016 um. The block's width, 193.86 um, is not a
-whole number of M7 pitches, so an instance in MY or R180 counts the same
-rules from its right edge: the reserved tracks then stand 0.016 um and the
-``VSS`` straps 5.08 um inside that edge. As 21.6 um is 337.5 M7 pitches,
-the M7 and M9 rules together leave at most one x position in every
-43.2 um.
+The SRAMs' Liberty is typical only (0.7 V, 25 C, Fethiye-ET
+specification, section Memories), and the same view serves SS and FF under
+a 10% derate. Figures that rest on it are estimates:
 
-Hold at the top level
----------------------
-
-Inside the block hold is repaired to 10 ps at SS and FF (``flow/corners.tcl``)
-and was signed off at +8.8 ps worst, at FF (run F). With the budgets' 0 ps
-minimum at every port, the block's own port paths hold by 10.4 ps at FF
-from the inputs and by 36.4 ps to the outputs (``fethiye_et_func_timing.rpt``).
-That margin is the block's, and we advise the top to spend none of it:
-
-* Time hold into and out of the block with the SS and the FF models of
-  both modes. The sample inputs need more at SS (``iq_i`` 86.5 ps) than
-  at FF (71.4 ps).
-* Keep the block's hold uncertainty of 8 ps on ``clk`` and ``pclk``, and
-  repair to a margin of at least the block's 10 ps.
-* Clock a top register that launches into ``iq_*``, ``fb_*`` or ``apb_*``
-  no earlier than the block's registers. The block's 10.4 ps count no
-  delay at all outside the pin, so the top's own clock-to-output and wire
-  delay add to them, and each picosecond by which its register runs ahead
-  of the block's comes off.
-* Check the final top flat as well, with each instance's netlist and
-  parasitics. A model reads the block's side from tables at its pins,
-  while flat timing follows each path through both levels.
-
-Estimates
----------
-
-The SRAMs' Liberty is typical only (0.7 V, 25 C; Fethiye-ET specification,
-section Memories), and the same view serves SS and FF under a 10% derate.
-Figures that rest on it are estimates:
-
-* slack of the paths into and out of the six SRAMs: setup 425.4 ps into
+* slack of the paths into and out of the six SRAMs, setup 425.4 ps into
   and 443.5 ps out of them at SS, hold 16.3 ps into and 175.0 ps out of
   them at FF (``fethiye_et_func_timing.rpt``),
 * the SRAMs' clock offsets from the register mean in the clock report,
-* the block's power, 43.2 mW at SS of which 38.6 mW is SRAM, and its drop
-  of 2.91% (run F), which take the stated 3 and 4 mW for each SRAM.
+* the block's power, 43.2 mW at SS, and its drop of 2.91% (run F). Sign-off
+  counts 38.6 mW of that power in the six SRAMs (Fethiye-ET README,
+  section Status, run F), above the 20 mW that the stated 3 and 4 mW a
+  macro give, so power and drop are pessimistic.
 
 The port arcs of the models are not estimates. No timed path joins a port
 and an SRAM in either mode (``fethiye_et_func_timing.rpt`` and
 ``fethiye_et_shift_timing.rpt``), so every port arc runs through standard
 cells only.
 
+What was not run:
+
+* No top level has read the views. The read-back reads each of them with
+  the router's readers, but no top placement, routing or timing with two
+  instances was run, and the orientation and channel figures above are
+  derived, not tried.
+* LVS traced the GDS's metal and vias to the cells' pins without a device
+  deck, as ASAP7 has none, and the SRAMs were taken as their LEF pins.
+* DRC ran on 40 of the die's 200 windows (run F, sign-off summary).
+* No view holds the coupling of the top's M7 buses onto the block's wires,
+  and no drop was computed with the top's grid.
+
 Limits of the views
 -------------------
 
 * The model writer leaves out exceptions given with ``-to`` or
-  ``-through``. Each port group is timed against one clock (``ports.rpt``;
-  the scan chains each stay in one domain), so no port arc crosses between
-  the clocks and none of the dropped exceptions applies to one.
+  ``-through``. Each port group is timed against one clock, so no port arc
+  crosses between the clocks and none of the dropped exceptions applies to
+  one.
 * ``shift`` models time the scan shift only. Capture is timed as ``func``,
   and the change of ``scan_en`` between shift and capture is not timed by
   any view.
 * The abstract carries no antenna figures, as ASAP7 has no antenna rules.
 * Both parasitic files hold the one extraction that the kit's rules give.
+* The stage report is written from the routed database
+  (``build/route/fethiye_et.odb``), and the other views from the final one.
+  In run F the two are the same file.

@@ -7,6 +7,7 @@ set database $::env(VIEWS_DB)
 set views_dir $::env(VIEWS_DIR)
 set modes {func shift}
 set corners {SS FF}
+set supply_pin_layers {M8 M9}
 
 # Puts a first line into a written view that names this script and the database.
 proc mark_generated {path line} {
@@ -42,8 +43,9 @@ proc reserved_tracks {} {
 }
 
 # MODEL READING
-# Reads a timing model as the model writer lays it out, and returns {pins tables}: the direction
-# of each pin, and one entry a table as {pin related type early kind axes values}. The writer puts
+# Reads a timing model as the model writer lays it out, and returns {pins tables capacitances
+# clocks}: the direction of each pin, one entry a table as {pin related type early kind axes
+# values}, the capacitance attribute of each pin as written, and the pins marked as clocks. The writer puts
 # the early times of a port arc in the group that carries an sdf_cond. Units other than ps and fF,
 # or a table that does not read as numbers, stop the check.
 proc read_model {path} {
@@ -58,6 +60,8 @@ proc read_model {path} {
   set template ""
   set pins {}
   set pin ""
+  set capacitances {}
+  set clocks {}
   set related ""
   set type ""
   set early 0
@@ -95,6 +99,8 @@ proc read_model {path} {
       if {[regexp {^\s*bus\s*\(} $line]} { set pin "" }
       if {[regexp {^\s*pin\s*\("([^"]+)"\)} $line -> pin]} { dict set pins $pin "" }
       if {[regexp {^\s*direction\s*:\s*(\w+)} $line -> direction] && $pin ne ""} { dict set pins $pin $direction }
+      if {[regexp {^\s*capacitance\s*:\s*([^;]*);} $line -> value] && $pin ne ""} { dict set capacitances $pin [string trim $value] }
+      if {[regexp {^\s*clock\s*:\s*true\s*;} $line] && $pin ne ""} { dict set clocks $pin 1 }
       if {[regexp {^\s*timing\s*\(\s*\)} $line]} {
         set related ""
         set type ""
@@ -133,7 +139,7 @@ proc read_model {path} {
     error "$path: units $units, expected 1ps and 1,fF"
   }
   if {![llength $tables]} { error "$path: no timing table" }
-  set models($path) [list $pins $tables]
+  set models($path) [list $pins $tables $capacitances $clocks]
   return $models($path)
 }
 
@@ -266,6 +272,191 @@ proc check_clock_to_output {} {
     : [format "FF below SS on %s (%.0f ps clock transition, %.0f fF)%s" [join $parts { and }] $slew $load $example]}]
 }
 
+# PORT TIMING
+# What every model must give a port, by the first entry whose name or pattern matches: a clock,
+# setup and hold or clock-to-output against one clock, setup alone, or no arc. A port with less
+# than setup and hold carries its reason, which the port report repeats.
+set port_rules {
+  {clk pclk}                    clock        -     {}
+  {rst_n}                       bounded      clk   {asynchronous into a synchronizer, held to 0.9 ns by set_max_delay, no hold check}
+  {preset_n}                    bounded      pclk  {asynchronous into a synchronizer, held to 0.9 ns by set_max_delay, no hold check}
+  {scan_en test_mode}           none         -     {static, set by set_case_analysis in both modes}
+  {apb_addr[0] apb_addr[1]}     none         -     {byte address bits that no register reads}
+  {scan_in[15] scan_out[15] apb_*} synchronous pclk {}
+  {*}                           synchronous  clk   {}
+}
+
+proc port_rule {name} {
+  global port_rules
+  foreach {patterns kind clock reason} $port_rules {
+    foreach pattern $patterns {
+      if {$name eq $pattern || ([string first * $pattern] >= 0 && [string match $pattern $name])} {
+        return [list $kind $clock $reason]
+      }
+    }
+  }
+  error "no port rule for $name"
+}
+
+# The ports of the top module of a netlist, bit by bit, with their directions.
+proc netlist_ports {path} {
+  global top
+  if {![file exists $path]} { error "no netlist $path" }
+  set file [open $path]
+  set ports {}
+  set inside 0
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s*module\s+([^\s(]+)} $line -> name]} { set inside [expr {$name eq $top}] }
+    if {!$inside} continue
+    if {[regexp {^\s*endmodule\M} $line]} break
+    if {![regexp {^\s*(input|output|inout)\s+(\[\s*(\d+)\s*:\s*(\d+)\s*\]\s*)?([^\s;]+)\s*;} $line -> direction - msb lsb name]} continue
+    if {$msb eq ""} {
+      dict set ports $name $direction
+      continue
+    }
+    for {set bit [expr {min($msb, $lsb)}]} {$bit <= max($msb, $lsb)} {incr bit} { dict set ports "$name\[$bit\]" $direction }
+  }
+  close $file
+  if {![dict size $ports]} { error "no port of $top in $path" }
+  return $ports
+}
+
+proc first_five {problems} {
+  set more [expr {[llength $problems] - 5}]
+  return "[join [lrange $problems 0 4] {; }][expr {$more > 0 ? " and $more more" : ""}]"
+}
+
+# The clocks that arcs of the given timing types relate a pin to.
+proc arc_clocks {arcs pin pattern} {
+  set clocks {}
+  if {![dict exists $arcs $pin]} { return {} }
+  dict for {type related} [dict get $arcs $pin] {
+    if {[string match $pattern $type]} { lappend clocks {*}[dict keys $related] }
+  }
+  return [lsort -unique $clocks]
+}
+
+# Every port of the netlist must be in every model, with its direction, its capacitance and the
+# arcs that its rule asks for.
+proc check_liberty_ports {} {
+  global views_dir top modes corners
+  set ports [netlist_ports $views_dir/$top.v]
+  set problems {}
+  set counts {}
+  foreach mode $modes {
+    foreach corner $corners {
+      set model ${top}_${mode}_$corner.lib
+      lassign [read_model $views_dir/$model] pins tables capacitances clocks
+      set arcs {}
+      foreach table $tables {
+        lassign $table pin related type
+        dict set arcs $pin $type $related 1
+      }
+      dict for {pin direction} $pins {
+        if {![dict exists $ports $pin]} { lappend problems "$model has $pin, which the netlist lacks" }
+      }
+      dict for {port direction} $ports {
+        if {![dict exists $pins $port]} {
+          lappend problems "$model lacks $port"
+          continue
+        }
+        if {[dict get $pins $port] ne $direction} {
+          lappend problems "$model gives $port as [dict get $pins $port], the netlist as $direction"
+          continue
+        }
+        set capacitance [expr {[dict exists $capacitances $port] ? [dict get $capacitances $port] : "none"}]
+        if {![string is double -strict $capacitance] || $capacitance < 0 || ($direction eq "input" && $capacitance == 0)} {
+          lappend problems "$model gives $port capacitance $capacitance"
+        }
+
+        lassign [port_rule $port] kind clock
+        set setup [arc_clocks $arcs $port setup_*]
+        set hold [arc_clocks $arcs $port hold_*]
+        set output [arc_clocks $arcs $port *_edge]
+        set all [arc_clocks $arcs $port *]
+        switch $kind {
+          clock {
+            if {![dict exists $clocks $port] || [arc_clocks $arcs $port min_pulse_width] ne $port} {
+              lappend problems "$model gives clock $port no clock attribute or pulse width"
+            }
+          }
+          synchronous {
+            if {$direction eq "input" && ($setup ne $clock || $hold ne $clock || $output ne "")} {
+              lappend problems "$model times $port with setup on {$setup} and hold on {$hold}, expected $clock"
+            } elseif {$direction eq "output" && ($output ne $clock || $setup ne "" || $hold ne "")} {
+              lappend problems "$model times $port clock-to-output from {$output}, expected $clock"
+            }
+          }
+          bounded {
+            if {$setup ne $clock || $hold ne ""} {
+              lappend problems "$model times $port with setup on {$setup} and hold on {$hold}, expected setup on $clock alone"
+            }
+          }
+          none {
+            if {$all ne ""} { lappend problems "$model times $port against {$all}, where no arc is expected" }
+          }
+        }
+        if {$mode eq [lindex $modes 0] && $corner eq [lindex $corners 0]} { dict incr counts $kind }
+      }
+    }
+  }
+  set summary [lmap {kind text} {synchronous "with setup and hold or clock-to-output" clock clocks
+    bounded "with setup alone" none "without arcs"} {
+    if {![dict exists $counts $kind]} continue
+    format "%d %s" [dict get $counts $kind] $text
+  }]
+  verdict liberty_ports [expr {![llength $problems]}] [expr {[llength $problems] ? [first_five $problems] \
+    : "[dict size $ports] netlist ports in each of [expr {[llength $modes] * [llength $corners]}] models, with capacitance, [join $summary {, }]"}]
+}
+
+# The supply pins of the abstract must hold every M8 and M9 strap of the database.
+proc check_lef_supply {} {
+  global views_dir top supply_pin_layers
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set lef $views_dir/$top.lef
+  if {![file exists $lef]} { error "no abstract $lef" }
+
+  set shapes {}
+  set file [open $lef]
+  set pin ""
+  set layer ""
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s*PIN\s+(\S+)\s*$} $line -> pin]} { set layer "" }
+    if {[regexp {^\s*END\s+(\S+)\s*$} $line -> name] && $name eq $pin} { set pin "" }
+    if {$pin eq ""} continue
+    regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer
+    if {[regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x0 y0 x1 y1]} {
+      dict set shapes [list $pin $layer {*}[lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * $dbu)} }]] 1
+    }
+  }
+  close $file
+
+  set problems {}
+  set parts {}
+  foreach name {VDD VSS} {
+    set counts {}
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [$box getWireShapeType] ne "STRIPE"} continue
+        set layer [[$box getTechLayer] getName]
+        if {$layer ni $supply_pin_layers} continue
+        dict incr counts $layer
+        if {![dict exists $shapes [list $name $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]} {
+          lappend problems [format "%s %s strap at %.3f %.3f not a pin shape" $name $layer \
+            [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+        }
+      }
+    }
+    foreach layer $supply_pin_layers {
+      if {![dict exists $counts $layer]} { lappend problems "no $name strap on $layer in the database" }
+    }
+    lappend parts "$name [join [lmap {layer count} $counts { format "%d on %s" $count $layer }] { and }]"
+  }
+  verdict lef_supply [expr {![llength $problems]}] [expr {[llength $problems] ? "$lef: [first_five $problems]" \
+    : "every strap is a pin shape in $lef, [join $parts {, }]"}]
+}
+
 # Every reserved track must be open over the block and every other track blocked over the
 # whole height, as the top level reads the abstract.
 proc check_lef_tracks {} {
@@ -343,7 +534,7 @@ proc check_lef_tracks {} {
 # input over its bits, latest and earliest clock-to-output of an output. Supply pins and the
 # clock tree paths of the models follow.
 proc write_port_report {} {
-  global views_dir top database corners slew load
+  global views_dir top database corners slew load supply_pin_layers
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set die [$block getDieArea]
@@ -357,11 +548,7 @@ proc write_port_report {} {
         set layer [[$box getTechLayer] getName]
         set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
         set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-        if {[$bterm getSigType] in {POWER GROUND}} {
-          dict lappend supplies $name [list $layer $x [expr {double([$box dx]) / $dbu}] \
-            [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
-          continue
-        }
+        if {[$bterm getSigType] in {POWER GROUND}} continue
         if {[$box xMin] == [$die xMin]} {
           set edge west
           set along $y
@@ -379,6 +566,25 @@ proc write_port_report {} {
         }
         regsub {\[[0-9]+\]$} $name "" group
         dict lappend groups $group [list $name [string tolower [$bterm getIoType]] $edge $layer $along]
+      }
+    }
+  }
+
+  # The supply pins of the abstract are the grid's straps on these layers.
+  foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [$box getWireShapeType] ne "STRIPE"} continue
+        set layer [[$box getTechLayer] getName]
+        if {$layer ni $supply_pin_layers} continue
+        if {[$box dy] > [$box dx]} {
+          set strap [list x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {double([$box dx]) / $dbu}] \
+            y [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+        } else {
+          set strap [list y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] [expr {double([$box dy]) / $dbu}] \
+            x [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]]
+        }
+        dict lappend supplies [list $name $layer] $strap
       }
     }
   }
@@ -434,17 +640,26 @@ proc write_port_report {} {
     lappend lines [string trimright $line]
   }
 
+  lappend lines "Ports that the models give less than setup and hold, and why."
+  foreach {patterns kind clock reason} $::port_rules {
+    if {$kind ni {bounded none}} continue
+    set arcs [expr {$kind eq "bounded" ? "setup on $clock alone" : "no arc"}]
+    lappend lines "[join $patterns {, }]: $arcs, $reason"
+  }
+
   lappend lines "Supply pins."
-  foreach name [lsort [dict keys $supplies]] {
-    set straps [lsort -real -index 1 [dict get $supplies $name]]
-    set layers [lsort -unique [lmap strap $straps { lindex $strap 0 }]]
+  foreach key [lsort [dict keys $supplies]] {
+    lassign $key name layer
+    set straps [lsort -real -index 1 [dict get $supplies $key]]
+    set across [lsort -unique [lmap strap $straps { lindex $strap 0 }]]
+    set along [lsort -unique [lmap strap $straps { lindex $strap 3 }]]
     set widths [lsort -unique -real [lmap strap $straps { format %.3f [lindex $strap 2] }]]
     set centres [lmap strap $straps { lindex $strap 1 }]
     set steps [lmap a [lrange $centres 0 end-1] b [lrange $centres 1 end] { format %.3f [expr {$b - $a}] }]
-    lappend lines [format "%-4s %s, %d straps %s um wide, centres x %.3f to %.3f um, pitch %s um, y %.3f to %.3f um" \
-      $name [join $layers /] [llength $straps] [join $widths /] [lindex $centres 0] [lindex $centres end] \
-      [join [lsort -unique $steps] /] [tcl::mathfunc::min {*}[lmap strap $straps { lindex $strap 3 }]] \
-      [tcl::mathfunc::max {*}[lmap strap $straps { lindex $strap 4 }]]]
+    lappend lines [format "%-4s %s, %d straps %s um wide, centres %s %.3f to %.3f um, pitch %s um, %s %.3f to %.3f um" \
+      $name $layer [llength $straps] [join $widths /] [join $across /] [lindex $centres 0] [lindex $centres end] \
+      [join [lsort -unique $steps] /] [join $along /] [tcl::mathfunc::min {*}[lmap strap $straps { lindex $strap 4 }]] \
+      [tcl::mathfunc::max {*}[lmap strap $straps { lindex $strap 5 }]]]
   }
 
   lappend lines [format "Clock tree paths of the models, ps at a %.0f ps transition on the clock pin." $slew]
@@ -460,7 +675,7 @@ proc write_port_report {} {
   set report [open $views_dir/ports.rpt w]
   puts $report [join $lines "\n"]
   close $report
-  puts "NOTE port_report: [dict size $groups] signal pin groups and [dict size $supplies] supplies in $views_dir/ports.rpt"
+  puts "NOTE port_report: [dict size $groups] signal pin groups and [dict size $supplies] supply layers in $views_dir/ports.rpt"
 }
 
 switch $step {
@@ -479,6 +694,36 @@ switch $step {
 
   abstract {
     read_db $database
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+
+    # SUPPLY PINS
+    # The grid makes pins of its M9 straps only. The M8 straps are added to the same pins, in this
+    # session alone, so that the abstract shows the block's whole upper grid.
+    foreach name {VDD VSS} {
+      set bpins [[$block findBTerm $name] getBPins]
+      if {[llength $bpins] != 1} { error "abstract: $name has [llength $bpins] pins, expected one" }
+      set added {}
+      foreach swire [[$block findNet $name] getSWires] {
+        foreach box [$swire getWires] {
+          if {[$box isVia] || [$box getWireShapeType] ne "STRIPE"} continue
+          set layer [$box getTechLayer]
+          if {[$layer getName] ni $supply_pin_layers} continue
+          set shape [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          set present 0
+          foreach pin_box [[lindex $bpins 0] getBoxes] {
+            if {$shape eq [list [[$pin_box getTechLayer] getName] [$pin_box xMin] [$pin_box yMin] [$pin_box xMax] [$pin_box yMax]]} { set present 1 }
+          }
+          if {$present} continue
+          odb::dbBox_create [lindex $bpins 0] $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+          dict incr added [$layer getName]
+        }
+      }
+      set text [lmap {layer count} $added { format "%d %s straps" $count $layer }]
+      puts "abstract: the $name pin takes [expr {[llength $text] ? [join $text { and }] : {no further strap}}]"
+    }
+
     set lef $views_dir/$top.lef
     write_abstract_lef -bloat_occupied_layers $lef
 
@@ -486,9 +731,6 @@ switch $step {
     # The abstract blocks all of M7, like every other layer in use. The blockage is cut back to
     # strips over the block's own two tracks of each three, so that the top level can route on
     # the reserved track. Each strip stops one spacing short of the reserved wire.
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set die [$block getDieArea]
     set layer [[ord::get_db_tech] findLayer $reserved_layer]
     set clearance [expr {[$layer getWidth] / 2 + [$layer getSpacing]}]
     set strips {}
@@ -643,7 +885,7 @@ switch $step {
     set passed 0
     set failed 0
     set lines {}
-    set views [list $top.lef $top.v]
+    set views [list $top.lef $top.v $top.gds stage.rpt]
     foreach corner $corners { lappend views ${top}_$corner.spef }
     foreach mode $modes {
       lappend views ${top}_$mode.sdc
@@ -655,11 +897,159 @@ switch $step {
     } message]} {
       verdict views_check 0 $message
     } else {
-      foreach {name command} {views check_views clock_to_output check_clock_to_output lef_m7 check_lef_tracks
-        port_report write_port_report} {
+      foreach {name command} {views check_views clock_to_output check_clock_to_output liberty_ports check_liberty_ports
+        lef_m7 check_lef_tracks lef_supply check_lef_supply port_report write_port_report} {
         if {[catch $command message]} { verdict $name 0 $message }
       }
     }
+    puts "$passed passed, $failed failed"
+    exit [expr {$failed ? 1 : 0}]
+  }
+
+  readback {
+    # READ-BACK
+    # The views are read as the top level reads them, in a fresh session for each mode and corner:
+    # the kit's LEF and Liberty, the abstract, the mode's model, the netlist linked against the
+    # kit, the corner's parasitics and the mode's SDC. Each read is caught, so that one bad view
+    # fails its own line and the others are still read.
+    set mode $::env(VIEWS_MODE)
+    set corner $::env(VIEWS_CORNER)
+    if {$mode ni $modes || $corner ni $corners} { error "readback: no mode $mode or no corner $corner" }
+    set passed 0
+    set failed 0
+    set lines {}
+    set where "$mode $corner"
+    set model_library ${top}_${mode}_$corner
+    set linked 0
+
+    proc read_file {command path} {
+      if {![file exists $path]} { error "no file $path" }
+      if {[catch {{*}$command $path} message]} { error "$path: $message" }
+    }
+
+    # LIBRARIES
+    set problems {}
+    define_corners $corner
+    foreach lib $lib_files {
+      if {$corner eq "FF"} { set lib [string map {_SS_ _FF_} $lib] }
+      if {[catch {read_file [list read_liberty -corner $corner] $lib} message]} { lappend problems $message }
+    }
+    if {[catch {read_file [list read_liberty -corner $corner] $views_dir/$model_library.lib} message]} {
+      lappend problems $message
+    } elseif {![llength [get_lib_cells -quiet $model_library/$top]]} {
+      lappend problems "no cell $top in $model_library.lib"
+    }
+    verdict read_liberty [expr {![llength $problems]}] \
+      "$where: [expr {[llength $problems] ? [join $problems {; }] : "kit and $model_library.lib read, cell $top"}]"
+
+    set problems {}
+    foreach lef [concat $lef_files [list $views_dir/$top.lef]] {
+      if {[catch {read_file read_lef $lef} message]} { lappend problems $message }
+    }
+    set master [[ord::get_db] findMaster $top]
+    if {$master eq "NULL"} { lappend problems "no macro $top" }
+    verdict read_lef [expr {![llength $problems]}] \
+      "$where: [expr {[llength $problems] ? [join $problems {; }] : "kit and $top.lef read, macro $top"}]"
+
+    # NETLIST
+    if {[catch {
+      read_file read_verilog $views_dir/$top.v
+      link_design $top
+      set instances [llength [[ord::get_db_block] getInsts]]
+      if {!$instances} { error "no instance linked" }
+      set linked 1
+    } message]} {
+      verdict link 0 "$where: $message"
+    } else {
+      verdict link 1 "$where: $top.v linked against the kit, $instances instances"
+    }
+
+    # PARASITICS
+    if {[catch {
+      if {!$linked} { error "no netlist linked" }
+      read_file [list read_spef -corner $corner] $views_dir/${top}_$corner.spef
+      with_output_to_variable text { report_parasitic_annotation }
+      if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]
+          || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
+        error "unread annotation report: [string trim $text]"
+      }
+      if {$unannotated || $partial} { error "$unannotated drivers without parasitics, $partial in part" }
+    } message]} {
+      verdict read_spef 0 "$where: $message"
+    } else {
+      verdict read_spef 1 "$where: ${top}_$corner.spef read, every driver annotated"
+    }
+
+    # CONSTRAINTS
+    if {[catch {
+      if {!$linked} { error "no netlist linked" }
+      read_file read_sdc $views_dir/${top}_$mode.sdc
+      set clocks [lsort [lmap clock [all_clocks] { get_name $clock }]]
+      if {$clocks ne {clk pclk}} { error "clocks {$clocks}, expected clk and pclk" }
+      set setup [sta::worst_slack -max]
+      set hold [sta::worst_slack -min]
+    } message]} {
+      verdict read_sdc 0 "$where: $message"
+    } else {
+      verdict read_sdc 1 [format "%s: %s read, clocks %s, worst setup %.1f ps and hold %.1f ps" \
+        $where ${top}_$mode.sdc [join $clocks { and }] $setup $hold]
+    }
+
+    # PORTS
+    if {[catch {
+      if {!$linked || $master eq "NULL"} { error "no netlist or no macro to compare" }
+      set cell [get_lib_cells -quiet $model_library/$top]
+      if {![llength $cell]} { error "no cell $top in $model_library" }
+      set sources {}
+      foreach port [get_ports *] { dict set sources netlist [get_full_name $port] [get_property $port direction] }
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        dict set sources abstract [$mterm getName] [string tolower [$mterm getIoType]]
+      }
+      foreach pin [get_lib_pins -of_objects $cell] { dict set sources model [get_name $pin] [get_property $pin direction] }
+      set problems {}
+      foreach source {abstract model} {
+        dict for {name direction} [dict get $sources netlist] {
+          if {![dict exists $sources $source $name]} {
+            lappend problems "$name missing from the $source"
+          } elseif {[dict get $sources $source $name] ne $direction} {
+            lappend problems "$name is $direction in the netlist, [dict get $sources $source $name] in the $source"
+          }
+        }
+        dict for {name direction} [dict get $sources $source] {
+          if {![dict exists $sources netlist $name]} { lappend problems "$name of the $source missing from the netlist" }
+        }
+      }
+      if {[llength $problems]} { error "[llength $problems] port differences: [join [lrange $problems 0 4] {; }]" }
+    } message]} {
+      verdict ports 0 "$where: $message"
+    } else {
+      verdict ports 1 "$where: [dict size [dict get $sources netlist]] ports alike in the netlist, the abstract and $model_library"
+    }
+
+    # SUPPLY PINS
+    if {[catch {
+      if {$master eq "NULL"} { error "no macro $top" }
+      set found {}
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} continue
+        foreach mpin [$mterm getMPins] {
+          foreach box [$mpin getGeometry] { dict incr found "[$mterm getName] [[$box getTechLayer] getName]" }
+        }
+      }
+      set missing {}
+      foreach name {VDD VSS} {
+        foreach layer $supply_pin_layers {
+          if {![dict exists $found "$name $layer"]} { lappend missing "$name on $layer" }
+        }
+      }
+      if {[llength $missing]} { error "no pin shape for [join $missing {, }]" }
+    } message]} {
+      verdict supply_pins 0 "$where: $message"
+    } else {
+      verdict supply_pins 1 "$where: [join [lmap {key count} $found { format "%s %d" $key $count }] {, }] pin shapes in $top.lef"
+    }
+
     puts "$passed passed, $failed failed"
     exit [expr {$failed ? 1 : 0}]
   }

@@ -2,7 +2,7 @@
 # Unlike the equivalence copy, this netlist keeps its scan outputs. SCAN_SIM_DB names another
 # database, such as a trial layout's, and the stamp holds its path, so a change of database also
 # rewrites the netlist.
-SCAN_SIM_DB ?= $(BUILD)/route/$(TOP).odb
+SCAN_SIM_DB ?= $(BUILD)/final/$(TOP).odb
 SCAN_SIM_DIR = $(BUILD)/scan_sim
 SCAN_SIM_NETLIST = $(SCAN_SIM_DIR)/$(TOP).v
 
@@ -20,4 +20,4 @@ $(SCAN_SIM_NETLIST): $(SCAN_SIM_DIR)/inputs.sha256
 scan-netlist: $(SCAN_SIM_NETLIST)
 
 scan-sim: $(SCAN_SIM_NETLIST)
-	THREADS=$(THREADS) SCAN_SIM_OUT=$(SCAN_SIM_DIR) tests/scan/run.sh $<
+	THREADS=$(THREADS) SCAN_SIM_OUT=$(SCAN_SIM_DIR) tools/run_scan_shift.sh $<

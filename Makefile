@@ -34,7 +34,7 @@ SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 ci:
 	signoff run signoff/$(TOP).toml -j $(THREADS) --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff_ci
-	tests/align/run.sh
+	tools/run_align.sh
 	tools/run_reset_x.sh
 	$(MAKE) place check check-fails equiv-place
 	$(MAKE) early

@@ -14,6 +14,14 @@ if {[info exists ::env(NETLIST_DROP_SCAN_OUT)]} {
       odb::dbBTerm_destroy $bterm
     }
   }
+
+  # Fill cells have no Liberty model. The copy leaves them out, so that the check can refuse
+  # every cell it does not know.
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+      odb::dbInst_destroy $inst
+    }
+  }
 }
 
 write_verilog -remove_cells {TAPCELL*} $::env(NETLIST_OUT)

@@ -31,8 +31,8 @@ simulate() {
 
 # EACH LAGS, FROM X AND FROM A RANDOM STATE
 # The four-state run shows any X that reaches a checked output. The second run starts the
-# correlator's registers from random values, which four-state logic can hide behind an X that an
-# if statement takes as false.
+# correlator's registers from random values, because an if statement takes an X as false and so
+# can hide a start state that the first run never tries.
 status=0
 for lags in 4 5 12 15 16; do
   for start in x random; do

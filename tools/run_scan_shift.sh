@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 set -u -o pipefail
 
-root=$(cd "$(dirname "$0")/../.." && pwd)
+root=$(cd "$(dirname "$0")/.." && pwd)
 out=${SCAN_SIM_OUT:-$root/build/scan_sim}
 netlist=${1:-}
 threads=${THREADS:-4}
@@ -16,9 +16,9 @@ fail() {
 }
 
 # INPUTS
-[ -n "$netlist" ] || fail "no netlist given (usage: tests/scan/run.sh NETLIST, or make scan-sim)"
+[ -n "$netlist" ] || fail "no netlist given (usage: tools/run_scan_shift.sh NETLIST, or make scan-sim)"
 [ -f "$netlist" ] || fail "missing $netlist"
-for tool in verilator yosys python3; do
+for tool in poppy yosys python3; do
   command -v "$tool" > /dev/null || fail "$tool not found"
 done
 for file in $models "$bench"; do
@@ -27,7 +27,7 @@ done
 liberty=$(ls "$platform"/lib/NLDM/asap7sc7p5t_{INVBUF,SIMPLE,AO,OA}_{LVT,SLVT}_SS_*.lib.gz \
   "$platform"/lib/NLDM/asap7sc7p5t_SEQ_{LVT,SLVT}_SS_*.lib 2> /dev/null)
 [ "$(echo "$liberty" | wc -w)" -eq 10 ] || fail "expected 10 Liberty files in $platform/lib/NLDM"
-mkdir -p "$out" || fail "cannot create $out"
+mkdir -p "$out" && out=$(cd "$out" && pwd) || fail "cannot create $out"
 start=$(date +%s)
 
 # CELL MODELS
@@ -44,21 +44,14 @@ prepare() {
   python3 "$root/tests/scan/sim_netlist.py" --netlist "$2" --out "$dir/netlist.v" >> "$dir/chains.log" 2>&1
 }
 
-build() {
-  local dir=$out/$1
-  # The model runs for microseconds, so the C++ is compiled without optimization.
-  verilator --binary --timing -j "$threads" --timescale 1ns/1ps \
-    --x-assign unique --x-initial unique -Wno-fatal -Wno-lint -Wno-style \
-    -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
-    --top-module scan_shift_tb -Mdir "$dir/obj" -o sim +incdir+"$dir" \
-    "$out/cells.v" $models "$dir/netlist.v" "$bench" > "$dir/build.log" 2>&1
-}
-
-# Runs the model of $1 with further plusargs into $dir/$2.log and leaves its verdict in $verdict.
+# Runs the netlist of $1 with further plusargs into $dir/$2.log and leaves its verdict in $verdict.
+# The netlist starts from X, so a flop that the shift never reaches fails its chain.
 simulate() {
   local dir=$out/$1 log=$out/$1/$2.log
   shift 2
-  "$dir/obj/sim" +verilator+rand+reset+2 +verilator+seed+"$seed" "$@" > "$log" 2>&1
+  (cd "$dir" && poppy sim --top scan_shift_tb --seed "$seed" --threads "$threads" --build-threads "$threads" \
+    --timescale 1ns/1ps -nospecify +incdir+"$dir" "$out/cells.v" $models "$dir/netlist.v" "$bench" "$@") \
+    > "$log" 2>&1
   rc=$?
   verdict=$(tail -n 1 "$log")
 }
@@ -72,7 +65,6 @@ failing_chains() {
 status=0
 prepare netlist "$netlist" || { cat "$out/netlist/chains.log"; fail "chain trace of $netlist failed"; }
 head -n 1 "$out/netlist/chains.log"
-build netlist || { tail -n 20 "$out/netlist/build.log"; fail "build failed, see $out/netlist/build.log"; }
 simulate netlist run
 if [ "$rc" -eq 0 ] && [[ "$verdict" == PASS* ]]; then
   echo "$verdict"
@@ -123,11 +115,6 @@ for damage in crossed bypass enable_low; do
   fi
   if [ "$damage" != enable_low ]; then
     echo "FAIL scan_shift: the trace passed the $damage netlist"
-    status=1
-    continue
-  fi
-  if ! build "$damage"; then
-    echo "FAIL scan_shift: build of the $damage netlist failed, see $out/$damage/build.log"
     status=1
     continue
   fi

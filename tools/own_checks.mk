@@ -11,7 +11,7 @@ OWN_BREAK_DIR = $(OWN_CHECK_DIR)/breaks
 .PHONY: own-checks own-checks-fail
 
 # The reports stay when a check fails, as make deletes only the log.
-own-checks: $(OWN_CHECK_DIR)/stage.log $(OWN_CHECK_DIR)/clone.log $(OWN_CHECK_DIR)/own_checks.log
+own-checks: $(OWN_CHECK_DIR)/stage.log $(OWN_CHECK_DIR)/clone.log $(OWN_CHECK_DIR)/own_checks.log $(OWN_CHECK_DIR)/scan.log
 
 $(OWN_CHECK_DIR)/stage.log: $(OWN_CHECK_DB) flow/stage_report.tcl $(TIMING_INPUTS)
 	@mkdir -p $(@D)
@@ -21,6 +21,11 @@ $(OWN_CHECK_DIR)/stage.log: $(OWN_CHECK_DB) flow/stage_report.tcl $(TIMING_INPUT
 $(OWN_CHECK_DIR)/clone.log: $(OWN_CHECK_DB) flow/clone_report.tcl flow/settings.tcl
 	@mkdir -p $(@D)
 	@CHECK_DB=$< CHECK_REPORT=$(@D)/clone.rpt $(FLOW_ENV) $(PNR) flow/clone_report.tcl > $@ 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|NOTE)|passed,' $@; exit $$status
+
+$(OWN_CHECK_DIR)/scan.log: $(OWN_CHECK_DB) flow/scan_report.tcl flow/common.tcl flow/settings.tcl
+	@mkdir -p $(@D)
+	@CHECK_DB=$< CHECK_REPORT=$(@D)/scan.rpt $(FLOW_ENV) $(PNR) flow/scan_report.tcl > $@ 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|NOTE)|passed,' $@; exit $$status
 
 $(OWN_CHECK_DIR)/own_checks.log: $(OWN_CHECK_DB) $(OWN_CHECK_FLOORPLAN) flow/own_checks.tcl flow/common.tcl flow/settings.tcl

@@ -43,12 +43,14 @@ ci:
 
 # The configuration names build/final, so sign-off runs on the default build folder alone.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv. The project's own scripts follow: stage and clone reports, SLVT, outline and M7 on the
-# ECO database, its clock report, the scan shift, equivalence of the final netlist, the hand-off
-# views and the four-state reset simulation.
+# ECO database with the scan chains, its clock and port reports, the ECO's own failure cases, the
+# scan shift, equivalence of the final netlist, the hand-off views and the four-state reset
+# simulation.
 signoff: $(BUILD)/final/$(TOP).gds
 	test "$(BUILD)" = build || { echo "FAIL signoff: signoff/$(TOP).toml reads build/final, run it with BUILD=build"; exit 1; }
 	status=0; signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k own-checks own-checks-fail $(BUILD)/eco/clock.rpt scan-sim equiv-final views || status=1; \
+	$(MAKE) -k own-checks own-checks-fail $(BUILD)/eco/clock.rpt $(BUILD)/eco/ports.rpt eco-fails scan-sim equiv-final views \
+	  || status=1; \
 	tools/run_reset_x.sh || status=1; \
 	exit $$status
 

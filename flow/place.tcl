@@ -58,6 +58,35 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 
+# CELLS THAT DRIVE NOTHING
+# The setup repair can leave a cell whose loads it has moved to another driver. Each such cell is
+# removed, and the drivers of its inputs are looked at again.
+set removed 0
+set again 1
+while {$again} {
+  set again 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE"} continue
+    set outputs 0
+    set loads 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      incr outputs
+      set net [$iterm getNet]
+      if {$net ne "NULL"} { incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}] }
+    }
+    if {!$outputs || $loads} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$iterm isOutputSignal]} { odb::dbNet_destroy $net }
+    }
+    odb::dbInst_destroy $inst
+    incr removed
+    set again 1
+  }
+}
+puts "place: $removed cells that drove nothing removed"
+
 # DETAILED PLACEMENT
 detailed_placement
 check_placement -verbose

@@ -13,15 +13,25 @@ if {[info exists ::env(BREAK_LIST)]} {
 }
 
 set break $::env(BREAK)
+source flow/settings.tcl
+source flow/reports.tcl
+source flow/corners.tcl
 read_db $::env(BREAK_SOURCE)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 
-# The flop whose scan input had the least hold slack at FF on run F's routed database.
-set endpoint_name {u_align.u_correlator.product[165]$_DFF_P_}
-set endpoint [$block findInst $endpoint_name]
-if {$endpoint eq "NULL"} { error "no instance $endpoint_name" }
+# The register with the least hold slack at FF, which the ECO will repair first. It is found on
+# the database itself, so the breaks follow the layout.
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+read_routed_parasitics $platform_dir/rcx_patterns.rules $::env(BREAK_DB).spef
+file delete $::env(BREAK_DB).spef
+set path [lindex [find_timing_paths -path_delay min -corner FF -group_path_count 1] 0]
+set endpoint [$block findInst [get_full_name [get_cells -of_objects [get_property $path endpoint]]]]
+if {$endpoint eq "NULL"} { error "no register at the worst hold endpoint" }
+puts "break: worst hold endpoint at FF is [$endpoint getName], slack [get_property $path slack] ps"
 
 proc first_segment {net layer_name} {
   set shapes [odb::dbWireShapeItr]

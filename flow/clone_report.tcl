@@ -194,21 +194,27 @@ proc check_all {} {
   }
 
   # BANK SELECT
-  # The bank select changes on SWAP rather than APPLY and has no copies, so its main-path
-  # registers are listed without the load limit.
+  # The bank select changes on SWAP rather than APPLY, from its own register, and its main-path
+  # copies are held to the same limit.
   set bank ""
   foreach inst [$block getInsts] {
     if {[clean_name [$inst getName]] eq "u_command.bank_q"} { set bank $inst }
   }
   if {$bank eq ""} { error "no bank select u_command.bank_q" }
-  foreach inst [settings_copies $bank] {
+  set worst -1
+  set worst_name ""
+  set over 0
+  set copies [settings_copies $bank]
+  foreach inst $copies {
     set name [clean_name [$inst getName]]
     lassign [clone_loads $inst] loads scan repeaters
     lappend bit_lines [format "%-8s %5d %4d %9d  %s" bank $loads $scan $repeaters $name]
-    set line "NOTE bank: $name has $loads loads, $scan of them scan inputs, loaded from u_command.bank_q with no limit applied"
-    puts $line
-    lappend lines $line
+    lappend group_lines [format "%-8s %-52s %5d %6d %6d" bank $name 1 $loads [expr {$loads > $load_limit}]]
+    if {$loads > $worst} { set worst $loads; set worst_name $name }
+    if {$loads > $load_limit} { incr over }
   }
+  verdict clones_bank [expr {$worst > 0 && !$over}] \
+    "[llength $copies] bits from u_command.bank_q, at most $worst loads ($worst_name), $over above $load_limit"
 
   lappend lines "" {*}$group_lines "" {*}$bit_lines
 }

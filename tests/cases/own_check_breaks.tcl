@@ -4,6 +4,7 @@ set breaks {
   latency      stage_report  latency
   clone_merge  clone_report  clones_slew
   floor_source clone_report  clones_floor
+  bank_merge   clone_report  clones_bank
   slvt         own_checks    slvt_share
   die          own_checks    outline
   core         own_checks    aspect
@@ -79,6 +80,19 @@ switch $break {
     # The floor copies of both lanes lose their D inputs, so the floor shadow loads no copy.
     foreach name [array names instance_of {u_main_path.g_lane*.u_shaper.floor_copy*}] {
       [$instance_of($name) findITerm D] disconnect
+    }
+  }
+  bank_merge {
+    # The loads of lane 0's bank select clones 1 and 2 join clone 0.
+    set table "u_main_path.g_lane\[0\].u_shaper.u_table"
+    set to [[find_register "$table.read_bank\[0\]"] findITerm QN]
+    foreach clone {1 2} {
+      set from [[[find_register "$table.read_bank\[$clone\]"] findITerm QN] getNet]
+      foreach iterm [$from getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SI"} continue
+        $iterm disconnect
+        $iterm connect [$to getNet]
+      }
     }
   }
   slvt {

@@ -7,15 +7,14 @@ Fethiye-ET is hardened flat as one ASAP7 macro, ``fethiye_et``, of
 The transceiver holds two instances, one per transmit chain, and these
 notes are for the team that places them.
 
-Every figure comes from sign-off run F (commit 6aefb24, recorded in the
-runs folder under second_review). We wrote the views again from run F's
-routed database with ``make views THREADS=2``, using the view scripts of
-commit 9fffdf2, and each figure names the report it was read from. Reports
-without a folder are in ``build/views``. ``build/views/MANIFEST`` ties every
-file to that database (SHA-256 493c6928...c598). The figures will be
-refreshed from the release run. Figures read from a timing model are taken
-at a 20 ps transition on clock and data pins and at the SDC's output load
-of 10 fF.
+Every figure comes from the final sign-off, run G (``make signoff
+THREADS=7`` on a clean clone of commit 0096206, recorded in the runs folder
+under release_1_0), unless it names another run. ``make signoff`` builds
+the views from the final database itself, and each figure names the report
+it was read from. Reports without a folder are in ``build/views``.
+``build/views/MANIFEST`` ties every file to that database (SHA-256
+2699f43c...f086). Figures read from a timing model are taken at a 20 ps
+transition on clock and data pins and at the SDC's output load of 10 fF.
 
 Views
 -----
@@ -63,7 +62,7 @@ Manifest            ``MANIFEST``                      SHA-256 and size of each f
 * The SDC of each mode is the committed constraint file read on the routed
   database with the parasitics of both corners, then written out whole. Its
   port budgets name a reference register near the mean clock arrival, such
-  as ``u_apb_regs.staged_gain[8]$_DFF_P_/CLK`` for ``pclk``. The
+  as ``u_apb_regs.g_coef[1].coef_q[14]$_DFF_P_/CLK`` for ``pclk``. The
   ``set_driving_cell`` lines name no library, so the file also reads with
   the FF libraries alone.
 * The grid makes pins of its M9 straps only. The abstract adds the M8
@@ -71,7 +70,7 @@ Manifest            ``MANIFEST``                      SHA-256 and size of each f
   grid. The database itself is not changed.
 * The netlist keeps the fill cells and leaves out the tap cells and the
   supply connections.
-* The models' ``area`` attribute (10,207 um2) is not the footprint, which
+* The models' ``area`` attribute (10,240 um2) is not the footprint, which
   is the abstract's 193.86 x 96.93 um.
 
 Checks on the views
@@ -117,28 +116,32 @@ every other port                               setup and hold or clock-to-output
    :widths: 12 68 20
 
    * - Step
-     - Result on run F's database
+     - Result on run G's database
      - Report
    * - Check
      - 5 of 5 passed. All 197 ports in each of the four models, with
        capacitance (189 with setup and hold or clock-to-output, 2 clocks,
        2 with setup alone, 4 without arcs). FF below SS on 304 arcs of each
-       mode, such as 351.7 and 205.7 ps for the late rise of
+       mode, such as 320.5 and 184.7 ps for the late rise of
        ``env_sample0[0]``. 1,010 reserved M7 tracks open and 2,019 others
        blocked. 9 M8 and 9 M9 straps of each supply in its pin.
      - ``check.log``
    * - Read-back
      - 28 of 28 passed in four sessions, every driver annotated. Worst
-       ``func`` setup 18.4 ps at SS and hold 8.9 ps at FF as read back.
+       ``func`` setup 31.1 ps at SS and hold 11.8 ps at FF as read back.
      - ``readback.log``
    * - Manifest
-     - 17 files listed, work tree clean
+     - 17 files listed. The work tree is marked modified, because the
+       sign-off had written its figures to the runs table before the
+       views were made.
      - ``MANIFEST``
 
-``make views THREADS=2`` took 1 min 46 s, most of it for rewriting the
-views. ``make views-check-fail THREADS=2`` (1 min 47 s) spoils a linked
-copy of the views in 16 ways (``tests/cases/view_breaks.sh``) and passes
-only when each one fails on its own item, which it did:
+Built alone from run F's database, ``make views THREADS=2`` took
+1 min 46 s, most of it for rewriting the views. ``make views-check-fail
+THREADS=2`` spoils a linked copy of the views in 16 ways
+(``tests/cases/view_breaks.sh``) and passes only when each one fails on
+its own item. It passed on run F's views in 1 min 47 s, with the results
+below, and was not run on run G's views:
 
 =======================  ==================================================  ==================
 Break                    Bad input                                           Fails on
@@ -171,7 +174,7 @@ Orientations
 
 The pins stand on three edges. ``iq_*`` (33 pins) is on the west edge and
 ``env_*`` (25 pins) on the east edge, both on M4. The other 139 pins form
-one row on the south edge, on M5, from x = 33.084 to 130.764 um. The north
+one row on the south edge, on M5, from x = 33.084 to 149.100 um. The north
 edge has no pin.
 
 The grids follow the block's track grid (``build/final/fethiye_et.def``),
@@ -228,9 +231,10 @@ apart. We therefore stack them in a column:
   each other, down and up.
 * The gap between them must be 0.036 um plus a multiple of 0.048 um, so
   that both instances keep their M4 pins on the top's tracks. With
-  row-snapped positions it is 1.62 um. The highest wires of the routed DEF
-  (``build/final/fethiye_et.def``, M4 and M5) end 0.378 um below the north
-  edge, so the two blocks' shapes stay far beyond the kit's spacing rules.
+  row-snapped positions it is 1.62 um. The highest wires of run G's final
+  DEF (``build/final/fethiye_et.def``, M4 and M5) end 0.378 um below the
+  north edge, so the two blocks' shapes stay far beyond the kit's spacing
+  rules.
 * The reserved M7 tracks and the M9 straps of both instances then lie at
   the same x, so one M7 bus can cross both blocks straight and one top M9
   grid serves both.
@@ -302,7 +306,7 @@ from the block's origin in R0 (``ports.rpt``).
      - output 2000 ps max, 0 min
    * - ``fb_valid``, ``fb_power``
      - south
-     - x 124.620 to 130.764
+     - x 142.956 to 149.100
      - clk
      - input 450 ps max, 0 min
 
@@ -329,32 +333,32 @@ block's clock tree inside. Worst bit of each group, in ps (``ports.rpt``):
 ===============  ===============  ===============
 Inputs           Setup SS / FF    Hold SS / FF
 ===============  ===============  ===============
-``iq_i``         -7.7 / -25.1     86.5 / 71.4
-``iq_q``         -17.7 / -29.6    86.3 / 71.3
-``iq_valid``     53.0 / 12.8      74.8 / 66.1
-``fb_power``     -32.6 / -38.4    112.1 / 85.0
-``fb_valid``     29.9 / -1.6      104.0 / 79.4
-``apb_addr``     688.2 / 361.5    49.1 / 37.9
-``apb_wdata``    506.1 / 260.3    51.7 / 39.5
-``apb_write``    489.4 / 251.2    38.3 / 30.4
-``apb_sel``      325.3 / 157.8    1.6 / 13.4
-``apb_enable``   59.0 / 22.5      38.7 / 35.0
-``scan_in``      14.6 / -1.8      124.5 / 81.8
-``rst_n``        -122.7 / -85.7   none
-``preset_n``     -38.9 / -30.2    none
+``iq_i``         18.4 / -10.0     71.2 / 59.8
+``iq_q``         9.3 / -14.4      71.6 / 59.8
+``iq_valid``     101.0 / 37.5     75.5 / 59.1
+``fb_power``     32.9 / -4.9      54.9 / 54.3
+``fb_valid``     80.1 / 21.8      16.5 / 35.3
+``apb_addr``     583.0 / 304.8    31.8 / 28.4
+``apb_wdata``    441.9 / 225.0    33.9 / 29.5
+``apb_write``    471.9 / 239.0    31.1 / 26.7
+``apb_sel``      330.9 / 163.0    2.1 / 12.8
+``apb_enable``   51.5 / 19.1      24.5 / 25.5
+``scan_in``      34.1 / 11.9      98.9 / 67.7
+``rst_n``        -113.9 / -78.6   none
+``preset_n``     -34.7 / -27.4    none
 ===============  ===============  ===============
 
 ===============  =================  ==================
 Outputs          Latest SS / FF     Earliest SS / FF
 ===============  =================  ==================
-``env_sample0``  353.0 / 206.8      324.9 / 194.7
-``env_sample1``  333.2 / 193.5      301.2 / 181.1
-``env_valid``    323.7 / 189.7      305.8 / 182.9
-``apb_rdata``    319.8 / 173.1      258.7 / 145.7
-``apb_ready``    295.1 / 165.0      278.5 / 159.7
-``apb_slverr``   277.3 / 157.7      261.3 / 151.3
-``apb_irq``      337.2 / 183.1      328.0 / 179.6
-``scan_out``     433.2 / 253.5      280.2 / 157.3
+``env_sample0``  326.3 / 187.3      289.5 / 172.9
+``env_sample1``  303.8 / 177.3      279.5 / 167.4
+``env_valid``    306.2 / 177.9      287.0 / 170.3
+``apb_rdata``    252.1 / 140.2      195.1 / 114.4
+``apb_ready``    257.2 / 143.4      234.3 / 135.6
+``apb_slverr``   231.8 / 131.3      212.6 / 124.9
+``apb_irq``      229.8 / 130.1      214.6 / 124.2
+``scan_out``     389.1 / 230.7      230.5 / 130.5
 ===============  =================  ==================
 
 ``apb_addr[1:0]`` have pins and a load of 0.007 fF but no arc, as every
@@ -365,19 +369,21 @@ Hold at the top level
 ---------------------
 
 Inside the block hold is repaired to 10 ps at SS and FF
-(``flow/corners.tcl``) and was signed off at +8.8 ps worst, at FF (run F).
+(``flow/corners.tcl``). The ECO stage after routing repairs it to 12 ps and
+passes at 10 ps (``flow/eco.tcl``). Sign-off read +11.6 ps worst, at FF.
 With the budgets' 0 ps minimum at every port, the block's own port paths
-hold by 10.4 ps at FF from the inputs and by 36.4 ps to the outputs
+hold by 11.8 ps at FF from the inputs and by 41.8 ps to the outputs
 (``fethiye_et_func_timing.rpt``). That margin is the block's, and we advise
 the top to spend none of it:
 
 * Time hold into and out of the block with the SS and the FF models of
-  both modes. The sample inputs need more at SS (``iq_i`` 86.5 ps) than
-  at FF (71.4 ps).
+  both modes. The sample inputs need more at SS (``iq_i`` 71.2 ps) than
+  at FF (59.8 ps), while ``fb_valid`` needs more at FF (35.3 ps) than at
+  SS (16.5 ps).
 * Keep the block's hold uncertainty of 8 ps on ``clk`` and ``pclk``, and
   repair to a margin of at least the block's 10 ps.
 * Clock a top register that launches into ``iq_*``, ``fb_*`` or ``apb_*``
-  no earlier than the block's registers. The block's 10.4 ps count no
+  no earlier than the block's registers. The block's 11.8 ps count no
   delay outside the pin, so the top's own clock-to-output and wire delay
   add to them, and each picosecond by which its register runs ahead of the
   block's comes off.
@@ -389,24 +395,24 @@ Clocks, resets and crossings
 ----------------------------
 
 ``clk`` enters at x = 99.084 um and ``pclk`` at x = 84.396 um on the pin
-row. The clock report of the routed block (``build/route/clock.rpt``, the
-same lines as in run F's record) gives:
+row. The clock report of the final database (``build/eco/clock.rpt``, the
+same lines as in run G's record under release_1_0) gives:
 
 ========  ======  =========  =========  ======  ==========================
 Clock     Corner  Registers  Insertion  Skew    SRAMs against the register
                              (ps)       (ps)    mean (ps)
 ========  ======  =========  =========  ======  ==========================
-``clk``   SS      6300       230.8      24.4    -7.3 to 0.6
-``clk``   FF      6300       143.4      15.0    -6.0 to 1.1
-``pclk``  SS      328        123.1      5.3
-``pclk``  FF      328        76.9       4.7
+``clk``   SS      6368       211.3      30.3    -13.7 to 1.2
+``clk``   FF      6368       130.4      18.9    -8.9 to -1.7
+``pclk``  SS      328        108.9      4.4
+``pclk``  FF      328        66.8       4.3
 ========  ======  =========  =========  ======  ==========================
 
 Insertion is the latest arrival at a register or SRAM clock pin, and skew
 the spread of the registers' mid arrivals. The models carry the tree as the
-minimum and maximum clock tree path of each clock pin: ``clk`` 176.5 to
-223.3 ps at SS and 114.0 to 137.4 ps at FF, ``pclk`` 96.5 to 115.6 ps at SS
-and 62.7 to 72.7 ps at FF (``ports.rpt``).
+minimum and maximum clock tree path of each clock pin: ``clk`` 151.2 to
+206.3 ps at SS and 96.8 to 125.6 ps at FF, ``pclk`` 82.9 to 100.0 ps at SS
+and 53.0 to 63.8 ps at FF (``ports.rpt``).
 
 The budgets assume that the top's registers on the port paths are clocked
 together with the block's registers, so the top's tree must reach each
@@ -438,22 +444,24 @@ For shift the tester sets ``scan_en`` and ``test_mode`` high and runs both
 clocks at 100 MHz. While ``test_mode`` is high both internal resets are
 held inactive. Capture is timed as ``func``.
 
-=========  ======  =============  ==================================
-Chains     Clock   Flops          Ports
-=========  ======  =============  ==================================
-0 to 14    clk     420 each       ``scan_in[i]`` to ``scan_out[i]``
-15         pclk    328            ``scan_in[15]`` to ``scan_out[15]``
-=========  ======  =============  ==================================
+==============  ======  =====  ========  ==================================
+Chains          Clock   Flops  Inverts   Ports
+==============  ======  =====  ========  ==================================
+0, 2, ... 14    clk     425    yes       ``scan_in[i]`` to ``scan_out[i]``
+1, 3, ... 13    clk     424    no        ``scan_in[i]`` to ``scan_out[i]``
+15              pclk    328    no        ``scan_in[15]`` to ``scan_out[15]``
+==============  ======  =====  ========  ==================================
 
-Chain i runs from ``scan_in[i]`` to ``scan_out[i]`` without inversion, and
-the 6,628 scan flops of the netlist are all on a chain
-(``build/scan_sim/netlist/chains.rpt``, traced from run F's routed
-netlist). The placement stage lists the same 16 lengths
-(``build/place/place.log``). Each chain stays in one clock domain, so no
-lockup latch is needed. A load takes 420 shift cycles, 4.2 us at 100 MHz,
-with chain 15 padded by 92 bits. The shift simulation of run F's routed
-netlist passed on all 16 chains with 272 bits each
-(``build/scan_sim/netlist/run.log``).
+The 6,696 scan flops of the netlist are all on a chain
+(``build/scan_sim/netlist/chains.rpt``, traced from run G's final
+netlist). The placement stage and the scan report of the own checks list
+the same 16 lengths (``build/place/place.log``, ``build/owncheck/scan.rpt``).
+The even chains up to 14 invert, so their ``scan_out`` gives the
+complement of the data shifted in at ``scan_in``. Each chain stays in one
+clock domain, so no lockup latch is needed. A load takes 425 shift cycles,
+4.25 us at 100 MHz, with chain 15 padded by 97 bits and the odd chains
+below 15 by one. The shift simulation of run G's final netlist passed on
+all 16 chains with 272 bits each (``build/scan_sim/netlist/run.log``).
 
 Supplies
 --------
@@ -482,26 +490,32 @@ and the M8 pins show the block's grid without being reachable.
   position in every 43.2 um, and only if a - 5.08 um is a multiple of
   0.096 um, so we place the column first and set a from it.
 * Feed all 18 straps. Sign-off feeds a block over its supply pins on their
-  highest layer. The block's drop of run F,
-  2.91% on ``VSS`` (18.3 mV against the 3% limit of 18.9 mV), was judged
-  that way, so any drop in the top's grid up to the pins comes on top of it.
-  That drop counts the SRAMs above their stated figures (see Estimates
-  below), so it is pessimistic.
+  highest layer, and the block's drop below was judged that way, so any
+  drop in the top's grid up to the pins comes on top of it.
 * Lay no other M8 or M9 across the block.
 
 The drop limit is 3% of 0.63 V, 18.9 mV a rail, from the supply to every
-cell (Fethiye-ET specification, section Power grid). The block alone drops
-2.91% on ``VSS``, 18.3 mV, from its M9 pins (run F's record and the
-Fethiye-ET README, section Status, on the worse rail). Drops add across the
-levels, so the block uses 2.91% of the 3% and the top has 0.09%, 0.57 mV,
-from its supply to the block's pins. This is the budget as it stands. At
-the block's 43.2 mW at SS, about 69 mA a rail for each instance, 0.57 mV
-allows about 8 milliohm from the top's supply to the pins, which a top grid
-can hardly reach with two instances on it. The top's drop at the pins must
-be computed with both instances in place, and the total judged against the
-3% limit. If the top cannot keep within 0.57 mV, the split must be settled
-against the specification before tape-out. The block's share is
-pessimistic, as the next section explains.
+cell (Fethiye-ET specification, section Power grid). From its M9 pins the
+block alone drops, by the sign-off's static analysis of run G
+(``report.json`` of the sign-off, ir check):
+
+=======  ===============  ================
+Rail     Block's drop     Left to the top
+=======  ===============  ================
+``VDD``  1.19%, 7.5 mV    1.81%, 11.4 mV
+``VSS``  2.91%, 18.3 mV   0.09%, 0.56 mV
+=======  ===============  ================
+
+Drops add across the levels, so on ``VSS`` the top has 0.56 mV from its
+supply to the block's pins. This is the budget as it stands. At the
+block's 43.3 mW at SS, about 69 mA a rail for each instance, 0.56 mV allows
+about 8 milliohm from the top's supply to the pins, which a top grid can
+hardly reach with two instances on it. The top's drop at the pins must be
+computed with both instances in place, and the total judged against the
+3% limit. If the top cannot keep within 0.56 mV on ``VSS``, the split must
+be settled against the specification before tape-out. The block's share
+counts the SRAMs above their stated figures, so it is pessimistic, as the
+next section explains.
 
 Estimates and what was not run
 ------------------------------
@@ -510,17 +524,18 @@ The SRAMs' Liberty is typical only (0.7 V, 25 C, Fethiye-ET
 specification, section Memories), and the same view serves SS and FF under
 a 10% derate. Figures that rest on it are estimates:
 
-* slack of the paths into and out of the six SRAMs, setup 425.4 ps into
-  and 443.5 ps out of them at SS, hold 16.3 ps into and 175.0 ps out of
+* slack of the paths into and out of the six SRAMs, setup 353.5 ps into
+  and 486.7 ps out of them at SS, hold 16.1 ps into and 171.9 ps out of
   them at FF (``fethiye_et_func_timing.rpt``),
 * the SRAMs' clock offsets from the register mean in the clock report,
-* the block's power, 43.2 mW at SS on the workload, and its drop of 2.91%
-  (run F, commit 6aefb24). Sign-off takes each SRAM at the power of its
-  Liberty (18.6 mW for the six) and adds the stated 3 and 4 mW (20.0 mW),
-  so both figures count the SRAMs above their stated figures and are
-  pessimistic. The standard cells take 4.6 mW of the total (1.4 mW
-  sequential, 2.4 mW combinational and 0.8 mW clock tree). With the stated
-  figures alone the block would draw about 24.6 mW.
+* the block's power, 43.3 mW at SS on the workload (``report.json`` of the
+  sign-off), and its drop under Supplies. Sign-off takes each SRAM at the
+  power of its Liberty (18.6 mW for the six, ``power/instances.tsv`` of
+  the sign-off) and adds the stated 3 and 4 mW (20.0 mW), so both figures
+  count the SRAMs above their stated figures and are pessimistic. The
+  standard cells take 4.7 mW of the total (1.4 mW sequential, 2.4 mW
+  combinational and 0.9 mW clock tree). With the stated figures alone the
+  block would draw about 24.7 mW.
 
 The port arcs of the models are not estimates. No timed path joins a port
 and an SRAM in either mode (``fethiye_et_func_timing.rpt`` and
@@ -535,7 +550,10 @@ What was not run:
   derived, not tried.
 * LVS traced the GDS's metal and vias to the cells' pins without a device
   deck, as ASAP7 has none, and the SRAMs were taken as their LEF pins.
-* DRC ran on 40 of the die's 200 windows (run F, sign-off summary).
+* DRC was sampled. The sign-off's drc check ran the deck on 40 of the
+  die's 200 windows in run G (sign-off summary), and each further draw
+  with another seed checks 40 as well. The union over the draws is given in
+  Closure of the signed-off layout (run G), section DRC over the die.
 * No view holds the coupling of the top's M7 buses onto the block's wires,
   and no drop was computed with the top's grid.
 
@@ -551,6 +569,6 @@ Limits of the views
   any view.
 * The abstract carries no antenna figures, as ASAP7 has no antenna rules.
 * Both parasitic files hold the one extraction that the kit's rules give.
-* The stage report is written from the routed database
-  (``build/route/fethiye_et.odb``), and the other views from the final one.
-  In run F the two are the same file.
+* The stage report is written from the ECO stage's database
+  (``build/eco/fethiye_et.odb``), and the other views from the final one.
+  In run G the two are the same file, with the same SHA-256.

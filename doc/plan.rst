@@ -359,6 +359,12 @@ had 5 at most. The single ``GAIN`` copy did not (its bit 2 had 40 loads and
 four of its bits more than 16), and each bank select had 34 loads. The gain
 and the bank select therefore took three clones each.
 
+On the final database of run G (commit 0096206) every set keeps the limit.
+The coefficient clones have 16 loads at most, the gain clones 13 and the
+bank select clones 13. Run G's clone report listed the bank selects
+without a limit, and the report that now holds them to it passed when run
+again on run G's database.
+
 Memories
 --------
 
@@ -428,18 +434,19 @@ and ``test_mode`` are high, both clocks run at 100 MHz from the tester and
 the 16 chains shift. Capture is timed as ``func``. Each chain stays within
 one clock domain, so shift needs no lockup latch.
 
-The chains of run F (commit 6aefb24), traced on its routed database from
+The chains of run G (commit 0096206), traced on its final database from
 each ``scan_in`` pin to its ``scan_out`` pin by ``flow/scan_report.tcl``:
 
 =========  ========  ==================  ========================
 Chains     Clock     Flip-flops a chain  Synchronizer flip-flops
 =========  ========  ==================  ========================
-0 to 14    ``clk``   420                 7 on chain 6, 1 on
-                                         chain 7
+0 to 14    ``clk``   425 on the even     4 on chain 6, 1 on
+                     chains, 424 on the  chain 7, 3 on chain 8
+                     odd ones
 15         ``pclk``  328                 10
 =========  ========  ==================  ========================
 
-All 6,628 flip-flops are on a chain. The synchronizer flip-flops stay on
+All 6,696 flip-flops are on a chain. The synchronizer flip-flops stay on
 the chains as well. The pattern ``sync_pattern`` of the flow settings only
 keeps them from the last place of a chain. The clocked cells on no chain
 are not scan cells:
@@ -478,7 +485,7 @@ final clone counts, gives the outline:
 ==============  ==========================================
 Die             193.86 x 96.93 um, 18,791 um2
 Core            191.70 x 94.77 um, 18,167 um2
-Utilization     54.10% at the floorplan, 56.5% routed (run F)
+Utilization     54.29% at the floorplan, 56.7% routed (run G)
 ==============  ==========================================
 
 * Table SRAMs against the north edge at about x = 35 to 100 um, as two pairs
@@ -520,23 +527,23 @@ rail at the slow corner, fed from the M9 pins, with 3 mW for each
 Sign-off adds these stated figures to whatever the macros' own Liberty
 gives, and that Liberty already gives each macro about 3.1 mW. Power and
 IR drop therefore count the SRAMs above their stated figures, so both are
-pessimistic. The split of run F (commit 6aefb24, the workload at SS, from
+pessimistic. The split of run G (commit 0096206, the workload at SS, from
 the sign-off's power report) is:
 
 ==============================  ========
 Part                            Power
 ==============================  ========
-Sequential cells                1.37 mW
-Combinational cells             2.37 mW
-Clock tree                      0.85 mW
+Sequential cells                1.39 mW
+Combinational cells             2.44 mW
+Clock tree                      0.87 mW
 SRAMs, from their Liberty       18.64 mW
 SRAMs, stated figures added     20.00 mW
-Total                           43.23 mW
+Total                           43.33 mW
 ==============================  ========
 
-The drop of run F (2.91% on ``VSS``) was computed from the same 43.2 mW.
-With the stated figures alone the block would draw about 24.6 mW. The
-limit and the analysis settings stay as they are.
+The drop of run G (2.91% on ``VSS`` and 1.19% on ``VDD``) was computed from
+the same 43.3 mW. With the stated figures alone the block would draw about
+24.7 mW. The limit and the analysis settings stay as they are.
 
 Clock tree
 ~~~~~~~~~~
@@ -548,13 +555,14 @@ pins join the register tree after it is built. The aims are a skew within
 30 ps and an insertion delay within 300 ps at the slow corner. ``pclk`` has
 a small local tree in the APB block.
 
-The timer's own skew figure is much larger (206.6 ps on ``clk`` at SS in
-run F), because its worst pair is the clock-gating check of the main path's
-gate ``u_path_gate``. Its enable is launched by the register
-``path_enable_q`` at a leaf of the tree (clock arrival 223.5 ps) and
-checked at the gate's own clock pin near the root (38.8 ps). Between registers the arrivals of run F spread
-by 24.4 ps mid to mid and by 52.8 ps from the latest late to the earliest
-early arrival, so no register pair sees a skew of that size.
+The timer's own skew figure is much larger (194.3 ps on ``clk`` at SS in
+run G), because its worst pair is the clock-gating check of the main path's
+gate ``u_path_gate``. Its enable is ORed with the internal reset, which
+is launched by ``u_reset_bridge.reset_q`` at a leaf of the tree (clock
+arrival 211.3 ps), and is checked at the gate's own clock pin near the
+root (38.6 ps). Between registers the arrivals of run G spread by 30.3 ps
+mid to mid, 0.3 ps above the aim, and by 56.7 ps from the latest late to
+the earliest early arrival, so no register pair sees a skew of that size.
 
 RTL freeze
 ----------

@@ -5,27 +5,31 @@ One row per run that decided something. Setup figures are at the slow corner
 (SS, 0.63 V, 100 C) with 5% derates and 27 ps of uncertainty, on ideal clocks
 before the clock tree, unless the stage says otherwise.
 
-=============  =====  ==========  =========  ========  =====  ========  ===  ============  ===========  =====================  ======================================
-Run            LAGS   Stage       WNS (ps)   TNS (ns)  Hold   Overflow  DRC  Placed cells  Die (um2)    Utilization (%)        Notes
-=============  =====  ==========  =========  ========  =====  ========  ===  ============  ===========  =====================  ======================================
-first_synth    8      placement   -171       -1.25     -      -         -    36,265        -            -                      adder cells, no timing repair
-adders         16     placement   -315       -7.96     -      -         -    not counted   -            -                      adder cells, no timing repair
-no_adders      16     placement   -204       -3.42     -      -         -    not counted   -            -                      adder cells barred, no timing repair
-repair         16     placement   -130       -1.76     -      -         -    51,976        -            -                      adder cells barred, setup repair
-lags12         12     placement   0          0         -      -         -    47,479        -            -                      as ``repair``
-lags14         14     placement   0          0         -      -         -    49,410        -            -                      as ``repair``, 16-load clones
-trial          15     placement   0          0         -      -         -    50,308        18,582 core  54.02 fp, 55.5 placed  see ``trial/record.rst``
-clones         15     placement   -24        -0.07     -      -         -    51,854        -            -                      16-load clone counts
-route_l12      12     route       +38.1      0         +7.9   0         0    51,360        -            -                      routed cells, as ``clones``
-route_l11      11     route       +19.8      0         +6.9   0         0    50,607        -            -                      as ``route_l12``
-route_l10      10     route       +14.4      0         +7.2   0         0    49,571        -            -                      chosen ``LAGS``
-signoff_a      10     sign-off    -          -         -      -         -    -             -            -                      stopped, ``first_pass``
-signoff_b      10     sign-off    +22.2      0         +8.4   0         0    49,571        18,582       -                      ``first_pass/record.rst``
-signoff_c      10     sign-off    +29.7      0         +9.1   0         0    49,236        18,582       -                      drop fixed, clone miss
-signoff_e      10     sign-off    +35.2      0         +9.3   0         0    50,743        18,791       57.3 routed            SIGNOFF PASS
-signoff_f      10     sign-off    +22.7      0         +8.8   0         0    49,930        18,791       54.10 fp, 56.5 routed  SIGNOFF PASS, ``second_review``
-eco_f          10     ECO         +18.4      0         +10.1  0         0    49,920        18,791       -                      run F routed, ``eco/record.rst``
-=============  =====  ==========  =========  ========  =====  ========  ===  ============  ===========  =====================  ======================================
+=============  =====  ==========  =========  ========  =====  ========  ===  ============  ===========  =======================  ======================================
+Run            LAGS   Stage       WNS (ps)   TNS (ns)  Hold   Overflow  DRC  Placed cells  Die (um2)    Utilization (%)          Notes
+=============  =====  ==========  =========  ========  =====  ========  ===  ============  ===========  =======================  ======================================
+first_synth    8      placement   -171       -1.25     -      -         -    36,265        -            -                        adder cells, no timing repair
+adders         16     placement   -315       -7.96     -      -         -    not counted   -            -                        adder cells, no timing repair
+no_adders      16     placement   -204       -3.42     -      -         -    not counted   -            -                        adder cells barred, no timing repair
+repair         16     placement   -130       -1.76     -      -         -    51,976        -            -                        adder cells barred, setup repair
+lags12         12     placement   0          0         -      -         -    47,479        -            -                        as ``repair``
+lags14         14     placement   0          0         -      -         -    49,410        -            -                        as ``repair``, 16-load clones
+trial          15     placement   0          0         -      -         -    50,308        18,582 core  54.02 fp, 55.5 placed    see ``trial/record.rst``
+clones         15     placement   -24        -0.07     -      -         -    51,854        -            -                        16-load clone counts
+route_l12      12     route       +38.1      0         +7.9   0         0    51,360        -            -                        routed cells, as ``clones``
+route_l11      11     route       +19.8      0         +6.9   0         0    50,607        -            -                        as ``route_l12``
+route_l10      10     route       +14.4      0         +7.2   0         0    49,571        -            -                        chosen ``LAGS``
+signoff_a      10     sign-off    -          -         -      -         -    -             -            -                        stopped, ``first_pass``
+signoff_b      10     sign-off    +22.2      0         +8.4   0         0    49,571        18,582       -                        ``first_pass/record.rst``
+signoff_c      10     sign-off    +29.7      0         +9.1   0         0    49,236        18,582       -                        drop fixed, clone miss
+signoff_e      10     sign-off    +35.2      0         +9.3   0         0    50,743        18,791       57.3 routed              SIGNOFF PASS
+signoff_f      10     sign-off    +22.7      0         +8.8   0         0    49,930        18,791       54.10 fp, 56.5 routed    SIGNOFF PASS, ``second_review``
+eco_f          10     ECO         +18.4      0         +10.1  0         0    49,920        18,791       -                        run F routed, ``eco/record.rst``
+signoff_g1     10     sign-off    +24.2      0         +11.1  0         0    50,550        18,791       54.29 fp, 56.9 routed    SIGNOFF PASS, two own scripts failed
+signoff_g      10     sign-off    +36.6      0         +11.6  0         0    50,179        18,791       54.29 fp, 56.7 routed    SIGNOFF PASS, ``release_1_0``
+release_1_0    10     sign-off    +36.6      0         +11.6  0         0    50,179        18,791       54.29 fp, 56.7 routed    ``--release`` on run G, SIGNOFF PASS
+drc_seeds      10     DRC         -          -         -      -         0    -             18,791       -                        23 draws on run G, 169 of 200 windows
+=============  =====  ==========  =========  ========  =====  ========  ===  ============  ===========  =======================  ======================================
 
 Route rows give the flow's own figures after detailed routing (setup at SS,
 hold at FF, router violations), and the ECO row gives them after the ECO
@@ -40,4 +44,5 @@ cells and SRAMs, at the floorplan (fp), after placement or once routed.
 
 Area: the ``signoff_f`` die is 193.86 x 96.93 um (18,791 um2), with
 7,456 um2 of cells and 2,809 um2 of SRAM, 56.5% of the core once routed.
-Run E had 7,509 um2 of cells and 57.3%.
+Run E had 7,509 um2 of cells and 57.3%. The ``signoff_g`` die is the same
+frozen outline, with 7,488 um2 of cells, 56.7% of the core once routed.

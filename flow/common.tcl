@@ -245,7 +245,7 @@ proc tap_short_rows {tap_name} {
 # Joins each M6 strap to the M8 strap over it by single V6-M7-V7 stacks. Stacks stand on every
 # step-th group of tracks of the reserved layer, never on the reserved track, and alternate between
 # the free tracks from one stack to the next and from one strap to the next.
-proc add_power_stacks {net_names layer_name every step} {
+proc add_power_stacks {net_names layer_name every step cuts cut_pitch} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
   set dbu [$block getDbUnitsPerMicron]
@@ -256,7 +256,8 @@ proc add_power_stacks {net_names layer_name every step} {
   set upper_via [$tech findVia VIA78]
   set tracks [[$block findTrackGrid $m7] getGridX]
   set half [expr {[$m7 getWidth] / 2}]
-  set landing [expr {round(0.04 * $dbu)}]
+  set pitch [expr {round($cut_pitch * $dbu)}]
+  set landing [expr {round(0.04 * $dbu) + ($cuts - 1) * $pitch / 2}]
   set clearance [expr {round(0.03 * $dbu)}]
   set count 0
   foreach net_name $net_names {
@@ -287,9 +288,12 @@ proc add_power_stacks {net_names layer_name every step} {
           if {$slot == 0 || $group % $step != 0} continue
           if {$slot != 1 + (($group / $step + $strap) % ($every - 1))} continue
           if {$x < $x_lo || $x > $x_hi} continue
-          odb::dbSBox_create $swire $lower_via $x $y STRIPE
+          for {set cut 0} {$cut < $cuts} {incr cut} {
+            set cut_y [expr {$y + $cut * $pitch - ($cuts - 1) * $pitch / 2}]
+            odb::dbSBox_create $swire $lower_via $x $cut_y STRIPE
+            odb::dbSBox_create $swire $upper_via $x $cut_y STRIPE
+          }
           odb::dbSBox_create $swire $m7 [expr {$x - $half}] [expr {$y - $landing}] [expr {$x + $half}] [expr {$y + $landing}] STRIPE
-          odb::dbSBox_create $swire $upper_via $x $y STRIPE
           incr count
         }
         incr strap

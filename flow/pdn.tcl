@@ -11,8 +11,11 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# VDD and VSS straps alternate at half the pitch. pdngen places a strap by its centre, so M8 lies
-# exactly over M6 with the same offset; M8 reaches M6 only through the stacks added below.
+# VDD and VSS straps alternate at half the pitch on M5, M6 and M8. pdngen places a strap by its
+# centre, so M8 lies exactly over M6 with the same offset; M8 reaches M6 only through the stacks
+# added below. M6 and M8 run the full width for both nets, since pdngen would otherwise end each
+# strap at the last M5 or M9 strap of its net and leave one net without stacks along an edge. The
+# M9 straps come in VSS and VDD pairs, so that both nets are equally near every edge and SRAM.
 set m6_offset 2.7
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch [expr {2 * $row_height}] -offset 0 -followpins
@@ -20,11 +23,10 @@ add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch [expr {2 * $row_he
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing [expr {$m5_pitch / 2 - $m5_width}] \
   -pitch $m5_pitch -offset 1.5
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing [expr {$m6_pitch / 2 - $m6_width}] \
-  -pitch $m6_pitch -offset $m6_offset
+  -pitch $m6_pitch -offset $m6_offset -extend_to_boundary
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {$m6_pitch / 2 - $m8_width}] \
-  -pitch $m6_pitch -offset $m6_offset
-add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$m9_pitch / 2 - $m9_width}] \
-  -pitch $m9_pitch -offset 4.0
+  -pitch $m6_pitch -offset $m6_offset -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_pair_spacing -pitch $m9_pitch -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -45,9 +47,10 @@ pdngen
 
 # M6 TO M8 STACKS
 # pdngen would join the parallel M6 and M8 straps with one long via array whose M7 shape covers the
-# reserved tracks. Single V6-M7-V7 stacks on the free tracks are placed instead, alternating between
-# the two free tracks of each group so that no M7 landing sits beside another.
-set stacks [add_power_stacks {VDD VSS} $reserved_layer $reserved_every $stack_step]
+# reserved tracks. V6-M7-V7 stacks on the free tracks are placed instead, alternating between the
+# two free tracks of each group so that no M7 landing sits beside another. Each stack has a column
+# of cuts across the M6 strap, since single cuts carried most of the SRAMs' drop.
+set stacks [add_power_stacks {VDD VSS} $reserved_layer $reserved_every $stack_step $stack_cuts $stack_cut_pitch]
 puts "pdn: $stacks stacks between M6 and M8"
 
 foreach net {VDD VSS} {

@@ -72,10 +72,19 @@ set m6_width 0.288
 set m6_pitch 10.8
 set m8_width 1.6
 set m9_width 1.6
-set m9_pitch 21.6
+set m9_pitch 10.8                     ;# one VSS and VDD pair
+set m9_pair_spacing 1.2
+set m9_offset 3.36                    ;# the same number of straps of each net over every SRAM
 set stack_step 5                      ;# track groups from one V6-M7-V7 stack to the next
+set stack_cuts 3
+set stack_cut_pitch 0.08
 set macro_m5_width 0.12
 set macro_m5_pitch 2.16
+set grid_volts 0.63                   ;# SS supply
+# Sheet resistance of each metal and resistance of one cut, as the sign-off's drop analysis takes
+# them. The platform's technology LEF gives none.
+set grid_ohms {M1 1.268 V1 17.2 M2 0.832 V2 17.2 M3 0.654 V3 17.2 M4 0.487 V4 11.8 M5 0.463 V5 11.8
+  M6 0.38 V6 8.2 M7 0.401 V7 8.2 M8 0.401 V8 6.3 M9 0.401}
 
 # SCAN
 set scan_chains 16

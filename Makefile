@@ -49,7 +49,7 @@ ci:
 signoff: $(BUILD)/final/$(TOP).gds
 	test "$(BUILD)" = build || { echo "FAIL signoff: signoff/$(TOP).toml reads build/final, run it with BUILD=build"; exit 1; }
 	status=0; signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k own-checks own-checks-fail $(BUILD)/eco/clock.rpt $(BUILD)/eco/ports.rpt eco-fails scan-sim equiv-final views \
+	$(MAKE) -k own-checks own-checks-fail $(BUILD)/eco/clock.rpt $(BUILD)/eco/ports.rpt eco-fails scan-sim equiv-final views drop-maps drop-maps-fail \
 	  || status=1; \
 	tools/run_reset_x.sh || status=1; \
 	exit $$status
@@ -82,3 +82,41 @@ $(BUILD)/final/$(TOP).gds: $(BUILD)/final/inputs.sha256
 	  || { tail -20 $(BUILD)/final/gds.log; exit 1; }; \
 	grep '^gds:' $(BUILD)/final/gds.log; \
 	echo "gds: $$(( $$(date +%s) - start )) s"
+
+# DROP MAPS
+# A picture of each rail's static drop, drawn from the ir files of the last sign-off run, with
+# full scale at the block's share of the drop limit (1.5% of 0.63 V).
+DROP_IR ?= $(BUILD)/signoff/$(TOP)/ir
+DROP_DIR ?= $(BUILD)/drop
+DROP_FULL_SCALE_MV ?= 9.45
+DIE_SIZE = $(shell sed -n 's/^set frozen_outline {\([0-9. ]*\)}.*/\1/p' flow/settings.tcl)
+
+.PHONY: drop-maps drop-maps-fail drop-probe
+
+drop-maps:
+	@test -n "$(DIE_SIZE)" || { echo "FAIL drop maps: no frozen_outline in flow/settings.tcl"; exit 1; }
+	@mkdir -p $(DROP_DIR)
+	@for rail in VDD:0.63 VSS:0; do \
+	  python3 flow/drop_map.py --ir $(DROP_IR) --net $${rail%%:*} --supply $${rail#*:} --die $(DIE_SIZE) \
+	    --full-scale-mv $(DROP_FULL_SCALE_MV) --out $(DROP_DIR)/$${rail%%:*}.png || exit 1; \
+	done
+
+# The map must fail on a missing file, a changed header and a short line.
+drop-maps-fail:
+	@test -n "$(DIE_SIZE)" || { echo "FAIL drop maps: no frozen_outline in flow/settings.tcl"; exit 1; }
+	tests/cases/drop_map_breaks.sh $(DROP_IR) $(DROP_DIR)/breaks "$(DIE_SIZE)"
+
+# DROP PROBE
+# The static drop of a stage's grid, with the instance powers of an earlier sign-off run, to
+# compare grid designs before routing, for example
+# make drop-probe DROP_DB=build/pdn/fethiye_et.def DROP_POWER=build/signoff/fethiye_et/power/instances.tsv
+DROP_DB ?= $(BUILD)/pdn/$(TOP).def
+DROP_POWER ?= $(BUILD)/signoff/$(TOP)/power/instances.tsv
+DROP_PROBE_DIR ?= $(BUILD)/drop_probe
+
+drop-probe:
+	@mkdir -p $(DROP_PROBE_DIR)
+	@DROP_DB=$(DROP_DB) DROP_POWER=$(DROP_POWER) DROP_PROBE_DIR=$(DROP_PROBE_DIR) $(FLOW_ENV) \
+	  $(VIEWER) flow/ir_probe.tcl > $(DROP_PROBE_DIR)/probe.log 2>&1 \
+	  || { tail -5 $(DROP_PROBE_DIR)/probe.log; exit 1; }
+	@grep '^probe' $(DROP_PROBE_DIR)/probe.log

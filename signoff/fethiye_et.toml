@@ -2,6 +2,7 @@ include = "signoff/fethiye_et.limits.toml"
 design = "design.json"
 patience = 3
 
+
 [files]
 synth = "build/synth/fethiye_et.synth.v"
 def = "build/final/fethiye_et.def"
@@ -77,3 +78,12 @@ reason = "test pins, constant in functional operation"
 what = "unread_input"
 names = ["apb_addr[0]", "apb_addr[1]"]
 reason = "every register is a 32-bit word, so the two low bits of the byte address are ignored"
+
+# GOALS
+# The block takes half of the 3% that the supply may lose from its source to any cell, and the top
+# level the other half (Fethiye-ET specification, section Power grid). The bar stands here as a goal
+# on the ir check's figure, because this version of the sign-off refuses a [limits] entry that
+# tightens a value of the included limits file.
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.5

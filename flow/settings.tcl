@@ -74,7 +74,7 @@ set m8_width 1.6
 set m9_width 1.6
 set m9_pitch 10.8                     ;# one VSS and VDD pair
 set m9_pair_spacing 1.2
-set m9_offset 3.36                    ;# the same number of straps of each net over every SRAM
+set m9_offset 2.64                    ;# the outer straps 1.86 um inside the core's west and east edges
 set stack_step 5                      ;# track groups from one V6-M7-V7 stack to the next
 set stack_cuts 3
 set stack_cut_pitch 0.08

@@ -183,3 +183,68 @@ Second review
        does. The RTL is unchanged.
      - ``test=replay`` (first read after pulses of one and three
        ``pclk`` periods at 16 phases, wait states checked at three)
+
+Power grid of release 1.1
+-------------------------
+
+The first finding came from the sign-off's ir check of release 1.0, not
+from a review. The grid that fixed it was then reviewed against the
+requirements and the specification by working cases through it (R21 to
+R25), before the release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 30 30
+
+   * - Id
+     - Failing case
+     - Fix
+     - Covered by
+   * - R20
+     - pdngen ended each M8 strap at the last M9 strap of its net, so the
+       ``VSS`` straps stopped at x = 178.68 um, over the envelope capture
+       SRAM at the east edge. Its ground current ran west on M6 to the first
+       stack, and its ``VSS`` pin dropped 18.3 mV (2.91%), leaving the top
+       0.56 mV of the 3%.
+     - M6 and M8 run from core edge to core edge for both nets, M9 comes in
+       ``VSS`` and ``VDD`` pairs at 10.8 um, and each stack has three cuts.
+       The block's share is set at 1.5% a rail.
+     - The sign-off's ir check with the 1.5% goal (run H), and the drop
+       maps of each rail
+   * - R21
+     - The claim that every SRAM lies under the same number of M9 straps
+       of each net was false: a table SRAM had a ``VDD`` strap only 0.048 um
+       over its edge, and no offset of a 10.8 um pitch gives equal counts,
+       since the SRAMs do not stand on that pitch.
+     - The specification claims equal counts only for M5 straps, M8
+       straps and stacks, which are equal, and gives the distance to the
+       nearest M9 strap of each net.
+     - Strap and stack counts over each SRAM from the power grid stage's
+       DEF
+   * - R22
+     - The top's share ignored the drop along the M9 pins, which the
+       block's figure holds at the supply over their whole length: the
+       18 pins of a rail, fed at their ends only, drop about 11.6 mV at
+       their middles.
+     - The integration notes ask the top to feed every pin along its
+       length, and give half the resistance for a path shared by two
+       instances.
+     - Integration notes, section Supplies; no top-level run
+   * - R23
+     - The abstract's M9 obstruction covered 1.07 um beyond each end of
+       the pins, so a top strap could not run from one instance of a
+       column to the other.
+     - The M9 pins run from die edge to die edge.
+     - The views' read-back and supply pin check (``make views``)
+   * - R24
+     - With M6 and M8 drawn out to the die edge, the abstract had 72 small
+       supply pins, 36 a net, on M6 and M8 at the west and east edges.
+     - M6 and M8 end at the core edge.
+     - The views' supply pin check (``make views``)
+   * - R25
+     - The specification's reason for the even split argued for giving
+       the top more, not an even share.
+     - The reason now rests on the top's need to feed the pins along their
+       length and to carry both instances' current.
+     - Specification, section Power grid
+

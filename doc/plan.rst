@@ -516,15 +516,75 @@ Utilization     54.29% at the floorplan, 56.7% routed (run G)
 Power grid
 ~~~~~~~~~~
 
-M1 rails, M5 vertical and M6 horizontal straps, M8 straps over the M6
-straps joined to them by staggered V6-M7-V7 stacks on the two free tracks of
-each three (there is no M7 strap), and M9 vertical straps that are the
-block's supply pins. Every SRAM gets at least one VDD and one VSS M5 strap
-across its M4 supply stripes. The drop limit is 3% of 0.63 V, 18.9 mV a
-rail at the slow corner, fed from the M9 pins, with 3 mW for each
-``fakeram7_256x32`` and 4 mW for each ``fakeram_256x64``.
+The supply may lose 3% of 0.63 V, 18.9 mV a rail at the slow corner, from
+the transceiver's source to any cell. Drops add across the levels, so the
+limit is shared evenly. The block takes 1.5% (9.45 mV) a rail, measured
+from its M9 pins with every pin held at the supply over its whole length,
+and the top keeps the other 1.5% from the source to every point of those
+pins. The top needs at least half, because it carries the current of both
+instances from the package and must also feed each pin along its length:
+a 1.6 um M9 pin 96.93 um long has about 24 ohm end to end, so the 18 pins
+of one rail, fed only at their ends, would drop about 11 mV at their
+middles. The block's half is reached with M8 and M9, which carry no signal.
+At the block's 43.3 mW, 68.8 mA a rail, the top's 9.45 mV allows
+137 milliohm from the source to the pins of one instance, and 69 milliohm
+on any path that carries both. The sign-off's drop bar for the block is
+therefore 1.5%, with 3 mW for each ``fakeram7_256x32`` and 4 mW for each
+``fakeram_256x64``.
 
-Sign-off adds these stated figures to whatever the macros' own Liberty
+The grid has the same pattern over the whole die:
+
+=====  ===========  =========  ===============================================
+Layer  Direction    Width      Placement
+=====  ===========  =========  ===============================================
+M1     horizontal   0.018 um   rails on the cell rows
+M2     horizontal   0.018 um   rails over the M1 rails
+M5     vertical     0.12 um    ``VSS`` at x = 2.58 + 10.8 k um, ``VDD`` 5.4 um
+                               east of each
+M6     horizontal   0.288 um   ``VSS`` at y = 3.78 + 10.8 k um, ``VDD`` 5.4 um
+                               north of each, from core edge to core edge
+M8     horizontal   1.6 um     over each M6 strap, from core edge to core edge
+M9     vertical     1.6 um     pairs of ``VSS`` at x = 3.72 + 10.8 k um and
+                               ``VDD`` 2.8 um east of it, k = 0 to 17, from
+                               die edge to die edge; these are the pins
+=====  ===========  =========  ===============================================
+
+M7 carries no strap, since one track in three is reserved for the top.
+Each M8 strap reaches its M6 strap through V6-M7-V7 stacks on the two free
+tracks of each three, one every 0.96 um along the strap and alternating
+between the two free tracks, so that no landing sits beside another. A
+stack has three cuts 0.08 um apart across the M6 strap, and its M7 landing
+is 0.24 um long. Each SRAM has its own M5 straps, 0.12 um wide at a pitch
+of 2.16 um, across its M4 supply stripes, joined to the M6 straps above.
+
+Both nets therefore reach every edge through the same straps: nine M6 and
+nine M8 straps each to the west and east core edges, and 18 M9 straps each
+to the north and south die edges. Over each SRAM both nets have the same
+number of M5 straps (4 on a table SRAM, 8 on a capture SRAM), M8 straps
+(4) and stacks (32 to 36 on a table SRAM, 68 on a capture SRAM). The M9
+pairs cannot give every SRAM the same number of straps of each net, since
+the SRAMs do not stand on the 10.8 um pitch, but the nearest strap of
+either net lies within 5.3 um of each SRAM's centre. The outer pairs sit
+1.86 um inside the west and east core edges.
+
+In release 1.0 the M9 straps of the two nets alternated at 21.6 um, and
+pdngen ended each M8 strap at the last M9 strap of its net. The M8
+``VSS`` straps stopped 14 um short of the east edge, over the envelope
+capture SRAM, whose ground current then ran west on M6 to the first stack.
+That SRAM's ``VSS`` pin dropped 18.3 mV (2.91%), where the next worst
+point of the die dropped 7.5 mV. The table below is from the sign-off's ir
+check of run G and of run H, the release run of this grid (commit
+2c024b5). The worst points of run H are cells at row ends beside the
+capture SRAMs' north corners, and the SRAM pins drop 3.9 to 4.8 mV:
+
+=============================  ====================  ====================
+Rail and figure                Run G (release 1.0)   Run H (release 1.1)
+=============================  ====================  ====================
+``VDD`` worst drop             7.47 mV (1.19%)       5.29 mV (0.84%)
+``VSS`` worst drop             18.34 mV (2.91%)      5.24 mV (0.83%)
+=============================  ====================  ====================
+
+Sign-off adds the stated SRAM figures to whatever the macros' own Liberty
 gives, and that Liberty already gives each macro about 3.1 mW. Power and
 IR drop therefore count the SRAMs above their stated figures, so both are
 pessimistic. The split of run G (commit 0096206, the workload at SS, from
@@ -541,9 +601,7 @@ SRAMs, stated figures added     20.00 mW
 Total                           43.33 mW
 ==============================  ========
 
-The drop of run G (2.91% on ``VSS`` and 1.19% on ``VDD``) was computed from
-the same 43.3 mW. With the stated figures alone the block would draw about
-24.7 mW. The limit and the analysis settings stay as they are.
+With the stated figures alone the block would draw about 24.7 mW.
 
 Clock tree
 ~~~~~~~~~~

@@ -7,14 +7,15 @@ Fethiye-ET is hardened flat as one ASAP7 macro, ``fethiye_et``, of
 The transceiver holds two instances, one per transmit chain, and these
 notes are for the team that places them.
 
-Every figure comes from the final sign-off, run G (``make signoff
-THREADS=7`` on a clean clone of commit 0096206, recorded in the runs folder
-under release_1_0), unless it names another run. ``make signoff`` builds
-the views from the final database itself, and each figure names the report
-it was read from. Reports without a folder are in ``build/views``.
-``build/views/MANIFEST`` ties every file to that database (SHA-256
-2699f43c...f086). Figures read from a timing model are taken at a 20 ps
-transition on clock and data pins and at the SDC's output load of 10 fF.
+Every figure comes from the sign-off of release 1.1, run H (``make
+signoff THREADS=7`` on a clean clone of commit 2c024b5, recorded in the
+runs folder under release_1_1), unless it names another run. ``make
+signoff`` builds the views from the final database itself, and each figure
+names the report it was read from. Reports without a folder are in
+``build/views``. ``build/views/MANIFEST`` ties every file to that database
+(SHA-256 c42c0ac4...9566). Figures read from a timing model are taken at a
+20 ps transition on clock and data pins and at the SDC's output load of
+10 fF.
 
 Views
 -----
@@ -62,7 +63,7 @@ Manifest            ``MANIFEST``                      SHA-256 and size of each f
 * The SDC of each mode is the committed constraint file read on the routed
   database with the parasitics of both corners, then written out whole. Its
   port budgets name a reference register near the mean clock arrival, such
-  as ``u_apb_regs.g_coef[1].coef_q[14]$_DFF_P_/CLK`` for ``pclk``. The
+  as ``u_apb_regs.g_coef[1].coef_q[11]$_DFF_P_/CLK`` for ``pclk``. The
   ``set_driving_cell`` lines name no library, so the file also reads with
   the FF libraries alone.
 * The grid makes pins of its M9 straps only. The abstract adds the M8
@@ -116,19 +117,19 @@ every other port                               setup and hold or clock-to-output
    :widths: 12 68 20
 
    * - Step
-     - Result on run G's database
+     - Result on run H's database
      - Report
    * - Check
      - 5 of 5 passed. All 197 ports in each of the four models, with
        capacitance (189 with setup and hold or clock-to-output, 2 clocks,
        2 with setup alone, 4 without arcs). FF below SS on 304 arcs of each
-       mode, such as 320.5 and 184.7 ps for the late rise of
+       mode, such as 320.6 and 184.8 ps for the late rise of
        ``env_sample0[0]``. 1,010 reserved M7 tracks open and 2,019 others
-       blocked. 9 M8 and 9 M9 straps of each supply in its pin.
+       blocked. 9 M8 and 18 M9 straps of each supply in its pin.
      - ``check.log``
    * - Read-back
      - 28 of 28 passed in four sessions, every driver annotated. Worst
-       ``func`` setup 31.1 ps at SS and hold 11.8 ps at FF as read back.
+       ``func`` setup 31.5 ps at SS and hold 11.5 ps at FF as read back.
      - ``readback.log``
    * - Manifest
      - 17 files listed. The work tree is marked modified, because the
@@ -141,7 +142,7 @@ Built alone from run F's database, ``make views THREADS=2`` took
 THREADS=2`` spoils a linked copy of the views in 16 ways
 (``tests/cases/view_breaks.sh``) and passes only when each one fails on
 its own item. It passed on run F's views in 1 min 47 s, with the results
-below, and was not run on run G's views:
+below, and was run on neither run G's nor run H's views:
 
 =======================  ==================================================  ==================
 Break                    Bad input                                           Fails on
@@ -208,15 +209,16 @@ the instance, and we advise against it. On the top's 0.27 um rows the
 rules above become Y0 = 2.16 m um in R0 and Y0 = 1.35 + 2.16 m um in MX.
 
 The supply straps move with the instance. The M9 straps are upright, so
-MX keeps them where R0 has them (``VSS`` at X0 + 5.08 + 21.6 k um,
-``VDD`` 10.8 um to the right of each). MY would swap the order, with
-``VDD`` at X0 + 5.18 + 21.6 k um and ``VSS`` at X0 + 15.98 + 21.6 k um.
-The M8 straps run across the block, and MX mirrors them in y. In R0 the
-lowest one is ``VSS`` at 3.78 um above the instance's lower edge, and in MX
-it is ``VDD`` at 1.35 um. The top's own M8 cannot reach them, because the
-abstract blocks M8 over the whole block and the straps stop 4.28 um or
-more inside the west and east edges (``ports.rpt``). The top therefore
-aligns only its M9 grid with the block, as given under Supplies.
+MX keeps them where R0 has them (``VSS`` at X0 + 3.72 + 10.8 k um,
+``VDD`` 2.8 um to the right of each). MY would swap the order in each
+pair, with ``VDD`` at X0 + 3.74 + 10.8 k um and ``VSS`` at
+X0 + 6.54 + 10.8 k um. The M8 straps run across the block, and MX mirrors
+them in y. In R0 the lowest one is ``VSS`` at 3.78 um above the instance's
+lower edge, and in MX it is ``VDD`` at 1.35 um. The top's own M8 cannot
+reach them, because the abstract blocks M8 over the whole block and the
+straps stop 1.08 um inside the west and east edges (``ports.rpt``). The
+top therefore aligns only its M9 grid with the block, as given under
+Supplies.
 
 Two instances
 ~~~~~~~~~~~~~
@@ -231,10 +233,12 @@ apart. We therefore stack them in a column:
   each other, down and up.
 * The gap between them must be 0.036 um plus a multiple of 0.048 um, so
   that both instances keep their M4 pins on the top's tracks. With
-  row-snapped positions it is 1.62 um. The highest wires of run G's final
-  DEF (``build/final/fethiye_et.def``, M4 and M5) end 0.378 um below the
-  north edge, so the two blocks' shapes stay far beyond the kit's spacing
-  rules.
+  row-snapped positions it is 1.62 um. In run H's final DEF
+  (``build/final/fethiye_et.def``) the highest signal wires, on M4, end
+  0.378 um below the north edge and the highest M8 strap 0.55 um below
+  it, so the two blocks' shapes stay far beyond the kit's spacing rules.
+  The M9 pins run to the edge in both instances, at the same x and on the
+  same net, so a top strap joins them across the gap.
 * The reserved M7 tracks and the M9 straps of both instances then lie at
   the same x, so one M7 bus can cross both blocks straight and one top M9
   grid serves both.
@@ -333,57 +337,58 @@ block's clock tree inside. Worst bit of each group, in ps (``ports.rpt``):
 ===============  ===============  ===============
 Inputs           Setup SS / FF    Hold SS / FF
 ===============  ===============  ===============
-``iq_i``         18.4 / -10.0     71.2 / 59.8
-``iq_q``         9.3 / -14.4      71.6 / 59.8
-``iq_valid``     101.0 / 37.5     75.5 / 59.1
-``fb_power``     32.9 / -4.9      54.9 / 54.3
-``fb_valid``     80.1 / 21.8      16.5 / 35.3
-``apb_addr``     583.0 / 304.8    31.8 / 28.4
-``apb_wdata``    441.9 / 225.0    33.9 / 29.5
-``apb_write``    471.9 / 239.0    31.1 / 26.7
-``apb_sel``      330.9 / 163.0    2.1 / 12.8
-``apb_enable``   51.5 / 19.1      24.5 / 25.5
-``scan_in``      34.1 / 11.9      98.9 / 67.7
-``rst_n``        -113.9 / -78.6   none
-``preset_n``     -34.7 / -27.4    none
+``iq_i``         10.6 / -13.7     71.6 / 60.0
+``iq_q``         9.2 / -14.4      71.9 / 59.9
+``iq_valid``     99.1 / 35.3      66.5 / 54.4
+``fb_power``     32.2 / -5.3      55.1 / 54.4
+``fb_valid``     76.0 / 20.0      16.9 / 35.5
+``apb_addr``     583.1 / 305.1    32.5 / 28.7
+``apb_wdata``    447.5 / 229.4    34.7 / 29.9
+``apb_write``    465.0 / 237.4    31.7 / 27.0
+``apb_sel``      321.9 / 160.0    3.5 / 13.4
+``apb_enable``   51.6 / 19.1      24.5 / 25.4
+``scan_in``      15.8 / 1.9       109.3 / 71.5
+``rst_n``        -114.1 / -78.7   none
+``preset_n``     -34.7 / -27.3    none
 ===============  ===============  ===============
 
 ===============  =================  ==================
 Outputs          Latest SS / FF     Earliest SS / FF
 ===============  =================  ==================
-``env_sample0``  326.3 / 187.3      289.5 / 172.9
+``env_sample0``  328.9 / 188.5      289.9 / 173.0
 ``env_sample1``  303.8 / 177.3      279.5 / 167.4
-``env_valid``    306.2 / 177.9      287.0 / 170.3
-``apb_rdata``    252.1 / 140.2      195.1 / 114.4
-``apb_ready``    257.2 / 143.4      234.3 / 135.6
-``apb_slverr``   231.8 / 131.3      212.6 / 124.9
-``apb_irq``      229.8 / 130.1      214.6 / 124.2
-``scan_out``     389.1 / 230.7      230.5 / 130.5
+``env_valid``    306.2 / 177.9      286.9 / 170.3
+``apb_rdata``    249.2 / 138.4      195.2 / 114.4
+``apb_ready``    260.6 / 144.9      237.1 / 137.1
+``apb_slverr``   231.6 / 131.3      212.4 / 124.8
+``apb_irq``      232.8 / 131.7      217.9 / 125.6
+``scan_out``     390.3 / 231.2      229.9 / 130.2
 ===============  =================  ==================
 
-``apb_addr[1:0]`` have pins and a load of 0.007 fF but no arc, as every
-register is a 32-bit word. ``scan_en`` and ``test_mode`` have no arc in
-either mode and must be static at the top.
+``apb_addr[1:0]`` have pins with a load of 0.0078 fF (bit 0) and 0.0087 fF
+(bit 1) but no arc, as every register is a 32-bit word. ``scan_en`` and
+``test_mode`` have no arc in either mode and must be static at the top.
 
 Hold at the top level
 ---------------------
 
 Inside the block hold is repaired to 10 ps at SS and FF
 (``flow/corners.tcl``). The ECO stage after routing repairs it to 12 ps and
-passes at 10 ps (``flow/eco.tcl``). Sign-off read +11.6 ps worst, at FF.
-With the budgets' 0 ps minimum at every port, the block's own port paths
-hold by 11.8 ps at FF from the inputs and by 41.8 ps to the outputs
-(``fethiye_et_func_timing.rpt``). That margin is the block's, and we advise
-the top to spend none of it:
+passes at 10 ps (``flow/eco.tcl``). Sign-off read +10.9 ps worst, at FF,
+on a port path (``apb_wdata[30]``, ``report.json`` of the sign-off, slack
+check). With the budgets' 0 ps minimum at every port, the timing of the
+views gives the block's own port paths 11.5 ps of hold at FF from the
+inputs and 41.7 ps to the outputs (``fethiye_et_func_timing.rpt``). That
+margin is the block's, and we advise the top to spend none of it:
 
 * Time hold into and out of the block with the SS and the FF models of
-  both modes. The sample inputs need more at SS (``iq_i`` 71.2 ps) than
-  at FF (59.8 ps), while ``fb_valid`` needs more at FF (35.3 ps) than at
-  SS (16.5 ps).
+  both modes. The sample inputs need more at SS (``iq_i`` 71.6 ps) than
+  at FF (60.0 ps), while ``fb_valid`` needs more at FF (35.5 ps) than at
+  SS (16.9 ps).
 * Keep the block's hold uncertainty of 8 ps on ``clk`` and ``pclk``, and
   repair to a margin of at least the block's 10 ps.
 * Clock a top register that launches into ``iq_*``, ``fb_*`` or ``apb_*``
-  no earlier than the block's registers. The block's 11.8 ps count no
+  no earlier than the block's registers. The block's hold figures count no
   delay outside the pin, so the top's own clock-to-output and wire delay
   add to them, and each picosecond by which its register runs ahead of the
   block's comes off.
@@ -395,24 +400,24 @@ Clocks, resets and crossings
 ----------------------------
 
 ``clk`` enters at x = 99.084 um and ``pclk`` at x = 84.396 um on the pin
-row. The clock report of the final database (``build/eco/clock.rpt``, the
-same lines as in run G's record under release_1_0) gives:
+row. The clock report of run H's final database (``build/eco/clock.rpt``)
+gives:
 
 ========  ======  =========  =========  ======  ==========================
 Clock     Corner  Registers  Insertion  Skew    SRAMs against the register
                              (ps)       (ps)    mean (ps)
 ========  ======  =========  =========  ======  ==========================
-``clk``   SS      6368       211.3      30.3    -13.7 to 1.2
-``clk``   FF      6368       130.4      18.9    -8.9 to -1.7
-``pclk``  SS      328        108.9      4.4
-``pclk``  FF      328        66.8       4.3
+``clk``   SS      6368       211.7      30.8    -13.3 to 1.6
+``clk``   FF      6368       130.7      19.2    -8.6 to -1.4
+``pclk``  SS      328        109.2      4.6
+``pclk``  FF      328        67.0       4.2
 ========  ======  =========  =========  ======  ==========================
 
 Insertion is the latest arrival at a register or SRAM clock pin, and skew
 the spread of the registers' mid arrivals. The models carry the tree as the
-minimum and maximum clock tree path of each clock pin: ``clk`` 151.2 to
-206.3 ps at SS and 96.8 to 125.6 ps at FF, ``pclk`` 82.9 to 100.0 ps at SS
-and 53.0 to 63.8 ps at FF (``ports.rpt``).
+minimum and maximum clock tree path of each clock pin: ``clk`` 151.9 to
+206.8 ps at SS and 97.2 to 125.9 ps at FF, ``pclk`` 83.0 to 100.2 ps at SS
+and 53.1 to 64.0 ps at FF (``ports.rpt``).
 
 The budgets assume that the top's registers on the port paths are clocked
 together with the block's registers, so the top's tree must reach each
@@ -453,69 +458,73 @@ Chains          Clock   Flops  Inverts   Ports
 ==============  ======  =====  ========  ==================================
 
 The 6,696 scan flops of the netlist are all on a chain
-(``build/scan_sim/netlist/chains.rpt``, traced from run G's final
+(``build/scan_sim/netlist/chains.rpt``, traced from run H's final
 netlist). The placement stage and the scan report of the own checks list
 the same 16 lengths (``build/place/place.log``, ``build/owncheck/scan.rpt``).
 The even chains up to 14 invert, so their ``scan_out`` gives the
 complement of the data shifted in at ``scan_in``. Each chain stays in one
 clock domain, so no lockup latch is needed. A load takes 425 shift cycles,
 4.25 us at 100 MHz, with chain 15 padded by 97 bits and the odd chains
-below 15 by one. The shift simulation of run G's final netlist passed on
+below 15 by one. The shift simulation of run H's final netlist passed on
 all 16 chains with 272 bits each (``build/scan_sim/netlist/run.log``).
 
 Supplies
 --------
 
-``VDD`` and ``VSS`` are pins on M9 and M8 in the abstract, 1.6 um wide
-(``ports.rpt``):
+``VDD`` and ``VSS`` are pins on M9 in the abstract, 1.6 um wide, with the
+M8 straps added to the same pins to show the grid (``ports.rpt``):
 
-=======  =====  ==============================  =====================
-Net      Layer  Strap centres (um)              Extent (um)
-=======  =====  ==============================  =====================
-``VSS``  M9     x = 5.08 + 21.6 k, k = 0 to 8   y 1.071 to 95.859
-``VDD``  M9     x = 15.88 + 21.6 k, k = 0 to 8  y 1.071 to 96.380
-``VSS``  M8     y = 3.78 + 10.8 k, k = 0 to 8   x 4.280 to 178.680
-``VDD``  M8     y = 9.18 + 10.8 k, k = 0 to 8   x 15.080 to 189.480
-=======  =====  ==============================  =====================
+=======  =====  ===============================  =====================
+Net      Layer  Strap centres (um)               Extent (um)
+=======  =====  ===============================  =====================
+``VSS``  M9     x = 3.72 + 10.8 k, k = 0 to 17   y 0 to 96.93
+``VDD``  M9     x = 6.52 + 10.8 k, k = 0 to 17   y 0 to 96.93
+``VSS``  M8     y = 3.78 + 10.8 k, k = 0 to 8    x 1.08 to 192.78
+``VDD``  M8     y = 9.18 + 10.8 k, k = 0 to 8    x 1.08 to 192.78
+=======  =====  ===============================  =====================
 
-The top feeds the block on M9. The abstract blocks M8 and M9 over the
-whole block, so the pins are the only shapes there that the top may touch,
-and the M8 pins show the block's grid without being reachable.
+The abstract blocks M8 and M9 over the whole block, so the M9 pins are the
+only shapes there that the top may touch. The M8 pins show the block's grid
+without being reachable.
 
-* Run the top's M9 straps onto the pins at the same 21.6 um pitch, each
-  ``VDD`` strap 10.8 um right of a ``VSS`` strap, so that each top strap
-  lies on a pin over its whole length. With the top's ``VSS`` straps at
-  x = a + 21.6 k, the block's origin goes to a - 5.08 um plus a whole
-  number of pitches. Together with the 0.192 um rule this leaves one x
-  position in every 43.2 um, and only if a - 5.08 um is a multiple of
-  0.096 um, so we place the column first and set a from it.
-* Feed all 18 straps. Sign-off feeds a block over its supply pins on their
-  highest layer, and the block's drop below was judged that way, so any
-  drop in the top's grid up to the pins comes on top of it.
+* Feed every pin along its whole length. The block's drop below was judged
+  with each pin held at the supply over its whole length, so any drop along
+  a pin belongs to the top. The top lands V9 from its pad-layer straps along
+  every pin, or lays M9 straps on the pins and feeds them at many points.
+  Fed only at their two ends, the 18 pins of one rail would drop about
+  11.6 mV at their middles, more than the top's whole share.
+* Top M9 straps that lie on the pins keep the 10.8 um pitch, each ``VDD``
+  strap 2.8 um right of a ``VSS`` strap. Over the block they are no wider
+  than the pins. Beside the block they may be 1.8 um wide at most, because
+  the gap in a pair is 1.2 um and the kit asks 1.0 um beside wide M9. The
+  pins reach the north and south edges, so a top strap can run on through
+  an instance and across the gap to the other instance of a column.
+* With the top's ``VSS`` straps at x = a + 10.8 k, the block's origin goes
+  to a - 3.72 um plus a whole number of pitches. Together with the
+  0.192 um rule this leaves one x position in every 43.2 um, and only if
+  a - 3.72 um is a multiple of 0.048 um, so we place the column first and
+  set a from it.
 * Lay no other M8 or M9 across the block.
 
 The drop limit is 3% of 0.63 V, 18.9 mV a rail, from the supply to every
-cell (Fethiye-ET specification, section Power grid). From its M9 pins the
-block alone drops, by the sign-off's static analysis of run G
-(``report.json`` of the sign-off, ir check):
+cell. The specification gives the block 1.5% and the top 1.5% of each rail
+(Fethiye-ET specification, section Power grid). At the block's 43.3 mW
+at SS, 68.8 mA a rail for each instance, the block's own drop from
+its pins is (run H, ``report.json`` of the sign-off, ir check):
 
-=======  ===============  ================
-Rail     Block's drop     Left to the top
-=======  ===============  ================
-``VDD``  1.19%, 7.5 mV    1.81%, 11.4 mV
-``VSS``  2.91%, 18.3 mV   0.09%, 0.56 mV
-=======  ===============  ================
+=======  ===============  ===========================  ===============================
+Rail     Block's drop     The top's share              Left if the block's drop counts
+=======  ===============  ===========================  ===============================
+``VDD``  0.84%, 5.29 mV   1.5%, 9.45 mV, 137 milliohm  2.16%, 13.61 mV, 198 milliohm
+``VSS``  0.83%, 5.24 mV   1.5%, 9.45 mV, 137 milliohm  2.17%, 13.66 mV, 199 milliohm
+=======  ===============  ===========================  ===============================
 
-Drops add across the levels, so on ``VSS`` the top has 0.56 mV from its
-supply to the block's pins. This is the budget as it stands. At the
-block's 43.3 mW at SS, about 69 mA a rail for each instance, 0.56 mV allows
-about 8 milliohm from the top's supply to the pins, which a top grid can
-hardly reach with two instances on it. The top's drop at the pins must be
-computed with both instances in place, and the total judged against the
-3% limit. If the top cannot keep within 0.56 mV on ``VSS``, the split must
-be settled against the specification before tape-out. The block's share
-counts the SRAMs above their stated figures, so it is pessimistic, as the
-next section explains.
+The top's share is what the top may spend from its source to every point
+of the pins, given in milliohm at the block's current. A path of the top
+that carries the current of both instances has half that resistance. The
+block's drop counts the SRAMs above their stated figures, so it is
+pessimistic, as the next section explains, and the top should be judged
+against its own 1.5% and not against what the block leaves.
 
 Estimates and what was not run
 ------------------------------
@@ -524,8 +533,8 @@ The SRAMs' Liberty is typical only (0.7 V, 25 C, Fethiye-ET
 specification, section Memories), and the same view serves SS and FF under
 a 10% derate. Figures that rest on it are estimates:
 
-* slack of the paths into and out of the six SRAMs, setup 353.5 ps into
-  and 486.7 ps out of them at SS, hold 16.1 ps into and 171.9 ps out of
+* slack of the paths into and out of the six SRAMs, setup 356.5 ps into
+  and 491.1 ps out of them at SS, hold 16.8 ps into and 171.9 ps out of
   them at FF (``fethiye_et_func_timing.rpt``),
 * the SRAMs' clock offsets from the register mean in the clock report,
 * the block's power, 43.3 mW at SS on the workload (``report.json`` of the
@@ -551,9 +560,11 @@ What was not run:
 * LVS traced the GDS's metal and vias to the cells' pins without a device
   deck, as ASAP7 has none, and the SRAMs were taken as their LEF pins.
 * DRC was sampled. The sign-off's drc check ran the deck on 40 of the
-  die's 200 windows in run G (sign-off summary), and each further draw
-  with another seed checks 40 as well. The union over the draws is given in
-  Closure of the signed-off layout (run G), section DRC over the die.
+  die's 200 windows in run H (``report.json`` of the sign-off, drc check),
+  and each further draw with another seed checks 40 as well. The union over
+  the draws in Closure of the signed-off layout (run G), section DRC over
+  the die, covers run G's layout only, and no further draw on run H's
+  layout is reported here.
 * No view holds the coupling of the top's M7 buses onto the block's wires,
   and no drop was computed with the top's grid.
 
@@ -571,4 +582,4 @@ Limits of the views
 * Both parasitic files hold the one extraction that the kit's rules give.
 * The stage report is written from the ECO stage's database
   (``build/eco/fethiye_et.odb``), and the other views from the final one.
-  In run G the two are the same file, with the same SHA-256.
+  In run H the two are the same file, with the same SHA-256.

@@ -29,7 +29,16 @@ signoff_g1     10     sign-off    +24.2      0         +11.1  0         0    50,
 signoff_g      10     sign-off    +36.6      0         +11.6  0         0    50,179        18,791       54.29 fp, 56.7 routed    SIGNOFF PASS, ``release_1_0``
 release_1_0    10     sign-off    +36.6      0         +11.6  0         0    50,179        18,791       54.29 fp, 56.7 routed    ``--release`` on run G, SIGNOFF PASS
 drc_seeds      10     DRC         -          -         -      -         0    -             18,791       -                        23 draws on run G, 169 of 200 windows
+grid_probe     10     power grid  -          -         -      -         -    -             18,791       -                        drop probe of grid designs, ``release_1_1``
+signoff_h0     10     sign-off    +36.5      0         +11.1  0         0    50,177        18,791       54.29 fp, 56.68 routed   SIGNOFF PASS, edge pins, not released
+signoff_h      10     sign-off    +36.5      0         +10.9  0         0    50,176        18,791       54.29 fp, 56.68 routed   SIGNOFF PASS, ``release_1_1``
+release_1_1    10     sign-off    +36.5      0         +10.9  0         0    50,176        18,791       54.29 fp, 56.68 routed   ``--release`` on run H, SIGNOFF PASS
+drc_seeds_h    10     DRC         -          -         -      -         0    -             18,791       -                        4 draws on run H, 119 of 200 windows
 =============  =====  ==========  =========  ========  =====  ========  ===  ============  ===========  =======================  ======================================
+
+The drop of each sign-off row from ``signoff_h0`` on is in its record
+(run H: 0.84% on ``VDD`` and 0.83% on ``VSS``, against 1.19% and 2.91% for
+run G).
 
 Route rows give the flow's own figures after detailed routing (setup at SS,
 hold at FF, router violations), and the ECO row gives them after the ECO

@@ -202,8 +202,12 @@ Not run or left open
   81 never drawn, 24 lie half or more over an SRAM and 57 over cells. The
   release run drew the same windows as run H.
 * The stacks' three cuts and the M9 pairs passed the deck on those windows
-  only. The markers in rules that stock blocks break too rose from 11,190
-  to 12,581, and their rules were not looked into.
+  only. The markers in rules that stock blocks break too, which the
+  sign-off does not judge, rose from 11,190 to 12,581 on the same 40
+  windows (``signoff run --only drc -j 4`` on run G's rebuilt layout drew
+  the windows of run H). The whole rise is in V7.M8.AUX.2, from 696 to
+  2,175 markers, about three times as many, as each stack now has three
+  V7 cuts. The other rules moved by 4% or less.
 * No top-level grid was built, so the top's share and the feed along the
   pins (integration notes, section Supplies) are unchecked.
 * Hold at FF fell from +11.6 to +10.9 ps, on an APB input, and is still

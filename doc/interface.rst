@@ -78,12 +78,12 @@ high; ``apb_ready`` is high for that one cycle only, and ``apb_rdata`` and
 and data until then, as APB requires.
 
 * A register access (``0x0000`` to ``0x00FF``, other than ``STATUS``,
-  ``COMMAND`` and the peak registers) takes no wait state: ``apb_ready``
-  is high in the first access-phase cycle.
-* A crossing access (``COMMAND``, ``STATUS``, the peak registers, the
-  tables and the capture buffers) holds ``apb_ready`` low until the ``clk``
-  side has answered. Crossing accesses are carried out in the order they are
-  issued.
+  ``COMMAND``, the peak and the neighbour registers) takes no wait
+  state: ``apb_ready`` is high in the first access-phase cycle.
+* A crossing access (``COMMAND``, ``STATUS``, the peak and neighbour
+  registers, the tables and the capture buffers) holds ``apb_ready`` low
+  until the ``clk`` side has answered. Crossing accesses are carried out
+  in the order they are issued.
 * An error ends the transfer with ``apb_slverr`` high and changes nothing.
   The causes are listed under each region below. An error that needs no
   answer from the ``clk`` side takes no wait state.
@@ -94,7 +94,8 @@ Register map
 =======  ==============  ====  ==========  ======================================
 Address  Name            Type  Reset       Fields
 =======  ==============  ====  ==========  ======================================
-0x000    ID              RO    0x45540100  block identifier
+0x000    ID              RO    0x45540101  block identifier; bits 7:0 are the
+                                           function revision (changed in 1.2)
 0x004    ENABLE          RW    0x1         [0] main path enable (staged)
 0x008    GAIN            RW    39797       [15:0] gain G (staged)
 0x00C    FLOOR           RW    0           [15:0] trough floor (staged)
@@ -113,14 +114,78 @@ Address  Name            Type  Reset       Fields
 0x04C    PEAK_LOW        RO    0           [31:0] peak sum bits 31:0 (crossing)
 0x050    PEAK_HIGH       RO    0           [5:0] peak sum bits 37:32 (crossing)
 0x054    IRQ_ENABLE      RW    0           [0] drives ``apb_irq`` from DONE
+0x058    BEFORE_LOW      RO    0           [31:0] sum at the lag before the
+                                           peak, bits 31:0 (crossing; new
+                                           in 1.2)
+0x05C    BEFORE_HIGH     RO    0           [5:0] bits 37:32 (crossing; new in
+                                           1.2)
+0x060    AFTER_LOW       RO    0           [31:0] sum at the lag after the
+                                           peak, bits 31:0 (crossing; new
+                                           in 1.2)
+0x064    AFTER_HIGH      RO    0           [5:0] bits 37:32 (crossing; new in
+                                           1.2)
 =======  ==============  ====  ==========  ======================================
 
 Staged registers read back what was written. They reach the main path only
 when an APPLY command loads them into the shadow registers. A write to
 ``DELAY`` with TAP above 16 ends with an error. A write to ``ID``, to
-``STATUS`` or to a peak register, a read of ``COMMAND`` (which reads no
-state), and any access to an address from ``0x058`` to ``0x0FFF`` or from
-``0x3000`` up ends with an error.
+``STATUS``, to a peak register or to a neighbour register, a read of
+``COMMAND`` (which reads no state), and any access to an address from
+``0x068`` to ``0x0FFF`` or from ``0x3000`` up ends with an error. The peak
+registers are ``PEAK_LAG``, ``PEAK_LOW`` and ``PEAK_HIGH``; the neighbour
+registers are ``BEFORE_LOW``, ``BEFORE_HIGH``, ``AFTER_LOW`` and
+``AFTER_HIGH``.
+
+ID identifies the block (bits 31:16, 0x4554), its interface version (bits
+15:8, 0x01) and its function revision (bits 7:0). Release 1.1 reads
+0x45540100; release 1.2, which adds the neighbour registers, reads
+0x45540101.
+
+Neighbour registers (new in 1.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The neighbour registers give the sums at the two lags beside the peak, so
+that software can fit a parabola through three sums (Fethiye-ET
+specification, section Alignment correlator). Each is a crossing access
+with the rules, error cases and answer timing of the peak registers. HIGH
+holds bits 37:32 of the 38-bit sum in bits 5:0 and reads zero above; LOW
+holds bits 31:0.
+
+With R[l] the sum of lag l and p = ``PEAK_LAG``, once DONE is set:
+
+* BEFORE holds R[p - 1], and 0 when p = 0.
+* AFTER holds R[p + 1], and 0 when p = 63.
+* When every sum is zero, p = 0 and both hold 0.
+
+During a sweep the correlator compares the sums in rising lag order, lag 0
+to lag 63, one lag a clock at the end of each pass, and the peak registers
+hold the largest sum compared so far (the lowest lag on a tie), or 0 and
+lag 0 while every sum compared so far is zero. The neighbour registers
+follow that running peak:
+
+* At the sweep's command edge A both clear, as the peak registers do.
+* At the edge at which the running peak takes lag p (a sum strictly larger
+  than the peak so far), BEFORE takes R[p - 1], or 0 when p = 0, and AFTER
+  clears.
+* At the edge at which lag p + 1 is compared without replacing the peak,
+  AFTER takes R[p + 1]. A later lag never changes AFTER until the peak
+  moves again.
+* At every other edge both hold.
+
+So at any edge of a sweep, with p and P the running peak's lag and sum:
+BEFORE is R[p - 1] when P is not zero and p > 0, and 0 otherwise; AFTER
+is R[p + 1] when P is not zero and lag p + 1 has been compared, and 0
+otherwise. A read returns the register's value in the ``clk`` cycle
+before its command edge A, as for every register that the ``clk`` side
+answers. The running peak's lag only rises during a sweep, so two reads of
+``PEAK_LAG`` that return the same lag around a read of BEFORE bracket a
+time at which BEFORE was R[p - 1] (or 0). After DONE the registers hold
+until the next sweep start or a ``clk`` domain reset.
+
+A sweep start that is refused (a sweep or capture in progress) changes
+none of them. A ``clk`` domain reset clears them with the peak registers;
+a ``pclk`` domain reset leaves them as they are. A write to any of them
+ends with an error and changes nothing.
 
 STATUS
 ~~~~~~
@@ -239,8 +304,8 @@ Reset of the ``clk`` domain alone (``rst_n`` low):
   both bank selects return to their reset values. ``env_valid`` and both
   samples read zero, and ``iq_valid`` and ``fb_valid`` are ignored.
 * A capture or a sweep in progress stops. CAPTURE_BUSY, SWEEP_BUSY, DONE,
-  the refusal flags and CAPTURED clear, the peak registers read zero and
-  RESET_SEEN is set. Capture buffer contents are then undefined.
+  the refusal flags and CAPTURED clear, the peak and neighbour registers
+  read zero and RESET_SEEN is set. Capture buffer contents are then undefined.
 * The ``pclk`` side keeps its staged registers. A crossing access in
   progress when the reset is seen ends with an error, and every crossing
   access that starts while the ``pclk`` side sees the ``clk`` domain in

@@ -2,10 +2,13 @@
 set -u -o pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-out=$root/build/unit/align
+# ALIGN_SOURCE names another source tree (release 1.2's patched copy), ALIGN_OUT its folder.
+source=${ALIGN_SOURCE:-$root}
+out=${ALIGN_OUT:-$root/build/unit/align}
 seed=${SEED:-1}
-models=${ALIGN_MODELS:-"$root/tb/et_sram_models.sv $root/tb/et_cell_models.sv"}
-bench=$root/tests/align/et_align_tb.sv
+lags_list=${ALIGN_LAGS:-"4 5 12 15 16"}
+models=${ALIGN_MODELS:-"$source/tb/et_sram_models.sv $source/tb/et_cell_models.sv"}
+bench=$source/tests/align/et_align_tb.sv
 
 fail() {
   echo "FAIL align: $*"
@@ -14,7 +17,7 @@ fail() {
 
 # INPUTS
 command -v poppy > /dev/null || fail "poppy not found"
-for file in $models "$root/rtl/et_align.sv" "$bench"; do
+for file in $models "$source/rtl/et_align.sv" "$bench"; do
   [ -f "$file" ] || fail "missing $file"
 done
 mkdir -p "$out" || fail "cannot create $out"
@@ -24,7 +27,7 @@ simulate() {
   local lags=$1 log=$out/$2.log
   shift 2
   (cd "$out" && poppy sim -GLAGS="$lags" --top et_align_tb --seed "$seed" --threads 1 --build-threads 4 \
-    --timescale 1ns/1ps -y "$root/rtl" +libext+.sv $models "$bench" +seed="$seed" "$@") > "$log" 2>&1
+    --timescale 1ns/1ps -y "$source/rtl" +libext+.sv $models "$bench" +seed="$seed" "$@") > "$log" 2>&1
   rc=$?
   verdict=$(tail -n 1 "$log")
 }
@@ -34,7 +37,7 @@ simulate() {
 # correlator's registers from random values, because an if statement takes an X as false and so
 # can hide a start state that the first run never tries.
 status=0
-for lags in 4 5 12 15 16; do
+for lags in $lags_list; do
   for start in x random; do
     name=run_lags$lags
     options=()

@@ -64,6 +64,33 @@ endef
 
 include tools/tools.mk
 
+# RELEASE 1.2
+# Release 1.2 is a functional ECO on release 1.1's final database. Its RTL, model and testbench
+# are the head's files with the patches of eco/ applied, in a copy under the build folder, so the
+# head still builds release 1.1 and its testbench stays as released.
+R12 := $(BUILD)/release_1_2
+R12_SOURCES = $(shell find rtl model tb tests/align -type f | sort)
+R12_PATCHES = eco/model.patch eco/rtl.patch eco/tb.patch
+
+.PHONY: release-1-2-src release-1-2-rtl
+
+release-1-2-src: $(R12)/src/inputs.sha256
+
+$(R12)/src/inputs.sha256: $(R12_SOURCES) $(R12_PATCHES)
+	rm -rf $(R12)/src && mkdir -p $(R12)/src
+	cp -r --parents $(R12_SOURCES) $(R12)/src/
+	for patch in $(R12_PATCHES); do \
+	  patch --quiet --forward --batch -p1 -d $(R12)/src < $$patch || { echo "FAIL release 1.2: $$patch does not apply"; exit 1; }; \
+	done
+	sha256sum $(R12_SOURCES) $(R12_PATCHES) > $@
+
+# The RTL of release 1.2 for the hand-off, with its file list.
+release-1-2-rtl: $(R12)/src/inputs.sha256
+	rm -rf $(R12)/handoff/rtl && mkdir -p $(R12)/handoff/rtl
+	cp $(R12)/src/rtl/*.sv $(R12)/handoff/rtl/
+	python3 -c 'import json, os; print("\n".join(os.path.basename(f) for f in json.load(open("eco/design.json"))["files"]))' > $(R12)/handoff/rtl/files.f
+	ls $(R12)/handoff/rtl
+
 # GDS
 # The final database and DEF are those of the ECO stage, which follows routing. The merge reads
 # the DEF with the kit's cell layouts and reruns only when they, the DEF or the script change.

@@ -71,7 +71,13 @@ puts "clock gates kept: [llength $clock_gates]"
 if {[llength $clock_gates]} { set_dont_touch $clock_gates }
 
 # SYNTHESIS
-synthesize -stages $out_dir/stages
+# A functional ECO builds its netlist like the release it changes (SYNTH_LIKE, the choices that
+# the release's run wrote), so that unchanged logic keeps its structure and the layout keeps its
+# cells. SYNTH_CHOICES writes those choices and leaves the netlist as it is.
+set like_args {}
+if {[info exists ::env(SYNTH_LIKE)]} { set like_args [list -like $::env(SYNTH_LIKE)] }
+synthesize -stages $out_dir/stages {*}$like_args
+if {[info exists ::env(SYNTH_CHOICES)]} { report_choices > $::env(SYNTH_CHOICES) }
 
 # RESULTS
 write_netlist $out_dir/$top.synth.v

@@ -91,6 +91,8 @@ release-1-2-rtl: $(R12)/src/inputs.sha256
 	python3 -c 'import json, os; print("\n".join(os.path.basename(f) for f in json.load(open("eco/design.json"))["files"]))' > $(R12)/handoff/rtl/files.f
 	ls $(R12)/handoff/rtl
 
+include tools/release_1_2.mk
+
 # GDS
 # The final database and DEF are those of the ECO stage, which follows routing. The merge reads
 # the DEF with the kit's cell layouts and reruns only when they, the DEF or the script change.

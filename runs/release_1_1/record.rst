@@ -140,6 +140,32 @@ Runs
   items). Its summary is in ``release_summary.txt``. Its DRC draw took the
   same 40 windows as run H's.
 
+Reproduction
+------------
+
+Release 1.2 changes this layout by a functional ECO, so its start must be
+this layout exactly, not one with the same figures. We built release 1.1
+three times with ``make gds views THREADS=7``, each in an empty build
+folder: run H's own build (clean clone of 2c024b5), a second clean clone
+of 2c024b5, and a clone of the head at 6369a4d, whose flow inputs are
+those of 2c024b5 (only documents and run records differ). The SHA-256 of
+the final DEF, the GDS, the final netlist (the views' netlist) and the
+final database were the same in all three:
+
+=====================================  ================================================================
+File                                   SHA-256 (run H, 2c024b5 again, head 6369a4d)
+=====================================  ================================================================
+``build/final/fethiye_et.def``         56f3e0a50242db8f43ede1dd8f345b68c0dcf37d354fa325d4e35e3aea51d75a
+``build/final/fethiye_et.gds``         3588ff0d502d6108827c412a242dd31cd4d195058bfe415d52b9b3879de9e356
+``build/views/fethiye_et.v``           98666f7f63a3870439b021fc9c8e6e638644d2cb5aa256c643926be9423784e3
+``build/eco/fethiye_et.odb``           c42c0ac4b2b8cb90b1f9fb32b5d54baf4cb2f1ef58d98db77a017e58abf39566
+``build/synth/fethiye_et.synth.v``     cbfd18b5054c8f2208308210378977f7cf507481ee13b6eb5f49eca68045b623
+=====================================  ================================================================
+
+The flow repeats byte for byte at a fixed thread count, so release 1.2's
+ECO starts from release 1.1 itself and not from a rebuild that merely
+resembles it.
+
 Before and after
 ----------------
 

@@ -62,7 +62,7 @@
       "+test=workload",
       "+test=corners",
       "+test=resets",
-      "+test=apb",
+      "+test=apb,neighbours",
       "+test=capture",
       "+test=enable",
       "+test=tables",
@@ -70,8 +70,7 @@
       "+test=random +seed=2",
       "+test=replay",
       "+test=settings_delay",
-      "+test=burst_edges",
-      "+test=neighbours"
+      "+test=burst_edges"
     ]
   },
   "spec": "doc/plan.rst",

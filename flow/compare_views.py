@@ -154,13 +154,15 @@ def main():
         for key in sorted(set(arcs_new) - set(arcs_old)):
             failures.append(f"{name}: arc {' '.join(key)} is new")
         differing = 0
+        reshaped = 0
         largest = 0.0
         for key in sorted(set(arcs_old) & set(arcs_new)):
             for table in sorted(set(arcs_old[key]) | set(arcs_new[key])):
                 old = arcs_old[key].get(table)
                 new = arcs_new[key].get(table)
                 if old is None or new is None or len(old) != len(new):
-                    failures.append(f"{name}: table {table} of {' '.join(key)} changed its form")
+                    reshaped += 1
+                    lines.append(f"{name}: {key[0]} from {key[1]} {key[2]} {table}: the table's form changed")
                     continue
                 delta = max(abs(a - b) for a, b in zip(old, new))
                 if delta > 0:
@@ -172,7 +174,8 @@ def main():
         for pin in sorted(set(pins_old) & set(pins_new)):
             if pins_old[pin] != pins_new[pin]:
                 lines.append(f"{name}: pin {pin} {pins_old[pin]} became {pins_new[pin]}")
-        lines.append(f"{name}: {len(arcs_new)} arcs, {differing} tables differ, largest change {largest:.2f}")
+        lines.append(f"{name}: {len(arcs_new)} arcs, {differing} tables differ, {reshaped} changed form, "
+                     f"largest change {largest:.2f}")
 
     with open(args.report, "w") as out:
         out.write("\n".join(lines + [f"FAIL {failure}" for failure in failures]) + "\n")

@@ -86,6 +86,8 @@ $(R12)/eco/$(TOP).odb: $(R12)/functional/$(TOP).odb flow/eco_timing_locked.tcl f
 
 $(R12)/final/$(TOP).gds: $(R12)/eco/$(TOP).odb flow/gds.py flow/settings.tcl $(CELL_GDS)
 	@mkdir -p $(@D)
+	sha256sum $(R12)/eco/$(TOP).odb $(R12)/eco/$(TOP).def flow/gds.py flow/settings.tcl $(CELL_GDS) > $(@D)/inputs.sha256
+	echo "$(KLAYOUT_VERSION)" >> $(@D)/inputs.sha256
 	cp $(R12)/eco/$(TOP).odb $(R12)/eco/$(TOP).def $(@D)/
 	$(PYTHON_EXE) flow/gds.py --def $(@D)/$(TOP).def --out $@ > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
 	grep '^gds:' $(@D)/gds.log
@@ -99,4 +101,45 @@ release-1-2-layout: $(R12)/final/$(TOP).gds $(R12)/floorplan/$(TOP).def
 
 # Release 1.2 from the start: its sources, the layout, the hand-off RTL and the views.
 release-1-2: release-1-2-layout release-1-2-rtl
-	$(MAKE) --no-print-directory views VIEWS_DB=$(R12)/final/$(TOP).odb VIEWS_DIR=$(R12)/views SYNTH_NETLIST=$(R12_SYNTH)
+	$(MAKE) --no-print-directory views VIEWS_DB=$(R12)/final/$(TOP).odb VIEWS_DIR=$(R12)/views
+
+# SIGN-OFF OF RELEASE 1.2
+# The configuration names build/release_1_2, so the sign-off runs on the default build folder. The
+# project's own checks follow, on release 1.2's database, netlist and views: stage and clone
+# reports, SLVT, outline, M7 and scan chains, the clock and port reports, the scan shift,
+# equivalence of the final netlist with the patched RTL, the views and their comparison with
+# release 1.1's, the drop maps, the ECO scripts' own failure cases, the four-state reset simulation
+# and the alignment unit test.
+R12_VARS = OWN_CHECK_BUILD=$(R12) OWN_CHECK_DIR=$(R12)/owncheck SCAN_SIM_DB=$(R12)/final/$(TOP).odb \
+  SCAN_SIM_DIR=$(R12)/scan_sim VIEWS_DB=$(R12)/final/$(TOP).odb VIEWS_DIR=$(R12)/views \
+  DROP_IR=$(BUILD)/signoff/$(TOP)_1_2/ir DROP_DIR=$(R12)/drop
+R12_EQUIV_VARS = DESIGN_JSON=eco/design.json SYNTH_DIR=$(R12)/synth SYNTH_NETLIST=$(R12_SYNTH) \
+  FINAL_EQUIV_DB=$(R12)/final/$(TOP).odb FINAL_EQUIV_DIR=$(realpath $(BUILD))/release_1_2/final/equiv
+
+.PHONY: own-checks-1-2 views-compare-1-2 eco-release-fails
+
+signoff-1-2: release-1-2
+	test "$(BUILD)" = build || { echo "FAIL signoff-1-2: signoff/$(TOP)_1_2.toml reads build/release_1_2, run it with BUILD=build"; exit 1; }
+	status=0; signoff run signoff/$(TOP)_1_2.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory -k own-checks-1-2 || status=1; \
+	exit $$status
+
+own-checks-1-2: release-1-2
+	status=0; \
+	$(MAKE) --no-print-directory -k own-checks own-checks-fail $(R12)/eco/clock.rpt $(R12)/eco/ports.rpt scan-sim \
+	  drop-maps drop-maps-fail $(R12_VARS) || status=1; \
+	$(MAKE) --no-print-directory equiv-final $(R12_EQUIV_VARS) || status=1; \
+	$(MAKE) --no-print-directory views-compare-1-2 eco-release-fails || status=1; \
+	DESIGN_JSON=$(CURDIR)/eco/design.json RESET_X_OUT=$(CURDIR)/$(R12)/unit/reset_x tools/run_reset_x.sh || status=1; \
+	ALIGN_SOURCE=$(CURDIR)/$(R12)/src ALIGN_OUT=$(CURDIR)/$(R12)/unit/align ALIGN_LAGS="4 10 16" tools/run_align.sh || status=1; \
+	exit $$status
+
+# The abstract's pins must equal release 1.1's, and every Liberty arc must stand in both; the
+# report lists each table that changed.
+views-compare-1-2: $(R12)/final/$(TOP).gds $(VIEWS_DIR)/MANIFEST
+	$(MAKE) --no-print-directory views VIEWS_DB=$(R12)/final/$(TOP).odb VIEWS_DIR=$(R12)/views
+	python3 flow/compare_views.py --before $(VIEWS_DIR) --after $(R12)/views --report $(R12)/views/compare.rpt
+	tests/cases/view_compare_breaks.sh $(VIEWS_DIR) $(R12)/views $(R12)/views/breaks
+
+eco-release-fails: $(R12)/functional/$(TOP).odb
+	tests/cases/eco_release_breaks.sh $(R12) $(R12)/eco_breaks "$(R12_FLOW_ENV) $(PNR)"

@@ -2,7 +2,8 @@
 set -u -o pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-out=$root/build/unit/reset_x
+# RESET_X_OUT names another folder, as for release 1.2.
+out=${RESET_X_OUT:-$root/build/unit/reset_x}
 design=${DESIGN_JSON:-$root/design.json}
 seed=${SEED:-1}
 

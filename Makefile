@@ -39,6 +39,14 @@ ci:
 	tools/run_reset_x.sh
 	$(MAKE) place check check-fails equiv-place
 	$(MAKE) early
+	$(MAKE) ci-1-2
+
+# Release 1.2's testbench, coverage and mutants on its patched copy, and its unit tests.
+.PHONY: ci-1-2
+ci-1-2: release-1-2-src
+	signoff run signoff/$(TOP)_1_2.toml -j $(THREADS) --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff_ci_1_2
+	ALIGN_SOURCE=$(CURDIR)/$(R12)/src ALIGN_OUT=$(CURDIR)/$(R12)/unit/align ALIGN_LAGS="4 10 16" tools/run_align.sh
+	DESIGN_JSON=$(CURDIR)/eco/design.json RESET_X_OUT=$(CURDIR)/$(R12)/unit/reset_x tools/run_reset_x.sh
 
 
 # The configuration names build/final, so sign-off runs on the default build folder alone.

@@ -5,8 +5,10 @@ Two reviews of the plan worked concrete cases through it by reading, and
 kept only faults that a case could show. The first came before design
 work (R1 to R15). The second came after the first complete sign-off run
 (R16 to R18), and each of its cases became a directed test that was run
-on the design as it then stood. Each finding below has its fix in the
-specification, and the last column names the test or run that covers it.
+on the design as it then stood. The release 1.2 review (E1 to E4) worked
+cases through the plan for the functional ECO, also by reading. Each
+finding below has its fix in the specification, and the
+last column names the test or run that covers it.
 A run of the top-level testbench is named by its plusargs
 (``test=NAME``).
 
@@ -248,3 +250,57 @@ R25), before the release run.
        length and to carry both instances' current.
      - Specification, section Power grid
 
+Release 1.2 review
+------------------
+
+Release 1.2 adds the neighbour registers by a functional ECO on release
+1.1's final layout. The findings below come from the review of the plan
+for that ECO, and each case opens with its severity.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 30 30
+
+   * - Id
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - Serious. With release 1.2's RTL at the head, ``make signoff`` would
+       place and route release 1.2 from scratch. The ECO would then find
+       no new register, and ``[frozen]`` would compare a fresh layout with
+       itself. Building 2c024b5 from history fails in a shallow clone. The
+       released testbench expects an error at 0x058 and 0x05C and an ID of
+       0x45540100, so one testbench cannot serve both releases.
+     - The head keeps release 1.1. Release 1.2's changes are patches in
+       ``eco/``, applied to a copy, with their own design file list and
+       sign-off configuration.
+     - The release run of release 1.2 on a clean clone, which builds
+       release 1.1 and release 1.2 in one build folder, and
+       ``signoff lock``
+   * - E2
+     - Serious. With every start cell locked there is no free site. The
+       timing ECO stage moves start cells, because it removes filler,
+       repairs the whole design and runs detailed placement whenever a
+       margin is short.
+     - The ECO removes filler and places it again. Start cells are locked
+       around every detailed placement of the ECO and of the timing ECO
+       stage.
+     - The ``[frozen]`` figures of the release run (``cells_moved`` 0,
+       with the goal ``cells_moved`` at most 0), and the stage's own count
+       of moved start cells
+   * - E3
+     - Serious. Nothing recorded let the rebuilt start be compared with
+       release 1.1. The record accepts figures within 2%, and a layout
+       with one cell moved by a site has the same slack, cell count and
+       drop.
+     - The DEF, final netlist and GDS of two builds of 2c024b5 are
+       compared by SHA-256, and the hashes are recorded with release 1.1.
+     - The hash table in the record of release 1.1
+   * - E4
+     - Minor. The answer multiplexer selected on three address bits,
+       which aliased the new words. 0x064 read STATUS, and 0x058, 0x05C
+       and 0x060 fell to the default arm (``PEAK_HIGH``).
+     - The multiplexer selects on ``request_address[3:0]``.
+     - ``test=neighbours`` (each readback word read after a sweep with
+       distinct sums)

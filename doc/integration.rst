@@ -167,6 +167,46 @@ Break                    Bad input                                           Fai
 ``driving_cell``         ``set_driving_cell`` inside an ``if``               ``views``
 =======================  ==================================================  ==================
 
+Release 1.2
+-----------
+
+Release 1.2 adds the neighbour registers of the alignment correlator,
+which give the sums at the two lags beside the peak (Fethiye-ET interface,
+section Neighbour registers). It is built by a functional ECO on release
+1.1's final layout (Fethiye-ET specification, section Functional ECO).
+The register map gains four crossing registers:
+
+=======  ===============  ==========================================
+Address  Register         Contents
+=======  ===============  ==========================================
+0x058    ``BEFORE_LOW``   sum at the lag before the peak, bits 31:0
+0x05C    ``BEFORE_HIGH``  the same sum, bits 37:32
+0x060    ``AFTER_LOW``    sum at the lag after the peak, bits 31:0
+0x064    ``AFTER_HIGH``   the same sum, bits 37:32
+=======  ===============  ==========================================
+
+An access from 0x068 to 0x0FFF ends with an error. In release 1.1 that
+range started at 0x058. ``ID`` reads 0x45540101 in release 1.2 and
+0x45540100 in release 1.1, so software can tell the two apart.
+
+``make release-1-2`` writes release 1.2's views to
+``build/release_1_2/views``. The top must read these of them again:
+
+* the netlist, which holds the new cells and the changed logic,
+* the timing models, which keep the same pins and arcs with new values
+  (``build/release_1_2/views/compare.rpt`` lists every table and pin
+  attribute that changed),
+* the parasitics,
+* the GDS.
+
+The top can keep release 1.1's abstract. ``flow/compare_views.py`` checks
+that release 1.2's abstract has the same pins, pin order and size, and
+reports whether the obstructions are equal as well. The pin budgets and
+the constraints are those of release 1.1.
+
+Figures of release 1.2 are in its release record. The figures elsewhere in
+these notes still come from release 1.1 (run H) unless they say otherwise.
+
 Placement
 ---------
 

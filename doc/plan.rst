@@ -413,6 +413,50 @@ lags 0 to 63, the lowest lag on a tie.
 nearest to the planned 50,000. A sweep then takes seven passes (7,168
 clocks), and the last pass leaves six accumulators idle.
 
+Neighbour sums
+~~~~~~~~~~~~~~
+
+From release 1.2 the correlator also keeps the sums at the two lags beside
+the peak, which software reads as BEFORE and AFTER (Fethiye-ET interface,
+section Neighbour registers). The sums reach accumulator 0 one lag a clock
+in rising lag order while a pass shifts out, and the order runs on from
+one pass to the next. A shift is valid when its lag exists, so the shifts
+of lags above 63 in the final pass are not.
+
+===================  ====  ===================  ==================================
+Register             Bits  Clock gate           Loads
+===================  ====  ===================  ==================================
+``previous_sum``     38    ``u_previous_gate``  accumulator 0 at every valid shift
+``before_value``     38    ``u_before_gate``    ``previous_sum`` at a peak update
+``after_value``      38    ``u_after_gate``     0 at a peak update, accumulator 0
+                                                at the next valid shift with
+                                                ``after_pending`` set and no
+                                                peak update
+``after_pending``    1     ``u_after_gate``     set at a peak update, cleared
+                                                when AFTER loads
+===================  ====  ===================  ==================================
+
+All four clear at the sweep start and at a ``clk`` domain reset. Because
+``previous_sum`` holds across the gap between passes, it always carries
+the sum of the lag just below the one in accumulator 0, and a peak at lag 0
+takes a BEFORE of 0. A peak at lag 63 is followed by no valid shift, so its
+AFTER stays 0. The neighbours add 115 flip-flops and 3 clock gates.
+
+The answer multiplexer of ``et_command`` selects on
+``request_address[3:0]``. The crossing reads now run from word 0x11 to word
+0x19, and the three low bits used before would alias the new words onto
+STATUS and the peak words.
+
+Software places the peak between lags with a parabola through three sums.
+With p = ``PEAK_LAG``, a = R[p-1], b = R[p] and c = R[p+1], the vertex lies
+
+    delta = (a - c) / (2 (a - 2b + c))
+
+clocks from lag p, and software adds delta to ``PEAK_LAG``. Since b is the
+largest of the three, delta lies within -0.5 to +0.5. At p = 0 and p = 63 a
+neighbour is missing and reads 0, and a - 2b + c = 0 gives no vertex. In
+these cases software takes delta = 0.
+
 Clocks, modes and resets
 ------------------------
 
@@ -621,6 +665,133 @@ arrival 211.3 ps), and is checked at the gate's own clock pin near the
 root (38.6 ps). Between registers the arrivals of run G spread by 30.3 ps
 mid to mid, 0.3 ps above the aim, and by 56.7 ps from the latest late to
 the earliest early arrival, so no register pair sees a skew of that size.
+
+Functional ECO
+--------------
+
+Release 1.2 adds the neighbour sums to release 1.1 by a functional ECO on
+release 1.1's final layout. The pins, outline, placement and clock tree
+that the top has already taken stay as they are, and only the new logic
+and the nets that it touches are placed and routed.
+
+Sources
+~~~~~~~
+
+The head stays at release 1.1. Its RTL, model, testbench, flow and
+sign-off configuration (``signoff/fethiye_et.toml``) are unchanged and
+still build release 1.1. Release 1.2's changes to the RTL, the model and
+the testbench are kept as patches (``eco/rtl.patch``, ``eco/model.patch``
+and ``eco/tb.patch``). Make applies them to a copy in
+``build/release_1_2/src``, and release 1.2's design file list
+(``eco/design.json``) names that copy.
+
+==========================  ==================================================
+Target                      Builds
+==========================  ==================================================
+``make release-1-2``        release 1.2 from the start, with release 1.1's
+                            layout first, in one build folder
+``make signoff-1-2``        the sign-off of release 1.2 and the project's own
+                            checks on it
+``make release-1-2-rtl``    release 1.2's RTL and file list for the hand-off
+==========================  ==================================================
+
+Start and synthesis
+~~~~~~~~~~~~~~~~~~~
+
+The ECO starts from release 1.1's database after its timing ECO stage, as
+the head builds it (``build/eco``). The rebuilt start has to be release
+1.1's layout exactly, so the DEF, the final netlist and the GDS of two
+builds of release 1.1 were compared by SHA-256. The record of release 1.1
+holds the table.
+
+Release 1.1's synthesis is run a second time with its choices recorded.
+Its netlist must equal release 1.1's byte for byte, and the build stops
+if it does not. The patched RTL is then synthesized with the same script
+and constraints, following those choices, to keep the logic that did not
+change as release 1.1 has it.
+
+Comparison
+~~~~~~~~~~
+
+The equivalence checker compares the two netlists register by register,
+with registers paired by name. The new registers and clock gates are cut
+out first, and their outputs become inputs of both netlists. The run must
+decide every point. The register pins that differ are the change, 40 in
+this release:
+
+===================  ====  ==================================================
+Unit                 Pins  Registers
+===================  ====  ==================================================
+``et_command``       32    ``answer_rdata`` (answer data)
+``et_apb_regs``      6     ``busy_q``, ``pending_q``, ``ready_q``,
+                           ``request_toggle_q``, ``slverr_q``, ``rdata_q[0]``
+``et_apb_regs``      2     enables of ``u_rdata_gate`` and ``u_request_gate``
+===================  ====  ==================================================
+
+Patch
+~~~~~
+
+``flow/eco_patch.py`` writes the edit list. It adds the new registers and
+clock gates. For each changed pin it then copies the new netlist's input
+cone gate by gate, back to a net that the start layout already carries
+with the same structure. Buffers and inverter pairs are looked through.
+The match is made on the layout's own netlist, not on the synthesis names.
+Repair moved inverters in release 1.1, so a net name of the start need
+not keep its function (the net of an inverted address bit in synthesis
+carried the true bit in the layout).
+
+Layout
+~~~~~~
+
+``flow/eco_functional.tcl`` applies the edit list to the start database:
+
+* Filler is removed and the edits are applied. Gates of the start that
+  then drive nothing are removed.
+* Each new cell is first placed at the mean place of its neighbours.
+* A new clock gate joins the tree beside the nearest start gate of the
+  same clock and takes that gate's size. The new flops behind it are
+  clocked from its output.
+* Each new flop is stitched into the scan chain of its domain right after
+  the nearest start flop. It never goes at a chain's end, so every chain
+  keeps its last flop and there are still 16 chains.
+* Start cells are locked and kept from repair around every legalization.
+* Setup and hold are repaired on the new cells. Repair cells take the
+  prefix ``eco_``.
+* Only the touched nets are routed again, and filler is placed again.
+
+The timing ECO stage then runs unchanged (``flow/eco.tcl``) through
+``flow/eco_timing_locked.tcl``, which locks and holds the start cells
+around its detailed placement and its repair.
+
+Checks
+~~~~~~
+
+* The sign-off configuration of release 1.2
+  (``signoff/fethiye_et_1_2.toml``) includes the same locked limits file,
+  names release 1.2's design file list and takes the patched netlist as
+  ``files.synth``. Its ``[frozen]`` table compares the layout with the
+  start and keeps the pins, pin order, outline, placement and clock tree.
+  The ECO's cells and the removed dead gates are listed under
+  ``except``. The goals are ``ir_drop_pct`` at most 1.5 and
+  ``cells_moved`` 0.
+* The logic is not kept in ``[frozen]``. With the ECO's cells, and then
+  also the 40 changed register inputs, under ``except``, that item still
+  failed on 115 start registers, one for each new flop, each reported as
+  differing from a new flop's output. The sign-off's ``equiv`` and ``rtl``
+  checks prove the final netlist against the patched netlist and RTL
+  instead.
+* The project's own equivalence check compares the final netlist with the
+  patched RTL.
+* ``flow/compare_views.py`` compares the views with release 1.1's. The
+  abstract's pins, their order and the size must be equal, and every
+  Liberty arc must be present in both. The report lists each table that
+  changed.
+* The failure cases of the ECO scripts
+  (``tests/cases/eco_release_breaks.sh``) and of the view comparison
+  (``tests/cases/view_compare_breaks.sh``) give each script spoiled
+  inputs, and each case must stop with its own message.
+
+The figures of release 1.2's runs are in its release record.
 
 RTL freeze
 ----------

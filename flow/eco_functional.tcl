@@ -90,13 +90,15 @@ proc find_pin {inst_name pin} {
   return $iterm
 }
 
+# Brackets in a name are escaped as in the names that the netlist reader gave the start's cells,
+# so that the DEF and the netlist name a new register bit as they name the others.
 proc eco_cell {name master_name} {
   global db block new_cells
   set master [$db findMaster $master_name]
   if {$master eq "NULL"} { error "functional eco: no cell $master_name in the libraries" }
   if {[$block findInst $name] ne "NULL"} { error "functional eco: cell $name exists already" }
-  odb::dbInst_create $block $master $name
-  lappend new_cells $name
+  set inst [odb::dbInst_create $block $master [string map {[ \\[ ] \\]} $name]]
+  lappend new_cells [$inst getName]
 }
 
 # New flops come in as their scan twins, as the scan stage swaps the others.

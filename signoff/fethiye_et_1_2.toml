@@ -98,12 +98,11 @@ start = "build/eco/fethiye_et.def"
 # from a new flop's output. The equiv and rtl checks prove the netlist against the patched RTL.
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "release 1.1 is signed off, so release 1.2 keeps its pins, outline, placement and clock tree but for the ECO's own cells"
-# The except list holds the ECO's own cells (eco_* and the new registers and clock gates of the
-# correlator), which only the clock tree and logic items see, and the start's gates that drive
-# nothing once their registers read the new logic. The functional ECO stage removes those and lists
-# them in build/release_1_2/functional/removed_cells.txt, which this list must equal.
+# The except list holds the new registers and clock gates of the correlator, new sinks of the
+# clock tree, and the start's gates that drive nothing once their registers read the new logic.
+# The functional ECO stage removes those and lists them in
+# build/release_1_2/functional/removed_cells.txt, which this list must equal.
 except = [
-  "eco_*",
   "u_align.u_correlator.previous_sum*",
   "u_align.u_correlator.before_value*",
   "u_align.u_correlator.after_value*",

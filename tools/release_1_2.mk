@@ -100,7 +100,7 @@ $(R12)/floorplan/$(TOP).def: $(BUILD)/floorplan/$(TOP).odb
 release-1-2-layout: $(R12)/final/$(TOP).gds $(R12)/floorplan/$(TOP).def
 
 # Release 1.2 from the start: its sources, the layout, the hand-off RTL and the views.
-release-1-2: release-1-2-layout release-1-2-rtl
+release-1-2: release-1-2-layout release-1-2-rtl $(R12)/final/eco_cells.png
 	$(MAKE) --no-print-directory views VIEWS_DB=$(R12)/final/$(TOP).odb VIEWS_DIR=$(R12)/views
 
 # SIGN-OFF OF RELEASE 1.2
@@ -143,3 +143,10 @@ views-compare-1-2: $(R12)/final/$(TOP).gds $(VIEWS_DIR)/MANIFEST
 
 eco-release-fails: $(R12)/functional/$(TOP).odb
 	tests/cases/eco_release_breaks.sh $(R12) $(R12)/eco_breaks "$(R12_FLOW_ENV) $(PNR)"
+
+# PICTURE
+# The placement of release 1.2 with the ECO's cells marked.
+$(R12)/final/eco_cells.png: $(R12)/final/$(TOP).gds flow/eco_picture.tcl
+	PICTURE_DEF=$(R12)/final/$(TOP).def PICTURE_START_CELLS=$(R12)/functional/start_cells.txt PICTURE_PNG=$@ \
+	  $(VIEWER) flow/eco_picture.tcl > $(R12)/final/eco_picture.log 2>&1 || { tail -5 $(R12)/final/eco_picture.log; exit 1; }
+	grep '^picture:' $(R12)/final/eco_picture.log

@@ -129,7 +129,7 @@ own-checks-1-2: release-1-2
 	$(MAKE) --no-print-directory -k own-checks own-checks-fail $(R12)/eco/clock.rpt $(R12)/eco/ports.rpt scan-sim \
 	  drop-maps drop-maps-fail $(R12_VARS) || status=1; \
 	$(MAKE) --no-print-directory equiv-final $(R12_EQUIV_VARS) || status=1; \
-	$(MAKE) --no-print-directory views-compare-1-2 eco-release-fails || status=1; \
+	$(MAKE) --no-print-directory views-compare-1-2 eco-release-fails $(R12)/eco_units.rpt || status=1; \
 	DESIGN_JSON=$(CURDIR)/eco/design.json RESET_X_OUT=$(CURDIR)/$(R12)/unit/reset_x tools/run_reset_x.sh || status=1; \
 	ALIGN_SOURCE=$(CURDIR)/$(R12)/src ALIGN_OUT=$(CURDIR)/$(R12)/unit/align ALIGN_LAGS="4 10 16" tools/run_align.sh || status=1; \
 	exit $$status
@@ -150,3 +150,8 @@ $(R12)/final/eco_cells.png: $(R12)/final/$(TOP).gds flow/eco_picture.tcl
 	PICTURE_DEF=$(R12)/final/$(TOP).def PICTURE_START_CELLS=$(R12)/functional/start_cells.txt PICTURE_PNG=$@ \
 	  $(VIEWER) flow/eco_picture.tcl > $(R12)/final/eco_picture.log 2>&1 || { tail -5 $(R12)/final/eco_picture.log; exit 1; }
 	grep '^picture:' $(R12)/final/eco_picture.log
+
+# The ECO by unit: flops, clock gates and gates added, gates removed, start cells resized and nets
+# whose pins changed, from the start's netlist and the final views' netlist.
+$(R12)/eco_units.rpt: $(R12)/functional/start.v $(R12)/views/MANIFEST flow/eco_units.py
+	python3 flow/eco_units.py --start $(R12)/functional/start.v --final $(R12)/views/$(TOP).v --lef $(R12_LEF) --report $@

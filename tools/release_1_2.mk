@@ -136,7 +136,8 @@ own-checks-1-2: release-1-2
 
 # The abstract's pins must equal release 1.1's, and every Liberty arc must stand in both; the
 # report lists each table that changed.
-views-compare-1-2: $(R12)/final/$(TOP).gds $(VIEWS_DIR)/MANIFEST
+views-compare-1-2: $(R12)/final/$(TOP).gds $(BUILD)/final/$(TOP).gds
+	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory views VIEWS_DB=$(R12)/final/$(TOP).odb VIEWS_DIR=$(R12)/views
 	python3 flow/compare_views.py --before $(VIEWS_DIR) --after $(R12)/views --report $(R12)/views/compare.rpt
 	tests/cases/view_compare_breaks.sh $(VIEWS_DIR) $(R12)/views $(R12)/views/breaks

@@ -17,3 +17,21 @@ fethiye_et,setup_slack_ns,0.036526
 fethiye_et,synth_cells,46207
 fethiye_et,timed_endpoints,27608
 fethiye_et,wire_length_um,230345
+fethiye_et_1_2,bench_cycles,27323
+fethiye_et_1_2,bench_env_msps,2212.39
+fethiye_et_1_2,bench_latency_cycles,26
+fethiye_et_1_2,bench_workload_end_ns,24664
+fethiye_et_1_2,bench_workload_start_ns,20790
+fethiye_et_1_2,cell_area_um2,7567.43
+fethiye_et_1_2,core_area_um2,18167.4
+fethiye_et_1_2,die_area_um2,18790.8
+fethiye_et_1_2,excepted_endpoints,2320
+fethiye_et_1_2,exceptions,10
+fethiye_et_1_2,hold_slack_ns,0.011261
+fethiye_et_1_2,max_delays_ns,0.9
+fethiye_et_1_2,period_ns,0.9042
+fethiye_et_1_2,power_mw,43.3559
+fethiye_et_1_2,setup_slack_ns,0.036525
+fethiye_et_1_2,synth_cells,46475
+fethiye_et_1_2,timed_endpoints,28074
+fethiye_et_1_2,wire_length_um,235588

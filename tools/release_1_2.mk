@@ -156,3 +156,11 @@ $(R12)/final/eco_cells.png: $(R12)/final/$(TOP).gds flow/eco_picture.tcl
 # whose pins changed, from the start's netlist and the final views' netlist.
 $(R12)/eco_units.rpt: $(R12)/functional/start.v $(R12)/views/MANIFEST flow/eco_units.py
 	python3 flow/eco_units.py --start $(R12)/functional/start.v --final $(R12)/views/$(TOP).v --lef $(R12_LEF) --report $@
+
+# DRC WINDOWS OF THE ECO
+# The sign-off's DRC windows that hold a cell of the ECO, which DRC draws must cover.
+$(R12)/eco_windows.txt: $(R12)/final/$(TOP).gds flow/eco_windows.tcl
+	WINDOWS_DB=$(R12)/final/$(TOP).odb WINDOWS_START_CELLS=$(R12)/functional/start_cells.txt $(FLOW_ENV) \
+	  $(PNR) flow/eco_windows.tcl > $(R12)/eco_windows.log 2>&1 || { tail -5 $(R12)/eco_windows.log; exit 1; }
+	grep '^windows:' $(R12)/eco_windows.log > $@
+	cat $@

@@ -34,6 +34,11 @@ signoff_h0     10     sign-off    +36.5      0         +11.1  0         0    50,
 signoff_h      10     sign-off    +36.5      0         +10.9  0         0    50,176        18,791       54.29 fp, 56.68 routed   SIGNOFF PASS, ``release_1_1``
 release_1_1    10     sign-off    +36.5      0         +10.9  0         0    50,176        18,791       54.29 fp, 56.68 routed   ``--release`` on run H, SIGNOFF PASS
 drc_seeds_h    10     DRC         -          -         -      -         0    -             18,791       -                        4 draws on run H, 119 of 200 windows
+eco_r12        10     ECO         +31.5      0         +12.1  0         0    50,661        18,791       57.12 routed             functional and timing ECO stages, ``release_1_2``
+signoff_r12d   10     sign-off    +36.5      0         +11.3  0         0    50,661        18,791       54.29 fp, 57.12 routed   same layout, failed record only (no row yet)
+signoff_r12    10     sign-off    +36.5      0         +11.3  0         0    50,661        18,791       54.29 fp, 57.12 routed   SIGNOFF PASS, ``release_1_2``
+release_1_2    10     sign-off    +36.5      0         +11.3  0         0    50,661        18,791       54.29 fp, 57.12 routed   ``--release`` on signoff_r12, SIGNOFF PASS
+drc_seeds_r12  10     DRC         -          -         -      -         0    -             18,791       -                        5 draws, every window with an ECO cell
 =============  =====  ==========  =========  ========  =====  ========  ===  ============  ===========  =======================  ======================================
 
 The drop of each sign-off row from ``signoff_h0`` on is in its record

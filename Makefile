@@ -39,15 +39,6 @@ ci:
 	tools/run_reset_x.sh
 	$(MAKE) place check check-fails equiv-place
 	$(MAKE) early
-	$(MAKE) ci-1-2
-
-# Release 1.2's testbench, coverage and mutants on its patched copy, and its unit tests.
-.PHONY: ci-1-2
-ci-1-2: release-1-2-src
-	signoff run signoff/$(TOP)_1_2.toml -j $(THREADS) --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff_ci_1_2
-	ALIGN_SOURCE=$(CURDIR)/$(R12)/src ALIGN_OUT=$(CURDIR)/$(R12)/unit/align ALIGN_LAGS="4 10 16" tools/run_align.sh
-	DESIGN_JSON=$(CURDIR)/eco/design.json RESET_X_OUT=$(CURDIR)/$(R12)/unit/reset_x tools/run_reset_x.sh
-
 
 # The configuration names build/final, so sign-off runs on the default build folder alone.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv. The project's own scripts follow: stage and clone reports, SLVT, outline and M7 on the
@@ -71,35 +62,6 @@ define stamp
 endef
 
 include tools/tools.mk
-
-# RELEASE 1.2
-# Release 1.2 is a functional ECO on release 1.1's final database. Its RTL, model and testbench
-# are the head's files with the patches of eco/ applied, in a copy under the build folder, so the
-# head still builds release 1.1 and its testbench stays as released.
-R12 := $(BUILD)/release_1_2
-R12_SOURCES = $(shell find rtl model tb tests/align -type f | sort)
-R12_PATCHES = eco/model.patch eco/rtl.patch eco/tb.patch
-
-.PHONY: release-1-2-src release-1-2-rtl
-
-release-1-2-src: $(R12)/src/inputs.sha256
-
-$(R12)/src/inputs.sha256: $(R12_SOURCES) $(R12_PATCHES)
-	rm -rf $(R12)/src && mkdir -p $(R12)/src
-	cp -r --parents $(R12_SOURCES) $(R12)/src/
-	for patch in $(R12_PATCHES); do \
-	  patch --quiet --forward --batch -p1 -d $(R12)/src < $$patch || { echo "FAIL release 1.2: $$patch does not apply"; exit 1; }; \
-	done
-	sha256sum $(R12_SOURCES) $(R12_PATCHES) > $@
-
-# The RTL of release 1.2 for the hand-off, with its file list.
-release-1-2-rtl: $(R12)/src/inputs.sha256
-	rm -rf $(R12)/handoff/rtl && mkdir -p $(R12)/handoff/rtl
-	cp $(R12)/src/rtl/*.sv $(R12)/handoff/rtl/
-	python3 -c 'import json, os; print("\n".join(os.path.basename(f) for f in json.load(open("eco/design.json"))["files"]))' > $(R12)/handoff/rtl/files.f
-	ls $(R12)/handoff/rtl
-
-include tools/release_1_2.mk
 
 # GDS
 # The final database and DEF are those of the ECO stage, which follows routing. The merge reads

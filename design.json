@@ -62,7 +62,7 @@
       "+test=workload",
       "+test=corners",
       "+test=resets",
-      "+test=apb",
+      "+test=apb,neighbours",
       "+test=capture",
       "+test=enable",
       "+test=tables",

@@ -16,6 +16,8 @@ module et_align #(
   output logic        done,
   output logic [5:0]  peak_lag,
   output logic [37:0] peak_value,
+  output logic [37:0] before_value,
+  output logic [37:0] after_value,
   input  logic        buffer_req,
   input  logic        buffer_select,   // 0 envelope, 1 power
   input  logic [7:0]  buffer_word,
@@ -75,6 +77,8 @@ module et_align #(
     .done          (done),
     .peak_lag      (peak_lag),
     .peak_value    (peak_value),
+    .before_value  (before_value),
+    .after_value   (after_value),
     .env_read      (sweep_env_read),
     .env_address   (sweep_env_address),
     .env_data      ({env_rd[59:48], env_rd[43:32], env_rd[27:16], env_rd[11:0]}),

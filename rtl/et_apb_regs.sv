@@ -38,7 +38,7 @@ module et_apb_regs (
   input  logic              done
 );
 
-  localparam logic [31:0]     ID_VALUE = 32'h4554_0100;
+  localparam logic [31:0]     ID_VALUE = 32'h4554_0101;
   localparam logic [8*18-1:0] COEF_DEFAULT = {
     18'sd82424, -18'sd24902, 18'sd12213, -18'sd6357,
     18'sd3143,  -18'sd1365,  18'sd463,   -18'sd83
@@ -58,6 +58,8 @@ module et_apb_regs (
   localparam int W_STATUS     = 17;
   localparam int W_PEAK_HIGH  = 20;
   localparam int W_IRQ_ENABLE = 21;
+  localparam int W_BEFORE_LOW = 22;
+  localparam int W_AFTER_HIGH = 25;
 
   logic        busy_q;
   logic        ready_q;
@@ -80,23 +82,26 @@ module et_apb_regs (
   logic        is_staged;
   logic        is_command;
   logic        is_readback;   // STATUS and the peak registers
+  logic        is_neighbour;  // BEFORE and AFTER words
   logic        tap_too_large;
   logic        crossing;
   logic        local_ok;
 
   assign word         = apb_addr[13:2];
   assign index        = word[4:0];
-  assign mapped       = (word[11:5] == 7'd0) && (index <= 5'(W_IRQ_ENABLE));
+  assign mapped       = (word[11:5] == 7'd0) && (index <= 5'(W_AFTER_HIGH));
   assign in_tables    = apb_addr[13:12] == 2'b01;
   assign in_buffers   = apb_addr[13:12] == 2'b10;
 
   assign is_staged     = mapped && (index >= 5'(W_ENABLE)) && (index < 5'(W_COMMAND));
   assign is_command    = mapped && (index == 5'(W_COMMAND));
   assign is_readback   = mapped && (index >= 5'(W_STATUS)) && (index <= 5'(W_PEAK_HIGH));
+  assign is_neighbour  = mapped && (index >= 5'(W_BEFORE_LOW));
   assign tap_too_large = apb_wdata[4:0] > 5'd16;
 
   assign crossing = (is_command && apb_write)
                   || (is_readback && !apb_write)
+                  || (is_neighbour && !apb_write)
                   || in_tables
                   || (in_buffers && !apb_write);
 

@@ -55,6 +55,8 @@ module et_command (
   input  logic              done,
   input  logic [5:0]        peak_lag,
   input  logic [37:0]       peak_value,
+  input  logic [37:0]       before_value,
+  input  logic [37:0]       after_value,
   input  logic [63:0]       buffer_rdata
 );
 
@@ -251,11 +253,17 @@ module et_command (
   assign status = {23'd0, captured, path_enable, bank_q, sweep_refused_q,
                    capture_refused_q, done, sweep_busy, capture_busy, reset_seen_q};
 
+  // Crossing reads are words 0x11 to 0x19, so four address bits are needed to keep the neighbour
+  // words off STATUS and the peak words.
   always_comb begin
-    case (request_address[2:0])
-      3'd1:    register_rdata = status;
-      3'd2:    register_rdata = {26'd0, peak_lag};
-      3'd3:    register_rdata = peak_value[31:0];
+    case (request_address[3:0])
+      4'd1:    register_rdata = status;
+      4'd2:    register_rdata = {26'd0, peak_lag};
+      4'd3:    register_rdata = peak_value[31:0];
+      4'd6:    register_rdata = before_value[31:0];
+      4'd7:    register_rdata = {26'd0, before_value[37:32]};
+      4'd8:    register_rdata = after_value[31:0];
+      4'd9:    register_rdata = {26'd0, after_value[37:32]};
       default: register_rdata = {26'd0, peak_value[37:32]};
     endcase
   end

@@ -11,6 +11,8 @@ module et_correlator #(
   output logic        done,
   output logic [5:0]  peak_lag,
   output logic [37:0] peak_value,
+  output logic [37:0] before_value,   // sum of the lag below the peak
+  output logic [37:0] after_value,    // sum of the lag above the peak
   output logic        env_read,
   output logic [7:0]  env_address,
   input  logic [47:0] env_data,       // four u12 samples
@@ -64,6 +66,14 @@ module et_correlator #(
   logic        lag_valid;
   logic        peak_update;
   logic        clk_peak;
+
+  logic        valid_shift;
+  logic        after_load;
+  logic        after_pending;                           // peak moved, its next lag not yet compared
+  logic [37:0] previous_sum;                            // sum of the last lag compared
+  logic        clk_previous;
+  logic        clk_before;
+  logic        clk_after;
 
   // PASS SEQUENCE
   assign base = 6'(pass * LAGS_CODE);
@@ -281,6 +291,67 @@ module et_correlator #(
     end else begin
       peak_value <= accumulator[0];
       peak_lag <= lag;
+    end
+  end
+
+  // NEIGHBOURS
+  // The previous sum holds over the gap between passes, so it is always the sum one lag below
+  // accumulator 0. It clears at the sweep start, which gives a peak at lag 0 a zero BEFORE.
+  assign valid_shift = shifting && lag_valid;
+  assign after_load = valid_shift && after_pending;
+
+  // Previous lag
+  et_clock_gate u_previous_gate (
+    .clk         (clk),
+    .enable      (valid_shift | sweep_start | reset),
+    .test_enable (scan_en),
+    .clk_gated   (clk_previous)
+  );
+
+  always_ff @(posedge clk_previous) begin
+    if (reset || sweep_start) begin
+      previous_sum <= 38'd0;
+    end else begin
+      previous_sum <= accumulator[0];
+    end
+  end
+
+  // Before the peak
+  et_clock_gate u_before_gate (
+    .clk         (clk),
+    .enable      (peak_update | sweep_start | reset),
+    .test_enable (scan_en),
+    .clk_gated   (clk_before)
+  );
+
+  always_ff @(posedge clk_before) begin
+    if (reset || sweep_start) begin
+      before_value <= 38'd0;
+    end else begin
+      before_value <= previous_sum;
+    end
+  end
+
+  // After the peak
+  // A new peak clears AFTER and waits for the next valid lag. A peak at lag 63 never sees one, so
+  // its AFTER stays zero.
+  et_clock_gate u_after_gate (
+    .clk         (clk),
+    .enable      (peak_update | after_load | sweep_start | reset),
+    .test_enable (scan_en),
+    .clk_gated   (clk_after)
+  );
+
+  always_ff @(posedge clk_after) begin
+    if (reset || sweep_start) begin
+      after_value <= 38'd0;
+      after_pending <= 1'b0;
+    end else if (peak_update) begin
+      after_value <= 38'd0;
+      after_pending <= 1'b1;
+    end else begin
+      after_value <= accumulator[0];
+      after_pending <= 1'b0;
     end
   end
 

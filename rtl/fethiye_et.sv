@@ -140,6 +140,8 @@ module fethiye_et (
   logic              captured;
   logic [5:0]        peak_lag;
   logic [37:0]       peak_value;
+  logic [37:0]       before_value;
+  logic [37:0]       after_value;
   logic [63:0]       buffer_rdata;
 
   et_command u_command (
@@ -193,6 +195,8 @@ module fethiye_et (
     .done            (done),
     .peak_lag        (peak_lag),
     .peak_value      (peak_value),
+    .before_value    (before_value),
+    .after_value     (after_value),
     .buffer_rdata    (buffer_rdata)
   );
 
@@ -314,6 +318,8 @@ module fethiye_et (
     .done          (done),
     .peak_lag      (peak_lag),
     .peak_value    (peak_value),
+    .before_value  (before_value),
+    .after_value   (after_value),
     .buffer_req    (buffer_req),
     .buffer_select (buffer_select),
     .buffer_word   (buffer_word),

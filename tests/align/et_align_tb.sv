@@ -6,6 +6,7 @@ module et_align_tb #(
   localparam int WINDOW = 961;
   localparam int LAG_COUNT = 64;
   localparam int PASSES = (LAG_COUNT + LAGS - 1) / LAGS;
+  localparam int LAST_BASE = LAGS * (PASSES - 1);   // first lag of the final pass
   localparam int DONE_LIMIT = PASSES * 1024 + 64;
   localparam int CAPTURE_GUARD = 2 * SAMPLES;     // hang guard, not a limit
   localparam int EDGE_BUDGET = 40 * DONE_LIMIT + 200_000;
@@ -32,6 +33,8 @@ module et_align_tb #(
   logic        done;
   logic [5:0]  peak_lag;
   logic [37:0] peak_value;
+  logic [37:0] before_value;
+  logic [37:0] after_value;
   logic [63:0] buffer_rdata;
 
   et_align #(.LAGS(LAGS)) dut (
@@ -49,6 +52,8 @@ module et_align_tb #(
     .done          (done),
     .peak_lag      (peak_lag),
     .peak_value    (peak_value),
+    .before_value  (before_value),
+    .after_value   (after_value),
     .buffer_req    (buffer_req),
     .buffer_select (buffer_select),
     .buffer_word   (buffer_word),
@@ -64,6 +69,16 @@ module et_align_tb #(
   longint unsigned correlation [LAG_COUNT];
   int              expected_lag;
   longint unsigned expected_value;
+  longint unsigned expected_before;
+  longint unsigned expected_after;
+  int              state_lag [LAG_COUNT + 1];     // registers once that many lags are compared
+  longint unsigned state_value [LAG_COUNT + 1];
+  longint unsigned state_before [LAG_COUNT + 1];
+  longint unsigned state_after [LAG_COUNT + 1];
+  bit [LAG_COUNT:0] compared;                     // lag counts that fit every cycle of the sweep
+  bit              running_failed;
+  bit              check_buffer_reads = 1'b1;
+  longint          sums [LAG_COUNT];
   bit              expect_captured = 1'b0;
   bit              expect_done = 1'b0;
   int              errors = 0;
@@ -117,6 +132,8 @@ module et_align_tb #(
     check_flags(step, 1'b0, 1'b0);
     if (peak_lag !== 6'd0 || peak_value !== 38'd0)
       report($sformatf("%s: peak lag %0d value %0d, expected zero", step, peak_lag, peak_value));
+    if (before_value !== 38'd0 || after_value !== 38'd0)
+      report($sformatf("%s: before %0d after %0d, expected zero", step, before_value, after_value));
   endtask
 
   // REFERENCE
@@ -138,7 +155,59 @@ module et_align_tb #(
         expected_value = sum;
       end
     end
+
+    // running registers, lag by lag
+    state_lag[0] = 0;
+    state_value[0] = 0;
+    state_before[0] = 0;
+    state_after[0] = 0;
+    for (int lag = 0; lag < LAG_COUNT; lag++) begin
+      state_lag[lag + 1] = state_lag[lag];
+      state_value[lag + 1] = state_value[lag];
+      state_before[lag + 1] = state_before[lag];
+      state_after[lag + 1] = state_after[lag];
+      if (correlation[lag] > state_value[lag]) begin
+        state_lag[lag + 1] = lag;
+        state_value[lag + 1] = correlation[lag];
+        state_before[lag + 1] = (lag > 0) ? correlation[lag - 1] : 0;
+        state_after[lag + 1] = 0;
+      end else if (lag == state_lag[lag] + 1) begin
+        state_after[lag + 1] = correlation[lag];
+      end
+    end
+    expected_before = state_before[LAG_COUNT];
+    expected_after = state_after[LAG_COUNT];
+    if (state_lag[LAG_COUNT] != expected_lag || state_value[LAG_COUNT] != expected_value)
+      report("running registers end away from the peak");
   endtask
+
+  // The outputs must show the registers after some count of lags compared, no lower than the
+  // count that fitted the cycle before and at most steps higher.
+  task automatic check_running(string step, int steps);
+    bit [LAG_COUNT:0] fits = '0;
+    repeat (steps) compared |= compared << 1;
+    for (int count = 0; count <= LAG_COUNT; count++)
+      if (compared[count] && peak_lag === 6'(state_lag[count]) &&
+          peak_value === 38'(state_value[count]) && before_value === 38'(state_before[count]) &&
+          after_value === 38'(state_after[count]))
+        fits[count] = 1'b1;
+    if (fits != '0) begin
+      compared = fits;
+      return;
+    end
+    if (!running_failed)
+      report($sformatf("%s: lag %0d value %0d before %0d after %0d fit no state from %0d lags on",
+                       step, peak_lag, peak_value, before_value, after_value,
+                       lowest_compared()));
+    running_failed = 1'b1;
+  endtask
+
+  function automatic int lowest_compared();
+    for (int count = 0; count <= LAG_COUNT; count++)
+      if (compared[count])
+        return count;
+    return LAG_COUNT;
+  endfunction
 
   // CASE BUILDERS
   task automatic fill_random();
@@ -204,6 +273,78 @@ module et_align_tb #(
     env_data[100] = 12'd4095;
     for (int lag = 64; lag < 76; lag++)
       power_data[100 + lag] = 16'hFFFF;
+  endtask
+
+  // Envelope at full scale across the window makes R[l] 4095 times the power summed over samples
+  // l to l + 960. Samples 0 to 62 and 961 to 1023 give the steps between lags and the samples
+  // between them the rest of the first sum.
+  task automatic fill_sums();
+    longint middle = sums[0];
+    longint step;
+    for (int n = 0; n < SAMPLES; n++) begin
+      env_data[n] = (n < WINDOW) ? 12'hFFF : 12'(next_random());
+      power_data[n] = 16'd0;
+    end
+    for (int lag = 0; lag < LAG_COUNT - 1; lag++) begin
+      step = sums[lag + 1] - sums[lag];
+      if (step < -65535 || step > 65535)
+        report($sformatf("sums step by %0d at lag %0d", step, lag));
+      power_data[lag] = (step < 0) ? 16'(-step) : 16'd0;
+      power_data[lag + WINDOW] = (step > 0) ? 16'(step) : 16'd0;
+      middle -= longint'(power_data[lag]);
+    end
+    if (middle < 0 || middle > 898 * 65535)
+      report($sformatf("first sum %0d cannot be made from the middle samples", sums[0]));
+    for (int n = LAG_COUNT - 1; n < WINDOW; n++)
+      power_data[n] = 16'(middle / 898 + ((n - 63 < middle % 898) ? 1 : 0));
+  endtask
+
+  task automatic fall_away(int from_lag, int direction);
+    for (int lag = from_lag + direction; lag >= 0 && lag < LAG_COUNT; lag += direction)
+      sums[lag] = sums[lag - direction] - 2000 - random_below(58000);
+  endtask
+
+  task automatic fill_hill(int peak, int plateau);
+    sums[peak] = 30_000_000 + random_below(20_000_000);
+    fall_away(peak, -1);
+    for (int lag = peak + 1; lag <= peak + plateau && lag < LAG_COUNT; lag++)
+      sums[lag] = sums[peak];
+    if (peak + plateau < LAG_COUNT - 1)
+      fall_away(peak + plateau, 1);
+    fill_sums();
+  endtask
+
+  // every odd lag takes the peak and every even lag loads AFTER
+  task automatic fill_zigzag();
+    for (int lag = 0; lag < LAG_COUNT; lag++)
+      sums[lag] = 26_000_000 + 40000 * ((lag + 1) / 2) -
+                  ((lag % 2) ? 0 : 10000 + random_below(10000));
+    fill_sums();
+  endtask
+
+  // a lower hill, then a climb that stays below its top until second
+  task automatic fill_two_hills(int first, int second);
+    sums[first] = 28_000_000;
+    fall_away(first, -1);
+    sums[first + 1] = sums[first] - 50000;
+    for (int lag = first + 2; lag < second; lag++)
+      sums[lag] = sums[first] - 50000 + (30000 * longint'(lag - first - 1)) / (second - first - 2);
+    sums[second] = sums[first] + 30000;
+    fall_away(second, 1);
+    fill_sums();
+  endtask
+
+  task automatic fill_level_from(int first);
+    for (int lag = 0; lag < LAG_COUNT; lag++)
+      sums[lag] = (lag < first) ? 0 : 40000;
+    fill_sums();
+  endtask
+
+  task automatic fill_zero();
+    for (int n = 0; n < SAMPLES; n++) begin
+      env_data[n] = 12'd0;
+      power_data[n] = 16'(next_random());
+    end
   endtask
 
   // CAPTURE
@@ -282,6 +423,8 @@ module et_align_tb #(
     sweep_start = 1'b0;
     clear_done = 1'b0;
     expect_done = 1'b0;
+    compared = 1;
+    running_failed = 1'b0;
   endtask
 
   task automatic sweep(string name);
@@ -291,10 +434,12 @@ module et_align_tb #(
     start_sweep();
     start_edge = edge_number;
     if (done !== 1'b0) report($sformatf("%s: done still high after the sweep start edge", name));
+    check_running($sformatf("%s sweep start", name), 0);
 
     while (done !== 1'b1 && edge_number - start_edge < 4 * DONE_LIMIT) begin
       check_flags($sformatf("%s sweep", name), 1'b0, 1'b1);
       idle(1);
+      check_running($sformatf("%s sweep", name), 1);
     end
     latency = edge_number - start_edge;
     $display("%s: done rose %0d clocks after the start edge (limit %0d)", name, latency, DONE_LIMIT);
@@ -311,19 +456,30 @@ module et_align_tb #(
     if (peak_lag !== 6'(expected_lag) || peak_value !== 38'(expected_value))
       report($sformatf("%s: peak lag %0d value %0d, expected lag %0d value %0d", name, peak_lag,
                        peak_value, expected_lag, expected_value));
+    if (before_value !== 38'(expected_before) || after_value !== 38'(expected_after))
+      report($sformatf("%s: before %0d after %0d, expected %0d and %0d", name, before_value,
+                       after_value, expected_before, expected_after));
+    if (!compared[LAG_COUNT])
+      report($sformatf("%s: done with at most %0d lags compared", name, lowest_compared()));
   endtask
 
   task automatic hold_result(string name, bit clear_after);
     logic [5:0]  lag_seen;
     logic [37:0] value_seen;
+    logic [37:0] before_seen;
+    logic [37:0] after_seen;
 
     lag_seen = peak_lag;
     value_seen = peak_value;
+    before_seen = before_value;
+    after_seen = after_value;
     repeat (16) begin
       idle(1);
       check_flags($sformatf("%s after done", name), 1'b0, 1'b0);
       if (peak_lag !== lag_seen || peak_value !== value_seen)
         report($sformatf("%s: peak moved after done", name));
+      if (before_value !== before_seen || after_value !== after_seen)
+        report($sformatf("%s: neighbours moved after done", name));
     end
     if (!clear_after) return;
 
@@ -334,6 +490,8 @@ module et_align_tb #(
     check_flags($sformatf("%s after clear", name), 1'b0, 1'b0);
     if (peak_lag !== lag_seen || peak_value !== value_seen)
       report($sformatf("%s: peak changed by a clear", name));
+    if (before_value !== before_seen || after_value !== after_seen)
+      report($sformatf("%s: neighbours changed by a clear", name));
   endtask
 
   task automatic run_case(string name, int wanted_lag, int tie_lag, bit clear_after);
@@ -350,9 +508,11 @@ module et_align_tb #(
       $display("%s: expected peak value raised by one (+break)", name);
     end
 
-    $display("%s: expect lag %0d value %0d", name, expected_lag, expected_value);
+    $display("%s: expect lag %0d value %0d, before %0d, after %0d", name, expected_lag,
+             expected_value, expected_before, expected_after);
     capture(name);
-    check_buffers(name);
+    if (check_buffer_reads)
+      check_buffers(name);
     sweep(name);
     hold_result(name, clear_after);
   endtask
@@ -419,6 +579,39 @@ module et_align_tb #(
     fill_overrun();
     run_case("overrun", -1, -1, 1'b0);
 
+    // neighbours: the peak inside a pass, at its first and last accumulator, ties, the ends of
+    // the lag range and the final pass
+    check_buffer_reads = 1'b0;
+    fill_hill(LAGS + LAGS / 2, 0);
+    run_case("middle of a pass", LAGS + LAGS / 2, -1, 1'b1);
+    fill_hill(2 * LAGS, 0);
+    run_case("first accumulator of a pass", 2 * LAGS, -1, 1'b0);
+    fill_hill(2 * LAGS - 1, 0);
+    run_case("last accumulator of a pass", 2 * LAGS - 1, -1, 1'b1);
+    fill_hill(3 * LAGS - 1, 1);
+    run_case("tie with the lag after, across passes", 3 * LAGS - 1, 3 * LAGS, 1'b0);
+    fill_hill(40, 2);
+    run_case("tie over three lags", 40, 42, 1'b1);
+    fill_hill(0, 0);
+    run_case("hill at lag 0", 0, -1, 1'b0);
+    if (LAST_BASE < 60) begin
+      fill_hill(LAST_BASE, 0);
+      run_case($sformatf("hill at lag %0d", LAST_BASE), LAST_BASE, -1, 1'b1);
+    end
+    for (int peak = 60; peak < LAG_COUNT; peak++) begin
+      fill_hill(peak, 0);
+      run_case($sformatf("hill at lag %0d", peak), peak, -1, 1'(peak % 2));
+    end
+    fill_zigzag();
+    run_case("zigzag", 63, -1, 1'b0);
+    fill_two_hills(5, 47);
+    run_case("two hills", 47, -1, 1'b1);
+    fill_zero();
+    run_case("all zero", 0, 63, 1'b0);
+    fill_level_from(21);
+    run_case("level from lag 21", 21, 63, 1'b1);
+    check_buffer_reads = 1'b1;
+
     // reset with done set and a result held
     apply_reset("reset idle", 4);
     watch_cleared("reset idle", 64);
@@ -437,9 +630,11 @@ module et_align_tb #(
     compute_reference();
     capture("reset sweep");
     start_sweep();
+    check_running("reset sweep start", 0);
     repeat (DONE_LIMIT / 2) begin
       check_flags("reset sweep", 1'b0, 1'b1);
       idle(1);
+      check_running("reset sweep", 1);
     end
     apply_reset("reset sweep", 4);
     watch_cleared("reset sweep", DONE_LIMIT + 128);

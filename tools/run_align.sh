@@ -2,11 +2,11 @@
 set -u -o pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-# ALIGN_SOURCE names another source tree (release 1.2's patched copy), ALIGN_OUT its folder.
+# ALIGN_SOURCE names another source tree, ALIGN_OUT its folder.
 source=${ALIGN_SOURCE:-$root}
 out=${ALIGN_OUT:-$root/build/unit/align}
 seed=${SEED:-1}
-lags_list=${ALIGN_LAGS:-"4 5 12 15 16"}
+lags_list=${ALIGN_LAGS:-"4 5 10 12 15 16"}
 models=${ALIGN_MODELS:-"$source/tb/et_sram_models.sv $source/tb/et_cell_models.sv"}
 bench=$source/tests/align/et_align_tb.sv
 

@@ -2,7 +2,7 @@
 set -u -o pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-# RESET_X_OUT names another folder, as for release 1.2.
+# RESET_X_OUT names another folder.
 out=${RESET_X_OUT:-$root/build/unit/reset_x}
 design=${DESIGN_JSON:-$root/design.json}
 seed=${SEED:-1}

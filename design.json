@@ -14,6 +14,7 @@
     "rtl/et_halfband.sv",
     "rtl/et_main_path.sv",
     "rtl/et_reset_bridge.sv",
+    "rtl/et_revision.sv",
     "rtl/et_shape_table.sv",
     "rtl/et_shaper.sv",
     "rtl/et_slew.sv",

@@ -38,11 +38,21 @@ module et_apb_regs (
   input  logic              done
 );
 
-  localparam logic [31:0]     ID_VALUE = 32'h4554_0101;
+  localparam logic [23:0]     ID_FIXED = 24'h4554_01;  // block and interface version
+  localparam logic [7:0]      REVISION = 8'h01;        // function revision of this base
   localparam logic [8*18-1:0] COEF_DEFAULT = {
     18'sd82424, -18'sd24902, 18'sd12213, -18'sd6357,
     18'sd3143,  -18'sd1365,  18'sd463,   -18'sd83
   };
+
+  // FUNCTION REVISION
+  logic [7:0] revision;
+
+  et_revision #(
+    .VALUE (REVISION)
+  ) u_revision (
+    .revision (revision)
+  );
 
   // Register words, byte address divided by four
   localparam int W_ID         = 0;
@@ -162,7 +172,7 @@ module et_apb_regs (
   always_comb begin
     local_rdata = '0;
     case (index)
-      5'(W_ID):         local_rdata = ID_VALUE;
+      5'(W_ID):         local_rdata = {ID_FIXED, revision};
       5'(W_ENABLE):     local_rdata[0] = staged_enable;
       5'(W_GAIN):       local_rdata[15:0] = staged_gain;
       5'(W_FLOOR):      local_rdata[15:0] = staged_floor;

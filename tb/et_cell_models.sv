@@ -15,3 +15,19 @@ module ICGx1_ASAP7_75t_L (
   assign GCLK = CLK & enable_latched;
 
 endmodule
+
+module TIEHIx1_ASAP7_75t_L (
+  output logic H
+);
+
+  assign H = 1'b1;
+
+endmodule
+
+module TIELOx1_ASAP7_75t_L (
+  output logic L
+);
+
+  assign L = 1'b0;
+
+endmodule

@@ -62,7 +62,16 @@ set_design_rules -same_polarity
 
 # DESIGN
 read_rtl -top $top {*}$rtl_files
+
+# FUNCTION REVISION
+# The revision wrapper keeps its ports, so no constant passes into the ID read logic, and both tie
+# cells of every bit stay for a metal-only change.
+set_keep_hierarchy -ports et_revision
 link_design $top
+set revision_ties [get_cells -hierarchical -filter "ref_name =~ TIE*"]
+puts "revision tie cells kept: [llength $revision_ties]"
+if {[llength $revision_ties] != 16} { error "expected 16 revision tie cells, found [llength $revision_ties]" }
+set_dont_touch $revision_ties
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # CLOCK GATES

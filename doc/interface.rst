@@ -139,7 +139,13 @@ registers are ``BEFORE_LOW``, ``BEFORE_HIGH``, ``AFTER_LOW`` and
 ID identifies the block (bits 31:16, 0x4554), its interface version (bits
 15:8, 0x01) and its function revision (bits 7:0). Release 1.1 reads
 0x45540100; release 1.2, which adds the neighbour registers, reads
-0x45540101.
+0x45540101, and so does release 1.3, whose function is that of 1.2.
+
+From release 1.3 the eight revision bits come from metal-programmable
+cells. Each bit has a tie-high and a tie-low cell placed side by side, and
+its net is joined to one of them, so a metal-only change can set the
+revision to any value without new base layers. Bits 31:8 are fixed in the
+logic.
 
 Neighbour registers (new in 1.2)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -177,7 +183,21 @@ BEFORE is R[p - 1] when P is not zero and p > 0, and 0 otherwise; AFTER
 is R[p + 1] when P is not zero and lag p + 1 has been compared, and 0
 otherwise. A read returns the register's value in the ``clk`` cycle
 before its command edge A, as for every register that the ``clk`` side
-answers. The running peak's lag only rises during a sweep, so two reads of
+answers.
+
+Each lag is compared at a fixed edge. With A the sweep's command edge,
+L = ``LAGS`` the lags of one pass, n = floor(l / L) the pass of lag l and
+b = n L its first lag, the peak and neighbour registers take the outcome
+of lag l at edge
+
+    A + 1024 n + L + 965 + (b mod 4) + (l - b)
+
+so at L = 10 lag 0 is compared at A + 975, lag 9 at A + 984, lag 10 at
+A + 2001 and lag 63 at A + 7122. A read whose own command edge is R returns
+the state after every lag compared at an edge before R, and before any
+compared at R or later. DONE is set at the edge that the same formula gives
+for the final pass's last accumulator, l = b + L - 1 (A + 7128 at L = 10),
+and a read of ``STATUS`` sees it the same way. The running peak's lag only rises during a sweep, so two reads of
 ``PEAK_LAG`` that return the same lag around a read of BEFORE bracket a
 time at which BEFORE was R[p - 1] (or 0). After DONE the registers hold
 until the next sweep start or a ``clk`` domain reset.
@@ -369,6 +389,13 @@ First cycles after a reset
   acknowledgement of the reset.
 * A table or capture buffer read in flight when the ``clk`` domain is
   reset ends with an error.
+* ``preset_n`` falling during a crossing access: the access is abandoned.
+  Its answer can still end it with ``apb_ready`` high in the cycle after
+  the first or the second rising ``pclk`` edge after the pin falls, and
+  ``apb_ready`` is low from the third rising edge on. The master must not
+  read that answer, and holds ``apb_sel`` low from the first edge with
+  ``preset_n`` low, as stated above. The same window applies to a register
+  access that was set up just before the pin fell.
 
 The channel
 -----------

@@ -6,13 +6,15 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).synth.v
 RTL_FILES ?= $(shell test -f $(DESIGN_JSON) && python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
 .DELETE_ON_ERROR:
-.PHONY: equiv-place synth equiv sim floorplan pdn scan place cts route eco gds signoff check check-fails eco-fails picture early ci FORCE
+.PHONY: equiv-place synth equiv sim floorplan pdn scan gplace spares place cts route eco gds signoff check check-fails eco-fails picture early ci FORCE
 
 # STAGES
 synth: $(SYNTH_NETLIST)
 floorplan: $(BUILD)/floorplan/$(TOP).odb
 pdn: $(BUILD)/pdn/$(TOP).odb
 scan: $(BUILD)/scan/$(TOP).odb
+gplace: $(BUILD)/gplace/$(TOP).odb
+spares: $(BUILD)/spares/$(TOP).odb
 place: $(BUILD)/place/$(TOP).odb
 cts: $(BUILD)/cts/$(TOP).odb $(BUILD)/cts/clock.rpt
 route: $(BUILD)/route/$(TOP).odb $(BUILD)/route/clock.rpt
@@ -29,15 +31,16 @@ early: $(BUILD)/place/$(TOP).odb
 	signoff run signoff/$(TOP).toml -j $(THREADS) --early $(BUILD)/place/$(TOP).def --out $(BUILD)/signoff_early
 
 # LANDING CHECK
-# The testbench, unit tests, the flow through placement with its checks, equivalence of the
-# placed netlist and the early sign-off of its constraints. Each sign-off call has its own folder.
+# The testbench, unit tests, the flow through placement with the spares and its checks, the spare
+# report on the placed database, equivalence of the placed netlist and the early sign-off of its
+# constraints. Each sign-off call has its own folder.
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 ci:
 	signoff run signoff/$(TOP).toml -j $(THREADS) --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff_ci
 	tools/run_align.sh
 	tools/run_reset_x.sh
-	$(MAKE) place check check-fails equiv-place
+	$(MAKE) place check check-fails equiv-place $(BUILD)/place/spares.log
 	$(MAKE) early
 
 # The configuration names build/final, so sign-off runs on the default build folder alone.

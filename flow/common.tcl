@@ -369,3 +369,38 @@ proc split_loads {loads fanout} {
   set second [lmap point [lrange $points $half end] { lindex $point 2 }]
   return [concat [split_loads $first $fanout] [split_loads $second $fanout]]
 }
+
+# SPARES
+proc is_spare {inst} {
+  return [string match {spare_*} [$inst getName]]
+}
+
+proc is_revision_tie {inst} {
+  return [regexp {u_revision[./]g_bit\\?\[[0-9]\\?\]\.u_(high|low)$} [$inst getName]]
+}
+
+# Planned spare count of each kind (pflop is the pclk flop), from the settings.
+proc spare_plan {} {
+  global spare_columns spare_rows spare_dense_clusters spare_pclk_clusters spare_base_cluster spare_dense_cluster
+  set base [expr {$spare_columns * $spare_rows}]
+  set base_gates 0
+  for {set row 0} {$row < $spare_rows} {incr row} {
+    for {set column 0} {$column < $spare_columns} {incr column} {
+      if {($row + $column) % 2 == 0} { incr base_gates }
+    }
+  }
+  set plan [dict create]
+  dict for {kind count} $spare_base_cluster { dict incr plan $kind [expr {$count * $base}] }
+  dict for {kind count} $spare_dense_cluster { dict incr plan $kind [expr {$count * $spare_dense_clusters}] }
+  dict set plan pflop $spare_pclk_clusters
+  dict set plan icg [expr {$base_gates + ($spare_dense_clusters + 1) / 2}]
+  dict set plan tie [expr {$base + $spare_dense_clusters}]
+  return $plan
+}
+
+proc spare_master {kind} {
+  global spare_flop spare_tie spare_gate_kinds
+  if {$kind in {flop pflop}} { return $spare_flop }
+  if {$kind eq "tie"} { return $spare_tie }
+  return [dict get $spare_gate_kinds $kind]
+}

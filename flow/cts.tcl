@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/common.tcl
 source flow/reports.tcl
 set_thread_count $threads
 
@@ -33,7 +34,17 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_root_buffer BUFx12_ASAP7_75t_SL
 set_max_transition -clock_path 60 [all_clocks]
 set tree_args [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
+# The tree builder rewires every sink, so the spare flops leave do-not-touch for it alone.
+set spare_flops {}
+foreach inst [$block getInsts] {
+  if {[is_spare $inst] && [$inst isDoNotTouch] && [regexp {^SDF} [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 0
+    lappend spare_flops $inst
+  }
+}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$tree_args
+foreach inst $spare_flops { $inst setDoNotTouch 1 }
+puts "cts: [llength $spare_flops] spare flops on the tree and held again"
 
 # SRAM CLOCK PINS BACK ON THE TREE
 # An SRAM clock pin loads as much as 50 registers, so each SRAM gets a buffer of its own at its

@@ -3,32 +3,17 @@ source flow/common.tcl
 set_thread_count $threads
 
 foreach lib $lib_files { read_liberty $lib }
-read_db $build_dir/scan/$top.odb
+read_db $build_dir/spares/$top.odb
 read_sdc $func_sdc
 source $platform_dir/setRC.tcl
 set_wire_rc -signal -layers $signal_rc_layers
 set_wire_rc -clock -layer $clock_rc_layer
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
-
-# PORT BUFFERS
-# Every port that switches gets a buffer of its own before global placement, so that placement and
-# its repair see the port paths as they will be built. Clock inputs and the test pins held
-# constant by case analysis are left out. The scan inputs have no loads and the scan outputs are
-# tied off until the chains are stitched, so they get their buffers after stitching.
-buffer_ports -inputs -outputs
-
-# GLOBAL PLACEMENT
-# The scan enable gets its own tree once the chains are stitched, so the placer must not buffer it.
 set enable_net [[$block findBTerm $scan_enable_port] getNet]
-$enable_net setDoNotTouch 1
-global_placement -timing_driven -routability_driven -density $place_density
-file mkdir $build_dir/place
-write_def $build_dir/place/$top.global.def
 
 # SCAN CHAINS
 source flow/scan_stitch.tcl
-$enable_net setDoNotTouch 0
 puts "place: $scan_enable_port drives [llength [$enable_net getITerms]] pins before the tree"
 set tree [buffer_tree [$enable_net getName] $scan_buffer $scan_fanout]
 puts "place: $tree buffers in the $scan_enable_port tree"
@@ -53,6 +38,18 @@ foreach port [bus_bits scan_out] {
   $buffer setPlacementStatus PLACED
 }
 
+# SPARE FLOPS
+# The stitch and the enable tree have rewired the spare flops. They stay out of repair from here,
+# and the clock tree stage frees them only while it connects their clocks.
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {[is_spare $inst] && [is_scan_flop [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+    incr spare_flops
+  }
+}
+puts "place: $spare_flops spare flops held from repair"
+
 # REPAIR
 estimate_parasitics -placement
 repair_design
@@ -60,13 +57,14 @@ repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 
 # CELLS THAT DRIVE NOTHING
 # The setup repair can leave a cell whose loads it has moved to another driver. Each such cell is
-# removed, and the drivers of its inputs are looked at again.
+# removed, and the drivers of its inputs are looked at again. Spares and the revision cells drive
+# nothing by design and are marked do-not-touch, which this loop passes over.
 set removed 0
 set again 1
 while {$again} {
   set again 0
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] ne "CORE"} continue
+    if {[[$inst getMaster] getType] ne "CORE" || [$inst isDoNotTouch]} continue
     set outputs 0
     set loads 0
     foreach iterm [$inst getITerms] {

@@ -102,3 +102,30 @@ set clock_rc_layer M5
 
 # PLACEMENT REPAIR
 set setup_margin 0
+
+# SPARE CELLS
+# A 12 by 6 grid over the core puts a cluster within 11.2 um of every point, under the 12 um that
+# a fix wire may run. Twelve more clusters sit on the grid's centres where the command, APB and
+# correlator cells are densest, and the four clusters nearest the APB registers hold a pclk flop.
+set spare_columns 12
+set spare_rows 6
+set spare_dense_clusters 12
+set spare_dense_units {u_command u_apb_regs u_align.u_correlator}
+set spare_pclk_unit u_apb_regs
+set spare_pclk_clusters 4
+set spare_flop SDFHx1_ASAP7_75t_L
+set spare_tie TIELOx1_ASAP7_75t_L
+set spare_gate_kinds {
+  nand2 NAND2x1_ASAP7_75t_L
+  nor2  NOR2x1_ASAP7_75t_L
+  inv   INVx1_ASAP7_75t_L
+  aoi22 AOI22x1_ASAP7_75t_L
+  oai22 OAI22x1_ASAP7_75t_L
+  xor2  XOR2x1_ASAP7_75t_L
+  ao22  AO22x1_ASAP7_75t_L
+  buf   BUFx2_ASAP7_75t_L
+  icg   ICGx1_ASAP7_75t_L
+}
+set spare_base_cluster  {flop 1 nand2 2 nor2 2 inv 2 aoi22 1 oai22 1 xor2 1 ao22 1 buf 1}
+set spare_dense_cluster {flop 2 nand2 3 nor2 3 inv 2 aoi22 1 oai22 1 xor2 1 ao22 1 buf 1}
+set spare_reach 12.0                  ;# um from any placed cell to its nearest cluster

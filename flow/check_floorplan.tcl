@@ -109,6 +109,7 @@ proc scan_stops {net} {
 
 proc check_all {} {
   global stage top build_dir target_utilization aspect_ratio macro_halo table_master capture_master
+  global frozen_outline core_margin
   global table_channel capture_channel reserved_layer reserved_every max_routing_layer scan_chains
   global scan_enable_port scan_fanout scan_pclk_chains west_layer east_layer south_layer
 
@@ -128,11 +129,25 @@ proc check_all {} {
   verdict aspect [expr {abs($ratio - $aspect_ratio) <= 0.01 * $aspect_ratio}] \
     [format "die %.2f x %.2f um, %.3f to 1, core %.2f x %.2f um" $die_width $die_height $ratio $core_width $core_height]
 
+  # OUTLINE
+  lassign $frozen_outline frozen_width frozen_height
+  verdict outline [expr {abs($die_width - $frozen_width) < 0.005 && abs($die_height - $frozen_height) < 0.005}] \
+    [format "die %.2f x %.2f um, frozen %.2f x %.2f um" $die_width $die_height $frozen_width $frozen_height]
+
   # UTILIZATION
-  # Plain flops count at the area of their scan twins, so the figure is the same before and after
-  # the swap. Taps and end caps are left out.
+  # The function's cells are held to the band at the frozen core, the die less the core margin on
+  # every side. Plain flops count at the area of their scan twins, so the figure is the same before
+  # and after the swap. Taps and end caps are left out. Spares are counted apart: at the floorplan
+  # their planned area, once placed their own.
+  set frozen_core [expr {($frozen_width - 2 * $core_margin) * ($frozen_height - 2 * $core_margin)}]
+  set outline_core [expr {($die_width - 2 * $core_margin) * ($die_height - 2 * $core_margin)}]
+  if {abs($core_width * $core_height - $outline_core) > 0.01 * $outline_core} {
+    verdict core_rows 0 [format "rows cover %.1f um2, the outline's core %.1f um2" [expr {$core_width * $core_height}] $outline_core]
+  }
   set cell_area 0.0
   set macro_area 0.0
+  set spare_area 0.0
+  set spare_count 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST CORE_SPACER} || [regexp {^TAPCELL} [$master getName]]} continue
@@ -140,20 +155,35 @@ proc check_all {} {
     set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
     if {[$master isBlock]} {
       set macro_area [expr {$macro_area + $area}]
+    } elseif {[is_spare $inst]} {
+      set spare_area [expr {$spare_area + $area}]
+      incr spare_count
     } else {
       set cell_area [expr {$cell_area + $area}]
     }
   }
-  set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+  set utilization [expr {100.0 * ($cell_area + $macro_area) / $outline_core}]
   set target [expr {100.0 * $target_utilization}]
   if {$stage eq "floorplan"} {
+    if {$spare_count} { verdict spares_apart 0 "$spare_count spare cells before placement" }
+    set planned 0
+    dict for {kind count} [spare_plan] {
+      set master [$db findMaster [spare_master $kind]]
+      set spare_area [expr {$spare_area + $count * [microns [$master getWidth]] * [microns [$master getHeight]]}]
+      incr planned $count
+    }
     verdict utilization [expr {abs($utilization - $target) <= 1.0}] \
-      [format "%.2f%% of the core, target %.0f%% +-1" $utilization $target]
+      [format "function %.2f%% of the core, target %.0f%% +-1; spares planned %d cells, %.1f um2, %.2f%% more" \
+        $utilization $target $planned $spare_area [expr {100.0 * $spare_area / $outline_core}]]
   } else {
     # Repair and the scan enable tree add cells after sizing; more than 6 points means the core no
     # longer fits the netlist.
     verdict utilization [expr {$utilization >= $target - 1.0 && $utilization <= $target + 6.0}] \
-      [format "%.2f%% of the core after placement, allowed %.0f..%.0f%%" $utilization [expr {$target - 1}] [expr {$target + 6}]]
+      [format "function %.2f%% of the core after placement, allowed %.0f..%.0f%%; spares %d cells, %.1f um2, %.2f%% more" \
+        $utilization [expr {$target - 1}] [expr {$target + 6}] $spare_count $spare_area [expr {100.0 * $spare_area / $outline_core}]]
+  }
+  if {abs($frozen_core - $outline_core) > 0.001 * $frozen_core} {
+    puts [format "NOTE the function would fill %.2f%% of the frozen core" [expr {100.0 * ($cell_area + $macro_area) / $frozen_core}]]
   }
 
   # THRESHOLD MIX

@@ -7,6 +7,7 @@ set breaks {
   reservation       track_reservation
   utilization       utilization
   chain             scan_chains
+  outline_shrunk    utilization
 }
 
 if {[info exists ::env(BREAK_LIST)]} {
@@ -83,6 +84,14 @@ switch $break {
         break
       }
     }
+  }
+  outline_shrunk {
+    # The die 2% smaller in both directions about its centre, the rows as they were.
+    set die [$block getDieArea]
+    set trim_x [expr {round([$die dx] * 0.01)}]
+    set trim_y [expr {round([$die dy] * 0.01)}]
+    $block setDieArea [odb::new_Rect [expr {[$die xMin] + $trim_x}] [expr {[$die yMin] + $trim_y}] \
+      [expr {[$die xMax] - $trim_x}] [expr {[$die yMax] - $trim_y}]]
   }
   default { error "no break $break" }
 }

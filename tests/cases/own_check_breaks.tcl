@@ -11,6 +11,9 @@ set breaks {
   m7_power     own_checks    m7_reservation
   m7_signal    own_checks    m7_reservation
   m7_via       own_checks    m7_reservation
+  spare_moved  spare_report  spares
+  spare_gone   spare_report  spares
+  spare_loose  spare_report  spares
 }
 
 if {[info exists ::env(BREAK_LIST)]} {
@@ -148,6 +151,27 @@ switch $break {
     $encoder addPoint $x $y
     $encoder addTechVia [$tech findVia VIA67]
     $encoder end
+  }
+  spare_moved {
+    set inst [$block findInst spare_g10_nand2_0]
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {$x + 54}] $y
+  }
+  spare_gone {
+    odb::dbInst_destroy [$block findInst spare_g20_xor2_0]
+  }
+  spare_loose {
+    # The chain skips the spare flop: its successor takes the spare's own scan input.
+    set flop [$block findInst spare_g30_flop_0]
+    set previous [[$flop findITerm SI] getNet]
+    set next [[$flop findITerm QN] getNet]
+    foreach iterm [$next getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $previous
+      }
+    }
   }
   default { error "no break $break" }
 }

@@ -11,7 +11,8 @@ OWN_BREAK_DIR = $(OWN_CHECK_DIR)/breaks
 .PHONY: own-checks own-checks-fail
 
 # The reports stay when a check fails, as make deletes only the log.
-own-checks: $(OWN_CHECK_DIR)/stage.log $(OWN_CHECK_DIR)/clone.log $(OWN_CHECK_DIR)/own_checks.log $(OWN_CHECK_DIR)/scan.log
+own-checks: $(OWN_CHECK_DIR)/stage.log $(OWN_CHECK_DIR)/clone.log $(OWN_CHECK_DIR)/own_checks.log $(OWN_CHECK_DIR)/scan.log \
+  $(OWN_CHECK_DIR)/spares.log
 
 $(OWN_CHECK_DIR)/stage.log: $(OWN_CHECK_DB) flow/stage_report.tcl $(TIMING_INPUTS)
 	@mkdir -p $(@D)
@@ -27,6 +28,17 @@ $(OWN_CHECK_DIR)/scan.log: $(OWN_CHECK_DB) flow/scan_report.tcl flow/common.tcl 
 	@mkdir -p $(@D)
 	@CHECK_DB=$< CHECK_REPORT=$(@D)/scan.rpt $(FLOW_ENV) $(PNR) flow/scan_report.tcl > $@ 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|NOTE)|passed,' $@; exit $$status
+
+# Spares and revision cells, against the places that the spare stage wrote.
+$(OWN_CHECK_DIR)/spares.log: $(OWN_CHECK_DB) $(OWN_CHECK_BUILD)/spares/places.tsv flow/spare_report.tcl flow/common.tcl flow/settings.tcl
+	@mkdir -p $(@D)
+	@CHECK_DB=$< CHECK_REPORT=$(@D)/spares.rpt SPARE_PLACES=$(OWN_CHECK_BUILD)/spares/places.tsv $(FLOW_ENV) \
+	  $(PNR) flow/spare_report.tcl > $@ 2>&1; status=$$?; grep -E '^(FAIL|spares:)' $@; exit $$status
+
+# The same report on the placed database, for the landing check.
+$(BUILD)/place/spares.log: $(BUILD)/place/$(TOP).odb $(BUILD)/spares/places.tsv flow/spare_report.tcl flow/common.tcl flow/settings.tcl
+	@CHECK_DB=$< CHECK_REPORT=$(@D)/spares.rpt SPARE_PLACES=$(BUILD)/spares/places.tsv $(FLOW_ENV) \
+	  $(PNR) flow/spare_report.tcl > $@.new 2>&1; status=$$?; grep -E '^(FAIL|spares:)' $@.new; mv $@.new $@; exit $$status
 
 $(OWN_CHECK_DIR)/own_checks.log: $(OWN_CHECK_DB) $(OWN_CHECK_FLOORPLAN) flow/own_checks.tcl flow/common.tcl flow/settings.tcl
 	@mkdir -p $(@D)

@@ -77,7 +77,9 @@ sim:
 FLOORPLAN_INPUTS = $(SYNTH_NETLIST) flow/floorplan.tcl flow/common.tcl flow/settings.tcl constraints/fethiye_et_func.sdc constraints/fethiye_et_common.sdc
 PDN_INPUTS = $(BUILD)/floorplan/$(TOP).odb flow/pdn.tcl flow/common.tcl flow/settings.tcl
 SCAN_INPUTS = $(BUILD)/pdn/$(TOP).odb flow/scan_swap.tcl flow/common.tcl flow/settings.tcl
-PLACE_INPUTS = $(BUILD)/scan/$(TOP).odb flow/place.tcl flow/scan_stitch.tcl flow/common.tcl flow/settings.tcl constraints/fethiye_et_func.sdc constraints/fethiye_et_common.sdc
+GPLACE_INPUTS = $(BUILD)/scan/$(TOP).odb flow/place_global.tcl flow/common.tcl flow/settings.tcl constraints/fethiye_et_func.sdc constraints/fethiye_et_common.sdc
+SPARES_INPUTS = $(BUILD)/gplace/$(TOP).odb flow/spares.tcl flow/common.tcl flow/settings.tcl
+PLACE_INPUTS = $(BUILD)/spares/$(TOP).odb flow/place.tcl flow/scan_stitch.tcl flow/common.tcl flow/settings.tcl constraints/fethiye_et_func.sdc constraints/fethiye_et_common.sdc
 # laypnr's tree builder spends skew on timing unless -max_skew bounds it. 20 ps leaves room in
 # the 30 ps aim for routing, which added about 5 ps on this block.
 CTS_ARGS = -max_skew 20
@@ -96,7 +98,11 @@ $(BUILD)/pdn/inputs.sha256: $(BUILD)/floorplan/$(TOP).odb FORCE
 	$(call stamp,$(PDN_INPUTS),$(PNR_VERSION))
 $(BUILD)/scan/inputs.sha256: $(BUILD)/pdn/$(TOP).odb FORCE
 	$(call stamp,$(SCAN_INPUTS),$(PNR_VERSION))
-$(BUILD)/place/inputs.sha256: $(BUILD)/scan/$(TOP).odb FORCE
+$(BUILD)/gplace/inputs.sha256: $(BUILD)/scan/$(TOP).odb FORCE
+	$(call stamp,$(GPLACE_INPUTS),$(PNR_VERSION))
+$(BUILD)/spares/inputs.sha256: $(BUILD)/gplace/$(TOP).odb FORCE
+	$(call stamp,$(SPARES_INPUTS),$(PNR_VERSION))
+$(BUILD)/place/inputs.sha256: $(BUILD)/spares/$(TOP).odb FORCE
 	$(call stamp,$(PLACE_INPUTS),$(PNR_VERSION))
 $(BUILD)/cts/inputs.sha256: $(BUILD)/place/$(TOP).odb FORCE
 	$(call stamp,$(CTS_INPUTS),$(PNR_VERSION) $(CTS_ARGS))
@@ -111,6 +117,11 @@ $(BUILD)/pdn/$(TOP).odb: $(BUILD)/pdn/inputs.sha256
 	$(call layout_stage,pdn,pdn)
 $(BUILD)/scan/$(TOP).odb: $(BUILD)/scan/inputs.sha256
 	$(call layout_stage,scan,scan_swap)
+$(BUILD)/gplace/$(TOP).odb: $(BUILD)/gplace/inputs.sha256
+	$(call layout_stage,gplace,place_global)
+$(BUILD)/spares/$(TOP).odb: $(BUILD)/spares/inputs.sha256
+	$(call layout_stage,spares,spares)
+$(BUILD)/spares/places.tsv: $(BUILD)/spares/$(TOP).odb
 $(BUILD)/place/$(TOP).odb: $(BUILD)/place/inputs.sha256
 	$(call layout_stage,place,place)
 $(BUILD)/cts/$(TOP).odb: $(BUILD)/cts/inputs.sha256
@@ -198,3 +209,9 @@ include tools/own_checks.mk
 include tools/scan.mk
 include tools/views.mk
 include tools/reports.mk
+
+# The final placement with the spare clusters and the revision tie pairs marked.
+$(BUILD)/final/spares.png: $(BUILD)/final/$(TOP).gds flow/spare_picture.tcl
+	PICTURE_DEF=$(BUILD)/final/$(TOP).def PICTURE_PNG=$@ $(VIEWER) flow/spare_picture.tcl > $(BUILD)/final/spare_picture.log 2>&1 \
+	  || { tail -5 $(BUILD)/final/spare_picture.log; exit 1; }
+	grep '^picture:' $(BUILD)/final/spare_picture.log

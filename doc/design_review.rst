@@ -6,7 +6,8 @@ kept only faults that a case could show. The first came before design
 work (R1 to R15). The second came after the first complete sign-off run
 (R16 to R18), and each of its cases became a directed test that was run
 on the design as it then stood. The release 1.2 review (E1 to E4) worked
-cases through the plan for the functional ECO, also by reading. Each
+cases through the plan for the functional ECO, and the release 1.3 review
+(S1 to S4) the plan for the spare cells, also by reading. Each
 finding below has its fix in the specification, and the
 last column names the test or run that covers it.
 A run of the top-level testbench is named by its plusargs
@@ -304,3 +305,65 @@ for that ECO, and each case opens with its severity.
      - The multiplexer selects on ``request_address[3:0]``.
      - ``test=neighbours`` (each readback word read after a sweep with
        distinct sums)
+
+Release 1.3 review
+------------------
+
+Release 1.3 is a new base with release 1.2's function, spare cells and a
+metal-programmable revision. The findings below come from the review of
+its plan, which worked the spare grid against the core, the place stage's
+cell removal, the landing check and the floorplan check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 30 30
+
+   * - Id
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - Medium. About 50 clusters cannot put one within 12 um of every
+       cell. The SRAMs are too narrow to skip a grid point, and a 10 by 5
+       grid on the 191.70 x 94.77 um core leaves points 13.5 um from the
+       nearest grid point, and more where a point moves off a macro.
+     - The grid is set by distance: 12 by 6 clusters (11.2 um at most),
+       plus 12 denser clusters over the control logic, 1,174 cells in all
+       (Fethiye-ET specification, section Spare cells). Clusters that
+       land in a table channel stand in its blockage, which gets a gap.
+     - The spare report's largest and 95th-percentile distance from a
+       placed cell to its nearest cluster, at most 12 um, on the placed
+       database in the landing check and on the final database
+   * - S2
+     - Serious. Between global and detailed placement the place stage
+       removes every cell with an output and no load, so every spare gate
+       and clock gate would go. Marked do-not-touch, a spare flop stops
+       the scan stitch and the tree builder, which must rewire it. Placed
+       after that removal, spare flops miss the chains.
+     - Spares are placed by their own stage right after global placement.
+       Spare gates are do-not-touch at once and the removal passes over
+       such cells. Spare flops take the mark after the stitch and the scan
+       enable tree, and leave it only while the tree builder connects
+       them.
+     - The spare report on the final database (counts by type equal to
+       the plan's, every spare in the place the spare stage wrote, every
+       spare flop on a chain) and the scan report (no scan flop off a
+       chain)
+   * - S3
+     - Serious. With release 1.2's change in the head, the landing check
+       would apply release 1.2's patches to the head's copy, which already
+       has the change, and stop. ``make signoff-1-2`` would run the 1.2 ECO
+       on release 1.3's database.
+     - Release 1.2's patches, make targets, landing-check target and
+       configuration leave the head. Releases 1.0, 1.1 and 1.2 are built
+       from clones of their release commits.
+     - ``.ci/run`` on a clean clone, and the rebuilds of the three earlier
+       releases named in the README
+   * - S4
+     - Medium. Counted as function, the spares fail the floorplan's
+       utilization band (54% within 1% of the frozen core) at about 55.4%,
+       before any new gate.
+     - The floorplan check counts the spares apart and prints their share.
+       The function's cells stay within the band.
+     - The floorplan check in the landing check (function 54.63%, spares
+       0.81% planned), and its failure on a die shrunk by 2%

@@ -669,31 +669,15 @@ the earliest early arrival, so no register pair sees a skew of that size.
 Functional ECO
 --------------
 
-Release 1.2 adds the neighbour sums to release 1.1 by a functional ECO on
+Release 1.2 added the neighbour sums to release 1.1 by a functional ECO on
 release 1.1's final layout. The pins, outline, placement and clock tree
-that the top has already taken stay as they are, and only the new logic
-and the nets that it touches are placed and routed.
-
-Sources
-~~~~~~~
-
-The head stays at release 1.1. Its RTL, model, testbench, flow and
-sign-off configuration (``signoff/fethiye_et.toml``) are unchanged and
-still build release 1.1. Release 1.2's changes to the RTL, the model and
-the testbench are kept as patches (``eco/rtl.patch``, ``eco/model.patch``
-and ``eco/tb.patch``). Make applies them to a copy in
-``build/release_1_2/src``, and release 1.2's design file list
-(``eco/design.json``) names that copy.
-
-==========================  ==================================================
-Target                      Builds
-==========================  ==================================================
-``make release-1-2``        release 1.2 from the start, with release 1.1's
-                            layout first, in one build folder
-``make signoff-1-2``        the sign-off of release 1.2 and the project's own
-                            checks on it
-``make release-1-2-rtl``    release 1.2's RTL and file list for the hand-off
-==========================  ==================================================
+that the top had already taken stayed as they were, and only the new logic
+and the nets that it touched were placed and routed. The stages that did
+it stay in the flow for later changes of this kind, and are described
+below as release 1.2 used them. Release 1.2 itself is built from its
+release commit (see the README). From release 1.3 its function is part of
+the head's RTL, model and testbench, and the patches, targets and
+configuration that built it at the head are gone.
 
 Start and synthesis
 ~~~~~~~~~~~~~~~~~~~
@@ -766,8 +750,7 @@ around its detailed placement and its repair.
 Checks
 ~~~~~~
 
-* The sign-off configuration of release 1.2
-  (``signoff/fethiye_et_1_2.toml``) includes the same locked limits file,
+* The sign-off configuration of release 1.2 included the same locked limits file,
   names release 1.2's design file list and takes the patched netlist as
   ``files.synth``. Its ``[frozen]`` table compares the layout with the
   start and keeps the pins, pin order, outline, placement and clock tree.
@@ -786,12 +769,119 @@ Checks
   abstract's pins, their order and the size must be equal, and every
   Liberty arc must be present in both. The report lists each table that
   changed.
-* The failure cases of the ECO scripts
-  (``tests/cases/eco_release_breaks.sh``) and of the view comparison
+* The failure cases of the ECO scripts and of the view comparison
   (``tests/cases/view_compare_breaks.sh``) give each script spoiled
-  inputs, and each case must stop with its own message.
+  inputs, and each case must stop with its own message. The cases of the
+  patch script need release 1.2's build and left the head with it.
 
 The figures of release 1.2's runs are in its release record.
+
+Base for metal-only changes
+---------------------------
+
+Releases 1.1 and 1.2 each changed every mask. Once a base is on wafers, a
+fix in metal and vias alone costs a small part of a mask set, but only if
+the base already holds unused cells near where the fix lands and a
+revision field that metal can change. Release 1.3 is such a base. It is a
+new full-layer layout at release 1.1's outline and pins, with:
+
+* release 1.2's function in the head's RTL, model and testbench, as it was
+  released (neighbour registers, the answer multiplexer on
+  ``request_address[3:0]``, the error range from 0x068);
+* the function revision, ``ID`` bits 7:0, from tie cells that metal can
+  rejoin (``et_revision``);
+* spare cells in clusters over the whole core.
+
+Nothing else changes at the ports or in the main path, whose latency stays
+26. ``ID`` reads 0x45540101 as in release 1.2, because the function is the
+same. A metal-only change on this base uses the spare report and the
+revision cells of its release.
+
+Revision cells
+~~~~~~~~~~~~~~
+
+``et_revision`` gives each of the eight revision bits a ``TIEHIx1`` and a
+``TIELOx1`` cell, and its parameter ``VALUE`` joins the bit's net to one of
+them. ``et_apb_regs`` sets it to 0x01. Synthesis keeps the wrapper's ports
+(no constant passes into the ``ID`` read logic) and both cells of every
+bit, and stops if it does not find all 16. The spare stage puts the two
+cells of each bit side by side next to the gate that reads the bit, fixed
+and do-not-touch, with the joined net do-not-touch as well. A new revision
+then needs only the bit's wire moved from one cell's pin to the other's in
+metal. The spare report names the cell that each bit is joined to.
+
+Spare cells
+~~~~~~~~~~~
+
+A fix lands next to the logic it changes, and its wire to a spare costs
+time: 12 um of wire on a small gate costs about 11 ps at SS. So every
+placed cell must have a cluster within 12 um in a straight line. On the
+frozen core (191.70 x 94.77 um) a grid of 12 by 6 clusters has a pitch of
+15.98 x 15.80 um, and no point lies farther than half a diagonal, 11.2 um,
+from a grid point. A grid of 10 by 5 would leave 13.5 um. The SRAMs (8.36
+and 16.72 um wide) are too narrow to skip a grid point, so a point that
+falls on a macro, its halo or another fixed cell moves to the nearest free
+sites of the same rows, or of the rows next to them.
+
+The contents follow the fixes that a cluster and its neighbours must take.
+A region of one pitch around a fix (17 um) holds about 3.6 grid clusters.
+Control logic, where most late fixes land, may need up to 8 flops and
+about 60 gates in one region. Elsewhere a fix takes a few gates. So the
+grid clusters are small, and a denser part is added over the command, APB
+and correlator logic: the 12 inner grid corners with the most of those
+units' cells within half a pitch, as global placement leaves them, take a
+larger cluster each. A region there holds about 3.6 clusters of each kind,
+which gives about 11 flops and 86 gates.
+
+=====================  ==================  ==================  =======
+Cell                   Grid cluster (72)   Dense cluster (12)  Total
+=====================  ==================  ==================  =======
+``SDFHx1`` (``clk``)   1                   2                   96
+``SDFHx1`` (``pclk``)  in the 4 clusters nearest the APB       4
+                       registers
+``NAND2x1``            2                   3                   180
+``NOR2x1``             2                   3                   180
+``INVx1``              2                   2                   168
+``AOI22x1``            1                   1                   84
+``OAI22x1``            1                   1                   84
+``XOR2x1``             1                   1                   84
+``AO22x1`` (2:1 mux)   1                   1                   84
+``BUFx2``              1                   1                   84
+``ICGx1``              every second        every second        42
+``TIELOx1``            1                   1                   84
+=====================  ==================  ==================  =======
+
+That is 1,174 cells (146 um2), about 2.3% of the cells and 0.8% of the
+core. Every spare is LVT at small drive. The flop is the design's own scan
+flop. The 2:1 multiplexer is built from the AO22 and an inverter.
+
+* Every input of a cluster's gates and clock gate, and each spare flop's
+  D, is tied low by the cluster's ``TIELOx1``. Outputs are left open.
+* Spare flops are clocked by ``clk`` and stitched into the ``clk`` chains,
+  so they shift in test and hold 0 in function. The four ``pclk`` flops
+  are on the ``pclk`` chain. The stitch balances the chains within each
+  domain, spares included.
+* The spares are placed by a stage of their own between global placement
+  and the rest of the place stage, by query on the core, the rows, the
+  macros with their halos and the fixed cells, and are fixed there. The
+  table channels' partial blockages get a gap for each row of spares that
+  stands in them, since the detailed placer refuses a fixed cell under a
+  blockage.
+* Spare gates, clock gates, ties and tie nets are marked do-not-touch at
+  once. The place stage's removal of cells that drive nothing passes over
+  do-not-touch cells.
+* Spare flops take the mark once the chains and the scan enable tree are
+  built, before repair, and leave it only while the tree builder connects
+  their clocks.
+* Repair, the timing ECO stage and filler never move, resize or remove a
+  spare. The spare report compares every spare and revision cell of the
+  final database with the places, masters and orientations that the spare
+  stage wrote.
+
+The floorplan check counts the spares apart. The function's cells must
+still fill 54% of the frozen core within 1%, and the spares' share is
+printed beside it (their planned area at the floorplan, their own once
+placed).
 
 RTL freeze
 ----------

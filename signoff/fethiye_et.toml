@@ -79,6 +79,11 @@ what = "unread_input"
 names = ["apb_addr[0]", "apb_addr[1]"]
 reason = "every register is a 32-bit word, so the two low bits of the byte address are ignored"
 
+# COVERAGE
+[[coverage.exclude]]
+module = "et_revision"
+reason = "the function revision is a constant of each base, set by which tie cell of a bit its net is joined to, so its bits never toggle"
+
 # GOALS
 # The block takes half of the 3% that the supply may lose from its source to any cell, and the top
 # level the other half (Fethiye-ET specification, section Power grid). The bar stands here as a goal

@@ -51,7 +51,8 @@ ci:
 signoff: $(BUILD)/final/$(TOP).gds
 	test "$(BUILD)" = build || { echo "FAIL signoff: signoff/$(TOP).toml reads build/final, run it with BUILD=build"; exit 1; }
 	status=0; signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k own-checks own-checks-fail $(BUILD)/eco/clock.rpt $(BUILD)/eco/ports.rpt eco-fails scan-sim equiv-final views drop-maps drop-maps-fail \
+	$(MAKE) -k own-checks own-checks-fail $(BUILD)/eco/clock.rpt $(BUILD)/eco/ports.rpt eco-fails scan-sim equiv-final views views-compare \
+	  drop-maps drop-maps-fail $(BUILD)/final/spares.png \
 	  || status=1; \
 	tools/run_reset_x.sh || status=1; \
 	exit $$status
@@ -65,6 +66,36 @@ define stamp
 endef
 
 include tools/tools.mk
+
+# EARLIER RELEASES
+# Each earlier release is built in a clone of its release commit, with its own build folder under
+# build/earlier, by the command that its README gives. Release 1.2's abstract and timing models are
+# the reference for this release's views, since the top keeps release 1.2's LEF.
+RELEASE_COMMITS = 1-0:0096206 1-1:2c024b5 1-2:a83e92a
+RELEASE_TARGETS = 1-0:gds_views 1-1:gds_views 1-2:release-1-2
+EARLIER = $(BUILD)/earlier
+release_commit = $(patsubst $(1):%,%,$(filter $(1):%,$(RELEASE_COMMITS)))
+release_target = $(subst _, ,$(patsubst $(1):%,%,$(filter $(1):%,$(RELEASE_TARGETS))))
+
+.PHONY: views-compare
+
+earlier-%: FORCE
+	rm -rf $(EARLIER)/$* && mkdir -p $(EARLIER)/$*/build
+	git clone -q --no-local $(CURDIR) $(EARLIER)/$*/src
+	git -C $(EARLIER)/$*/src checkout -q $(call release_commit,$*)
+	ln -sfn $(abspath $(EARLIER)/$*/build) $(EARLIER)/$*/src/build
+	$(MAKE) -C $(EARLIER)/$*/src --no-print-directory $(call release_target,$*) THREADS=$(THREADS) > $(EARLIER)/$*/build.log 2>&1 \
+	  || { tail -20 $(EARLIER)/$*/build.log; exit 1; }
+	@echo "release $*: commit $(call release_commit,$*), built in $(EARLIER)/$*/build"
+
+# The abstract's pins, their order and the size must equal release 1.2's, and every Liberty arc
+# must stand in both. The report lists each table that changed.
+VIEWS_BEFORE ?= $(EARLIER)/1-2/build/release_1_2/views
+
+views-compare: $(VIEWS_DIR)/MANIFEST
+	@test -f $(VIEWS_BEFORE)/MANIFEST || $(MAKE) --no-print-directory earlier-1-2
+	python3 flow/compare_views.py --before $(VIEWS_BEFORE) --after $(VIEWS_DIR) --report $(VIEWS_DIR)/compare.rpt
+	tests/cases/view_compare_breaks.sh $(VIEWS_BEFORE) $(VIEWS_DIR) $(VIEWS_DIR)/compare_breaks
 
 # GDS
 # The final database and DEF are those of the ECO stage, which follows routing. The merge reads

@@ -15,6 +15,8 @@ parser.add_argument("--die", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"), r
 parser.add_argument("--window", type=float, default=10.0, help="largest window edge in um")
 parser.add_argument("--def", dest="def_file", help="placed DEF, to tell which windows lie over a macro")
 parser.add_argument("--lef", nargs="*", default=[], help="LEF files with the macros' sizes")
+parser.add_argument("--cut-only", action="store_true",
+                    help="list the windows a draw has cut, finished or not, to choose seeds; never a DRC result")
 args = parser.parse_args()
 
 # GRID
@@ -37,7 +39,7 @@ for folder in args.folders:
     found = []
     for name in layouts:
         log = name[:-4] + ".log"
-        if not os.path.exists(log) or "DECK FINISHED" not in open(log).read():
+        if not args.cut_only and (not os.path.exists(log) or "DECK FINISHED" not in open(log).read()):
             sys.exit(f"drc_windows: {log} does not show a finished deck")
         layout = db.Layout()
         layout.read(name)

@@ -104,7 +104,7 @@ switch $break {
     set count 0
     foreach inst [$block getInsts] {
       set master [$inst getMaster]
-      if {[$master getType] ne "CORE" || ![string match *_ASAP7_75t_L [$master getName]]} continue
+      if {[$master getType] ne "CORE" || ![string match *_ASAP7_75t_L [$master getName]] || [$inst isDoNotTouch]} continue
       if {[incr count] % 5 >= 2} continue
       set twin [$db findMaster [regsub {_L$} [$master getName] _SL]]
       if {$twin ne "NULL"} { $inst swapMaster $twin }
@@ -159,7 +159,9 @@ switch $break {
     $inst setLocation [expr {$x + 54}] $y
   }
   spare_gone {
-    odb::dbInst_destroy [$block findInst spare_g20_xor2_0]
+    set inst [$block findInst spare_g20_xor2_0]
+    $inst setDoNotTouch 0
+    odb::dbInst_destroy $inst
   }
   spare_loose {
     # The chain skips the spare flop: its successor takes the spare's own scan input.

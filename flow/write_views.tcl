@@ -968,16 +968,40 @@ switch $step {
     if {[catch {
       if {!$linked} { error "no netlist linked" }
       read_file [list read_spef -corner $corner] $views_dir/${top}_$corner.spef
-      with_output_to_variable text { report_parasitic_annotation }
+      with_output_to_variable text { report_parasitic_annotation -report_unannotated }
       if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]
           || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
         error "unread annotation report: [string trim $text]"
       }
-      if {$unannotated || $partial} { error "$unannotated drivers without parasitics, $partial in part" }
+
+      # Spare outputs and the unjoined revision cells drive no net, so they have no wire to extract.
+      # Every other driver must be annotated.
+      set open_outputs 0
+      set missing {}
+      set listing [lindex [regexp -inline {Found \d+ unannotated drivers\.(.*?)Found \d+ partially} $text] 1]
+      foreach name [split [string trim $listing] "\n"] {
+        set name [string trim $name]
+        if {$name eq ""} continue
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} { set pin [get_ports -quiet $name] }
+        if {$pin eq ""} { error "unannotated driver $name is no pin or port of the netlist" }
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq "" || $net eq "NULL" || ![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+          incr open_outputs
+        } else {
+          lappend missing $name
+        }
+      }
+      if {$open_outputs + [llength $missing] != $unannotated} {
+        error "$unannotated unannotated drivers reported, [expr {$open_outputs + [llength $missing]}] listed"
+      }
+      if {[llength $missing] || $partial} {
+        error "[llength $missing] drivers without parasitics (first [lindex $missing 0]), $partial in part"
+      }
     } message]} {
       verdict read_spef 0 "$where: $message"
     } else {
-      verdict read_spef 1 "$where: ${top}_$corner.spef read, every driver annotated"
+      verdict read_spef 1 "$where: ${top}_$corner.spef read, every driver of a loaded net annotated, $open_outputs open outputs"
     }
 
     # CONSTRAINTS

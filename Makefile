@@ -97,6 +97,30 @@ views-compare: $(VIEWS_DIR)/MANIFEST
 	python3 flow/compare_views.py --before $(VIEWS_BEFORE) --after $(VIEWS_DIR) --report $(VIEWS_DIR)/compare.rpt
 	tests/cases/view_compare_breaks.sh $(VIEWS_BEFORE) $(VIEWS_DIR) $(VIEWS_DIR)/compare_breaks
 
+# DRC DRAWS
+# Each sign-off run checks 40 of the die's 200 windows, drawn by its seed. Probes list the windows
+# of each seed on this layout, a greedy cover chooses seeds, and the chosen draws run in full, so
+# that together they check every window. make -j N drc-draws DRC_SEEDS="..." runs N at a time.
+DRC_SEEDS ?=
+DRC_PROBE_SEEDS ?=
+DRC_DIR = $(BUILD)/drc_draws
+DRC_LEF = $(addprefix $(or $(PLATFORM_DIR),$(FLOW_HOME)/platforms/asap7)/lef/,fakeram7_256x32.lef fakeram_256x64.lef)
+
+.PHONY: drc-probe drc-draws
+
+drc-probe: $(BUILD)/final/$(TOP).gds
+	flow/drc_probe.sh signoff/$(TOP).toml $(DRC_DIR)/probes "$(DIE_SIZE)" $(DRC_PROBE_SEEDS) | tee -a $(DRC_DIR)/probes.txt
+
+drc-draws: $(foreach seed,$(DRC_SEEDS),$(DRC_DIR)/seed_$(seed)/drc.log)
+	python3 flow/drc_windows.py --die $(DIE_SIZE) --def $(BUILD)/final/$(TOP).def --lef $(DRC_LEF) \
+	  $(foreach seed,$(DRC_SEEDS),$(DRC_DIR)/seed_$(seed)/drc) | tee $(DRC_DIR)/windows.txt
+
+$(DRC_DIR)/seed_%/drc.log: $(BUILD)/final/$(TOP).gds
+	@mkdir -p $(DRC_DIR)
+	signoff run signoff/$(TOP).toml --only drc --seed $* -j 2 --out $(DRC_DIR)/seed_$* > $(DRC_DIR)/seed_$*.log 2>&1; \
+	  grep -q '^PASS  drc' $(DRC_DIR)/seed_$*.log || { tail -5 $(DRC_DIR)/seed_$*.log; exit 1; }
+	grep '^PASS  drc' $(DRC_DIR)/seed_$*.log > $@
+
 # GDS
 # The final database and DEF are those of the ECO stage, which follows routing. The merge reads
 # the DEF with the kit's cell layouts and reruns only when they, the DEF or the script change.

@@ -167,45 +167,61 @@ Break                    Bad input                                           Fai
 ``driving_cell``         ``set_driving_cell`` inside an ``if``               ``views``
 =======================  ==================================================  ==================
 
-Release 1.2
+Release 1.3
 -----------
 
-Release 1.2 adds the neighbour registers of the alignment correlator,
-which give the sums at the two lags beside the peak (Fethiye-ET interface,
-section Neighbour registers). It is built by a functional ECO on release
-1.1's final layout (Fethiye-ET specification, section Functional ECO).
-The register map gains four crossing registers:
+Release 1.3 is a new base for metal-only changes. It has release 1.2's
+function, spare cells over the whole core and a function revision that
+metal can change (Fethiye-ET specification, section Base for metal-only
+changes). It is placed and routed anew at the same outline and pins.
 
-=======  ===============  ==========================================
-Address  Register         Contents
-=======  ===============  ==========================================
-0x058    ``BEFORE_LOW``   sum at the lag before the peak, bits 31:0
-0x05C    ``BEFORE_HIGH``  the same sum, bits 37:32
-0x060    ``AFTER_LOW``    sum at the lag after the peak, bits 31:0
-0x064    ``AFTER_HIGH``   the same sum, bits 37:32
-=======  ===============  ==========================================
+The top must read these views of release 1.3 again, since every layer is
+new:
 
-An access from 0x068 to 0x0FFF ends with an error. In release 1.1 that
-range started at 0x058. ``ID`` reads 0x45540101 in release 1.2 and
-0x45540100 in release 1.1, so software can tell the two apart.
-
-``make release-1-2`` writes release 1.2's views to
-``build/release_1_2/views``. The top must read these of them again:
-
-* the netlist, which holds the new cells and the changed logic,
-* the timing models, which keep the same pins and arcs with new values
-  (``build/release_1_2/views/compare.rpt`` lists every table and pin
-  attribute that changed),
+* the netlist,
+* the timing models of both modes at SS and FF
+  (``build/views/compare.rpt`` lists every table and pin attribute that
+  changed against release 1.2's),
 * the parasitics,
 * the GDS.
 
-The top can keep release 1.1's abstract. ``flow/compare_views.py`` checks
-that release 1.2's abstract has the same pins, pin order and size, and
-reports whether the obstructions are equal as well. The pin budgets and
-the constraints are those of release 1.1.
+The top keeps release 1.2's abstract. ``make views-compare`` checks that
+release 1.3's abstract has the same pins, pin order and size as the LEF of
+a build of release 1.2's commit, and reports whether the obstructions are
+equal as well. The pin budgets and the constraints are unchanged.
 
-Figures of release 1.2 are in its release record. The figures elsewhere in
-these notes still come from release 1.1 (run H) unless they say otherwise.
+The register map and ``ID`` (0x45540101) are those of release 1.2. Against
+release 1.1 the map has the four neighbour registers at 0x058 to 0x064,
+and the error range starts at 0x068 (Fethiye-ET interface, section
+Register map). ``ID`` bits 7:0 now come from tie cells, so a metal-only
+release can change the revision without new base layers.
+
+Spares and revision cells
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block carries 84 clusters of spare cells, fixed on a grid of 12 by 6
+over the core and at 12 points over the control logic. Every placed cell
+has a cluster within 12 um. A cluster holds one or two scan flops on the
+``clk`` chains, NAND2, NOR2, inverters, AOI22, OAI22, XOR2, an AO22, a
+buffer, every second one a clock gate, and its own tie-low cell, which
+ties all spare inputs. Spare outputs are left open. Four clusters near
+the APB registers hold a ``pclk`` flop on chain 15.
+
+A metal-only fix takes its cells from the spare report of the release
+(``build/owncheck/spares.rpt``), which lists every spare by cluster, type,
+place and clock. It cuts the spare's inputs free of the tie net and joins
+them, and the outputs, to the fix. A spare flop leaves its chain only if
+the fix rewires the chain's wiring around it. The revision bits are
+changed the same way: each bit's net moves from one of its two tie cells
+to the other, and the report names the cell each bit is joined to now.
+
+Spares and revision cells are do-not-touch and fixed in the database. A
+top-level flow that reads the block as a macro sees none of this, and one
+that reads the netlist flat must keep the spares, whose outputs drive
+nothing, and the unjoined tie cells.
+
+Figures of release 1.3 are in its release record. Release 1.2 is
+described in its own record and in these notes as of its commit.
 
 Placement
 ---------
@@ -492,21 +508,24 @@ held inactive. Capture is timed as ``func``.
 ==============  ======  =====  ========  ==================================
 Chains          Clock   Flops  Inverts   Ports
 ==============  ======  =====  ========  ==================================
-0, 2, ... 14    clk     425    yes       ``scan_in[i]`` to ``scan_out[i]``
-1, 3, ... 13    clk     424    no        ``scan_in[i]`` to ``scan_out[i]``
-15              pclk    328    no        ``scan_in[15]`` to ``scan_out[15]``
+0, 2, 4, 5, 7,  clk     439    yes       ``scan_in[i]`` to ``scan_out[i]``
+9, 10, 12, 14
+1, 3, 6, 8,     clk     438    no        ``scan_in[i]`` to ``scan_out[i]``
+11, 13
+15              pclk    332    no        ``scan_in[15]`` to ``scan_out[15]``
 ==============  ======  =====  ========  ==================================
 
-The 6,696 scan flops of the netlist are all on a chain
-(``build/scan_sim/netlist/chains.rpt``, traced from run H's final
-netlist). The placement stage and the scan report of the own checks list
-the same 16 lengths (``build/place/place.log``, ``build/owncheck/scan.rpt``).
-The even chains up to 14 invert, so their ``scan_out`` gives the
-complement of the data shifted in at ``scan_in``. Each chain stays in one
-clock domain, so no lockup latch is needed. A load takes 425 shift cycles,
-4.25 us at 100 MHz, with chain 15 padded by 97 bits and the odd chains
-below 15 by one. The shift simulation of run H's final netlist passed on
-all 16 chains with 272 bits each (``build/scan_sim/netlist/run.log``).
+The 6,911 scan flops of release 1.3's netlist, 100 spare flops among them,
+are all on a chain (``build/scan_sim/netlist/chains.rpt``, traced from the
+final netlist). The placement stage and the scan report of the own checks
+list the same 16 lengths (``build/place/place.log``,
+``build/owncheck/scan.rpt``). A chain of 439 flops inverts, so its
+``scan_out`` gives the complement of the data shifted in at ``scan_in``.
+Each chain stays in one clock domain, so no lockup latch is needed. A load
+takes 439 shift cycles, 4.39 us at 100 MHz, with chain 15 padded by 107
+bits and the chains of 438 by one. The shift simulation of the final
+netlist passed on all 16 chains with 272 bits each
+(``build/scan_sim/netlist/run.log``).
 
 Supplies
 --------

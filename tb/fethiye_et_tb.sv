@@ -28,7 +28,22 @@ interface et_pins;
   logic        apb_slverr;
   logic        apb_irq;
   logic [15:0] scan_out;
+  int          pclk_slip_ps = 0;  // added once to the next low phase of pclk
 endinterface
+
+// CLOCK GATE WATCH
+// The bench marks the windows in which every clock gate must stay closed. The monitors that count
+// the edges passed sit on the library's clock gate cells and are bound in by
+// tests/gates/et_gate_monitor.sv, outside the sign-off bench, which may not reach into the design.
+package et_gate_watch;
+  int    gates = 0;             // clock gate cells watched
+  bit    counting = 0;          // the bench expects every gate closed
+  int    passed = 0;            // edges passed while counting
+  string first_passed = "";
+  int    forced = 0;            // edges passed with the test enable high
+  string first_forced = "";
+  real   first_forced_ns = 0.0;
+endpackage
 
 // Every data member carries a public pragma. Without it Verilator 5.046 drops a
 // member write made before a for or while loop whose calls read that member.
@@ -83,9 +98,10 @@ class et_bench;
   localparam longint FOREVER        = 64'h7fff_ffff_ffff;
   localparam int     CAPTURE_SLACK  = 32;              // last word written after the last sample
   localparam int     SWEEP_MIN      = 4 * 1024;        // LAGS of at most 16
-  localparam int     SWEEP_MAX      = 16 * 1024 + 64;  // LAGS of at least 4
   localparam int     CROSSING_MIN_WAITS = 2;
   localparam int     CROSSING_MAX_WAITS = 12;
+  localparam int     PCLK_PERIOD_PS = 4000;
+  localparam int     REST_EDGES     = 40;              // clk edges of a clock gate check
 
   // RANDOM NUMBERS
   // The bench keeps its own generator so that every simulator draws the same stimulus.
@@ -480,12 +496,39 @@ class et_bench;
   bit     captured /*verilator public*/ = 0;
   longint capture_start /*verilator public*/ = -1;
   longint sweep_start /*verilator public*/ = -1;
+  longint sweep_edge /*verilator public*/ = -1;  // command edge of the last sweep started
   et_capture sweep_source /*verilator public*/;  // buffer contents the sweep reads
   et_correlator peak_result /*verilator public*/;  // result the peak registers hold, null for zero
   bit [64:0] compared_set /*verilator public*/ = 65'd1 << 64;  // lags compared, each possible count
   longint    compared_edge /*verilator public*/ = 0;            // edge that compared_set belongs to
   bit [31:0] table_image[2][2][256] /*verilator public*/;
   bit        table_written[2][2][256] /*verilator public*/;
+
+  // CORRELATOR TIMING
+  // Lag l of pass n = l / lags, whose first lag is b = n lags, is compared at edge
+  // A + 1024 n + lags + 965 + (b mod 4) + (l - b).
+  int lags /*verilator public*/ = 10;  // accumulators of the design
+
+  function longint compare_offset(int lag);
+    int pass = lag / lags;
+    int base = pass * lags;
+    return 1024 * longint'(pass) + lags + 965 + base % 4 + (lag - base);
+  endfunction
+
+  function longint done_offset();
+    int base = lags * ((64 + lags - 1) / lags - 1);
+    return compare_offset(base) + lags - 1;
+  endfunction
+
+  // lags whose outcome a read with command edge at returns
+  function int lags_compared(longint at);
+    int count = 0;
+    if (sweep_start < 0)
+      return 64;
+    while (count < 64 && sweep_start + compare_offset(count) < at)
+      count++;
+    return count;
+  endfunction
 
   // 0 idle, 1 busy, 2 not decided by the specification at that edge
   function int capture_busy_at(longint at);
@@ -500,16 +543,11 @@ class et_bench;
     return 2;
   endfunction
 
+  // SWEEP_BUSY falls and DONE rises at the edge of the last accumulator of the final pass
   function int sweep_busy_at(longint at);
-    longint age;
     if (sweep_start < 0)
       return 0;
-    age = at - sweep_start;
-    if (age < SWEEP_MIN)
-      return 1;
-    if (age > SWEEP_MAX)
-      return 0;
-    return 2;
+    return (at - sweep_start <= done_offset()) ? 1 : 0;
   endfunction
 
   // a capture or sweep whose end is certain by this edge is closed
@@ -653,6 +691,7 @@ class et_bench;
       end
       if (sweep_go) begin
         sweep_start = at;
+        sweep_edge = at;
         done_flag = 0;
         sweep_source = buffer_image;
         peak_result = null;
@@ -777,6 +816,53 @@ class et_bench;
     end
   endtask
 
+  // PCLK DOMAIN RESET WINDOW
+  // An access in progress when preset_n falls may still end in the cycles after the first and the
+  // second rising pclk edge. From the third edge until the pin rises, ready, error and interrupt
+  // are low. With no access in progress ready and error stay low throughout. Each cycle is looked
+  // at on its falling edge.
+  bit reset_watch /*verilator public*/ = 0;  // set once the first reset is over
+  int reset_rises /*verilator public*/ = 0;  // rising pclk edges since preset_n fell
+  bit reset_in_transfer /*verilator public*/ = 0;
+  bit busy_before_reset /*verilator public*/ = 0;  // at the last edge with the pin high
+  int drops_before_reset /*verilator public*/ = 0;
+
+  // the agent may have given up its transfer before the first edge in reset
+  function void pclk_rise();
+    if (pins.preset_n === 1'b1) begin
+      reset_watch = 1;
+      reset_rises = 0;
+      busy_before_reset = agent_busy;
+      drops_before_reset = drop_count;
+    end else if (reset_watch) begin
+      if (reset_rises == 0)
+        reset_in_transfer = busy_before_reset || agent_busy || drop_count != drops_before_reset;
+      reset_rises++;
+    end
+  endfunction
+
+  function void pclk_fall();
+    if (reset_rises == 0)
+      return;
+    if (reset_rises >= 3 || !reset_in_transfer) begin
+      if (pins.apb_ready !== 1'b0)
+        fail($sformatf("apb_ready is %b after rising pclk edge %0d of a pclk domain reset%s",
+                       pins.apb_ready, reset_rises, reset_in_transfer ? "" : " with no access"));
+      if (pins.apb_slverr !== 1'b0)
+        fail($sformatf("apb_slverr is %b after rising pclk edge %0d of a pclk domain reset",
+                       pins.apb_slverr, reset_rises));
+    end else if (pins.apb_ready !== 1'b0 && pins.apb_ready !== 1'b1) begin
+      fail($sformatf("apb_ready is %b after rising pclk edge %0d of a pclk domain reset",
+                     pins.apb_ready, reset_rises));
+    end else if (verbose && pins.apb_ready === 1'b1) begin
+      $display("abandoned access ends after rising pclk edge %0d of a pclk domain reset",
+               reset_rises);
+    end
+    if (reset_rises >= 3 && pins.apb_irq !== 1'b0)
+      fail($sformatf("apb_irq is %b after rising pclk edge %0d of a pclk domain reset",
+                     pins.apb_irq, reset_rises));
+  endfunction
+
   task apb_transfer(input bit write, input bit [13:0] address, input bit [31:0] data,
                               output bit [31:0] read_data, output bit error, output int waits);
     request_write = write;
@@ -866,13 +952,10 @@ class et_bench;
     end
     expected[ST_SWEEP_BUSY] = (sweep_busy == 1);
     expected[ST_DONE] = done_flag && sweep_busy == 0;
-    if (sweep_busy == 2) begin
-      care[ST_SWEEP_BUSY] = 0;
-      care[ST_DONE] = 0;
-    end
     if ((value & care) !== (expected & care))
-      fail($sformatf("STATUS at A=%0d reads 0x%03h, expected 0x%03h (mask 0x%03h)", at, value,
-                     expected, care));
+      fail($sformatf("STATUS at A=%0d%s reads 0x%03h, expected 0x%03h (mask 0x%03h)", at,
+                     (sweep_edge < 0) ? "" : $sformatf(", sweep edge +%0d,", at - sweep_edge),
+                     value, expected, care));
 
     // an end that the specification leaves open is taken from what was read
     if (capture_busy == 2 && value[ST_CAPTURE_BUSY] == 0) begin
@@ -881,18 +964,6 @@ class et_bench;
       capture_start = -1;
       captured = 1;
       buffer_image = capture_record;
-    end
-    if (sweep_busy == 2) begin
-      if (value[ST_SWEEP_BUSY] == value[ST_DONE])
-        fail($sformatf("STATUS at A=%0d: SWEEP_BUSY %b with DONE %b", at, value[ST_SWEEP_BUSY],
-                       value[ST_DONE]));
-      if (value[ST_SWEEP_BUSY] == 0) begin
-        sweep_start = -1;
-        done_flag = 1;
-        peak_result = new();
-        peak_result.run(sweep_source);
-        compared_set = 65'd1 << 64;
-      end
     end
   endfunction
 
@@ -912,7 +983,8 @@ class et_bench;
 
   // CORRELATOR REGISTERS
   // During a sweep the registers step through the model's states in lag order, at most one lag
-  // a clock. Every read narrows the set of lag counts that fit all reads so far.
+  // a clock. Every read narrows the set of lag counts that fit all reads so far, and must also
+  // return exactly the state after the lags compared before its own command edge.
   function bit [31:0] correlator_word(bit [13:0] word, int compared);
     int lag;
     longint value;
@@ -950,12 +1022,18 @@ class et_bench;
   function void check_correlator(bit [13:0] word, bit [31:0] value, longint at);
     bit [64:0] fits = '0;
     int first = 0;
+    int compared;
     settle_status(at);
     if (peak_result == null) begin
       if (value !== '0)
         fail($sformatf("%s at A=%0d reads 0x%08h, expected zero", word_name(word), at, value));
       return;
     end
+    compared = lags_compared(at);
+    if (value !== correlator_word(word, compared))
+      fail($sformatf("%s at A=%0d, sweep edge +%0d, reads 0x%08h, expected 0x%08h after %0d lags",
+                     word_name(word), at, at - sweep_edge, value, correlator_word(word, compared),
+                     compared));
     for (longint step = compared_edge; step < at - 1 && step < compared_edge + 64; step++)
       compared_set |= compared_set << 1;
     compared_edge = at - 1;
@@ -1070,6 +1148,91 @@ class et_bench;
     bit [13:0] words[4] = '{ADDR_BEFORE_LOW, ADDR_BEFORE_HIGH, ADDR_AFTER_LOW, ADDR_AFTER_HIGH};
     foreach (words[index])
       read_correlator(words[index], value);
+  endtask
+
+  // TIMED READS
+  // The pclk edge that starts the read is slipped so that it falls just after clk edge at - 3,
+  // which makes at its command edge. The slip is a whole number of common steps of the two
+  // periods, so every later pclk edge keeps its distance from the clk edges.
+  function int common_step();
+    int a = PCLK_PERIOD_PS;
+    int b = clk_period_ps;
+    while (b != 0) begin
+      int rest = a % b;
+      a = b;
+      b = rest;
+    end
+    return a;
+  endfunction
+
+  function longint clk_rise_ps(longint at);
+    return longint'(last_rise_ns * 1000.0) + (at - cycle) * clk_period_ps;
+  endfunction
+
+  // The time is copied to a variable first, because Verilator 5.046 takes whole nanoseconds for
+  // $realtime inside a cast.
+  task read_at(bit [13:0] word, longint at);
+    bit [31:0] value;
+    bit error;
+    real now_ns;
+    longint next_ps;
+    longint lead_ps;
+    wait (!agent_busy);
+    forever begin
+      @(posedge pins.pclk);
+      now_ns = $realtime;
+      next_ps = longint'(now_ns * 1000.0) + PCLK_PERIOD_PS;
+      lead_ps = clk_rise_ps(at - 3) - next_ps;
+      if (lead_ps >= PCLK_PERIOD_PS)
+        continue;
+      if (lead_ps < 0 && clk_rise_ps(at - 2) < next_ps) begin
+        fail($sformatf("bench came too late to read %s at A=%0d", word_name(word), at));
+        return;
+      end
+      pins.pclk_slip_ps = (lead_ps < 0) ? 0 : int'(lead_ps) + common_step() / 2;
+      break;
+    end
+    crossing_access(0, word, 0, value, error);
+    if (start_edge != at)
+      fail($sformatf("read of %s started at A=%0d, planned for %0d", word_name(word), start_edge,
+                     at));
+    if (error)
+      fail($sformatf("read of %s at A=%0d ended in an error", word_name(word), start_edge));
+    else if (word == ADDR_STATUS)
+      check_status(value, start_edge);
+    else
+      check_correlator(word, value, start_edge);
+    if (verbose)
+      $display("timed read %s at sweep edge +%0d: 0x%08h", word_name(word),
+               start_edge - sweep_edge, value);
+  endtask
+
+  // CLOCK GATES AT REST
+  // With the path disabled, no capture or sweep and the APB idle, no register has anything to
+  // load, so no clock gate may pass an edge. The edges are counted only where the gate monitors
+  // are bound in (+gate_watch), and the window is kept in every run so that the stimulus is the
+  // same with and without them.
+  bit gate_watch /*verilator public*/ = 0;
+  int rest_windows /*verilator public*/ = 0;
+
+  task check_gates_closed(string when);
+    wait (!agent_busy);
+    settle_status(cycle);
+    if (applied_enable || capture_busy_at(cycle) != 0 || sweep_busy_at(cycle) != 0 ||
+        !clk_side_up || pins.rst_n !== 1'b1 || pins.preset_n !== 1'b1) begin
+      fail($sformatf("clock gates %s: the design is not at rest", when));
+      return;
+    end
+    wait_pclk(2);
+    et_gate_watch::passed = 0;
+    et_gate_watch::first_passed = "";
+    et_gate_watch::counting = 1;
+    wait_cycles(REST_EDGES);
+    et_gate_watch::counting = 0;
+    rest_windows++;
+    if (et_gate_watch::gates > 0 && et_gate_watch::passed != 0)
+      fail($sformatf("clock gates %s: %0d gated edges in %0d clk periods at rest, first from %s",
+                     when, et_gate_watch::passed, REST_EDGES, et_gate_watch::first_passed));
   endtask
 
   // SEQUENCE HELPERS
@@ -1425,6 +1588,7 @@ class et_bench;
     if (candidates.size() != 1)
       fail($sformatf("%0d start-up candidates left after the path was disabled",
                      candidates.size()));
+    check_gates_closed("after start-up");
     if (with_tables)
       load_tables();
   endtask
@@ -1920,6 +2084,7 @@ class et_bench;
     settings.enable = 0;
     apply_settings(settings);
     read_status(status);
+    check_gates_closed("with the path disabled in traffic");
     wait_cycles(100);
 
     // capture and correlator go on with the path disabled
@@ -2341,7 +2506,6 @@ class et_bench;
   // The idle input reads table entry 0 of both lanes, so with that entry flat the envelope is
   // constant and R[l] is the level times the sum of the power samples under lag l's window. The
   // power samples of each case are derived from the wanted window sums.
-  int     lags /*verilator public*/ = 10;  // accumulators of the design
   longint sums[64] /*verilator public*/;   // power sums under each lag's window
   int     flat_level /*verilator public*/ = 0;
   bit [31:0] readback[2][8] /*verilator public*/;  // values of the readback cases
@@ -2494,6 +2658,40 @@ class et_bench;
     end
   endtask
 
+  // A word that the lag compared at its edge changes, taken in turn from the list
+  function bit [13:0] changed_word(int lag, int turn);
+    bit [13:0] words[7] = '{ADDR_PEAK_LAG, ADDR_PEAK_LOW, ADDR_PEAK_HIGH, ADDR_BEFORE_LOW,
+                            ADDR_BEFORE_HIGH, ADDR_AFTER_LOW, ADDR_AFTER_HIGH};
+    for (int index = 0; index < 7; index++) begin
+      bit [13:0] word = words[(turn + index) % 7];
+      if (correlator_word(word, lag) != correlator_word(word, lag + 1))
+        return word;
+    end
+    fail($sformatf("no correlator word changes at lag %0d", lag));
+    return ADDR_PEAK_LAG;
+  endfunction
+
+  // Four sweeps read once in each pass: at the compare edge of a lag and one edge later, of
+  // the first lag of the pass in two sweeps and of a later one in the other two. The final pass
+  // is read at the edge of lag 63 and at the edge that sets DONE.
+  task edge_sweeps();
+    int passes = (64 + lags - 1) / lags;
+    for (int round = 0; round < 4; round++) begin
+      command(CMD_SWEEP);
+      for (int pass = 0; pass < passes; pass++) begin
+        int first = pass * lags;
+        int lag = (round < 2) ? first : ((pass % 2) ? first + lags / 2 : first + lags - 1);
+        if (pass == passes - 1 && round >= 2)
+          read_at(ADDR_STATUS, sweep_edge + done_offset() + round % 2);
+        else if (pass == passes - 1)
+          read_at(changed_word(63, pass + round), sweep_edge + compare_offset(63) + round % 2);
+        else
+          read_at(changed_word(lag, pass + round), sweep_edge + compare_offset(lag) + round % 2);
+      end
+      wait_sweep();
+    end
+  endtask
+
   task test_neighbours();
     bit [13:0] words[4] = '{ADDR_BEFORE_LOW, ADDR_BEFORE_HIGH, ADDR_AFTER_LOW, ADDR_AFTER_HIGH};
     et_settings settings;
@@ -2501,7 +2699,6 @@ class et_bench;
     bit [31:0] status;
     int high;
 
-    void'($value$plusargs("lags=%d", lags));
     start_up(0);
     read_neighbours();
 
@@ -2594,6 +2791,9 @@ class et_bench;
     read_neighbours();
     check_case("zigzag", 63);
 
+    // reads right at and right after the compare edges
+    edge_sweeps();
+
     // the peak moves past a lower hill, whose top is not the new BEFORE
     build_two_hills(5, 47, 64'd28_000_000);
     capture_case("two hills", 0);
@@ -2647,6 +2847,11 @@ class et_bench;
     int first = 0;
     void'($value$plusargs("test=%s", test_name));
     verbose = $test$plusargs("verbose");
+    gate_watch = $test$plusargs("gate_watch");
+    void'($value$plusargs("lags=%d", lags));
+    if (done_offset() > (64 + lags - 1) / lags * 1024 + 64)
+      fail($sformatf("LAGS %0d puts DONE at A+%0d, beyond the stated sweep length", lags,
+                     done_offset()));
     if ($value$plusargs("seed=%d", seed))
       random_state ^= 64'(seed) * 64'h9e37_79b9_7f4a_7c15;
     void'(random32());
@@ -2676,6 +2881,20 @@ class et_bench;
       endcase
     wait_cycles(40);
 
+    // clock gates
+    if (gate_watch && et_gate_watch::gates == 0)
+      fail("+gate_watch given, but no clock gate cell was found to watch");
+    if (et_gate_watch::forced != 0)
+      fail($sformatf("%0d gated edges passed with the test enable high, first at %.3f ns from %s",
+                     et_gate_watch::forced, et_gate_watch::first_forced_ns,
+                     et_gate_watch::first_forced));
+    if (et_gate_watch::gates > 0)
+      $display("clock gate watch: %0d gates, %0d rest windows", et_gate_watch::gates,
+               rest_windows);
+    else
+      $display("clock gate watch: no monitors bound, %0d rest windows not counted",
+               rest_windows);
+
     $display("%s: %0d cycles, %0d errors, %0d envelope mismatches, %0t", test_name, cycle,
              errors, mismatches, $realtime);
     if (mismatches > 0)
@@ -2695,7 +2914,7 @@ endclass
 module fethiye_et_tb;
   import et_model_pkg::*;
 
-  localparam int  PCLK_PERIOD_PS = 4000;
+  localparam int  PCLK_PERIOD_PS = et_bench::PCLK_PERIOD_PS;
   localparam real WATCHDOG_NS = 400_000.0;
 
   et_pins  pins ();
@@ -2812,7 +3031,8 @@ module fethiye_et_tb;
           pins.pclk = 1'b1;
           #(PCLK_PERIOD_PS / 2000.0);
           pins.pclk = 1'b0;
-          #(PCLK_PERIOD_PS / 2000.0);
+          #((PCLK_PERIOD_PS / 2 + pins.pclk_slip_ps) / 1000.0);
+          pins.pclk_slip_ps = 0;
         end
       end
     join_none
@@ -2835,6 +3055,14 @@ module fethiye_et_tb;
   always @(negedge pins.clk)
     if (bench != null)
       bench.clock_fall();
+
+  always @(posedge pins.pclk)
+    if (bench != null)
+      bench.pclk_rise();
+
+  always @(negedge pins.pclk)
+    if (bench != null)
+      bench.pclk_fall();
 
   initial begin
     #(WATCHDOG_NS);

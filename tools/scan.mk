@@ -21,3 +21,18 @@ scan-netlist: $(SCAN_SIM_NETLIST)
 
 scan-sim: $(SCAN_SIM_NETLIST)
 	THREADS=$(THREADS) SCAN_SIM_OUT=$(SCAN_SIM_DIR) tools/run_scan_shift.sh $<
+
+# CLOCK GATE WATCH
+# The testbench with a monitor bound to every clock gate cell, which the sign-off's bench may not
+# hold: no gate may pass an edge at rest or with its test enable high. On the RTL, on the final
+# netlist of the scan shift, and on spoiled copies of the RTL that it must fail.
+.PHONY: gate-watch gate-watch-final gate-watch-fail
+
+gate-watch:
+	GATE_WATCH_OUT=$(CURDIR)/$(BUILD)/gate_watch THREADS=$(THREADS) tools/run_gate_watch.sh
+
+gate-watch-final: $(SCAN_SIM_NETLIST)
+	GATE_WATCH_OUT=$(CURDIR)/$(BUILD)/gate_watch THREADS=$(THREADS) tools/run_gate_watch.sh $(abspath $(SCAN_SIM_NETLIST))
+
+gate-watch-fail:
+	THREADS=$(THREADS) tests/cases/gate_watch_breaks.sh $(CURDIR)/$(BUILD)/gate_watch_breaks

@@ -68,7 +68,7 @@ BENCH = $(shell test -f $(DESIGN_JSON) && python3 -c 'import json; b = json.load
 sim:
 	@test -n "$(BENCH)" || { echo "no bench in $(DESIGN_JSON)"; exit 1; }
 	mkdir -p $(BUILD)/sim
-	$(SIM) sim --top $(firstword $(BENCH)) --seed 1 $(RTL_FILES) $(wordlist 2,$(words $(BENCH)),$(BENCH)) \
+	$(SIM) sim --top $(firstword $(BENCH)) --seed 1 $(RTL_FILES) tb/et_cell_models.sv $(wordlist 2,$(words $(BENCH)),$(BENCH)) \
 	  > $(BUILD)/sim/sim.log 2>&1 || { tail -20 $(BUILD)/sim/sim.log; exit 1; }
 	tail -3 $(BUILD)/sim/sim.log
 

@@ -1,0 +1,93 @@
+#!/usr/bin/env bash
+set -u -o pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+netlist=${1:-}
+out=${GATE_WATCH_OUT:-$root/build/gate_watch}
+threads=${THREADS:-4}
+seed=${SEED:-1}
+platform=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}
+monitor=$root/tests/gates/et_gate_monitor.sv
+
+fail() {
+  echo "FAIL gate_watch: $*"
+  exit 1
+}
+
+# INPUTS
+for tool in poppy python3; do
+  command -v "$tool" > /dev/null || fail "$tool not found"
+done
+read_design() {
+  python3 -c "import json, sys; d = json.load(open('$root/design.json')); $1" || fail "cannot read design.json"
+}
+top=$(read_design "print(d['bench']['top'])")
+bench_files=$(read_design "print(' '.join(d['bench']['files']))")
+period_ns=$(read_design "print(d['clocks'][0]['period_ns'])")
+mapfile -t runs < <(read_design "print('\n'.join(d['bench']['plusargs']))")
+[ "${#runs[@]}" -gt 0 ] || fail "design.json lists no bench runs"
+mkdir -p "$out" && out=$(cd "$out" && pwd) || fail "cannot create $out"
+start=$(date +%s)
+
+# DESIGN AND CELLS
+# The RTL takes the clock gate and tie cells from tb/et_cell_models.sv. A netlist takes every cell
+# from its Liberty function, and leaves out the physical cells, as the scan shift does.
+if [ -z "$netlist" ]; then
+  # GATE_WATCH_RTL names a folder that stands in for rtl/, such as a spoiled copy.
+  rtl_dir=${GATE_WATCH_RTL:-$root/rtl}
+  design=$(read_design "print(' '.join(f.replace('rtl/', '$rtl_dir/', 1) if f.startswith('rtl/') else '$root/' + f for f in d['files']))")
+  cells=$root/tb/et_cell_models.sv
+  label=rtl
+else
+  [ -f "$netlist" ] || fail "missing $netlist"
+  command -v yosys > /dev/null || fail "yosys not found"
+  liberty=$(ls "$platform"/lib/NLDM/asap7sc7p5t_{INVBUF,SIMPLE,AO,OA}_{LVT,SLVT}_SS_*.lib.gz \
+    "$platform"/lib/NLDM/asap7sc7p5t_SEQ_{LVT,SLVT}_SS_*.lib 2> /dev/null)
+  [ "$(echo "$liberty" | wc -w)" -eq 10 ] || fail "expected 10 Liberty files in $platform/lib/NLDM"
+  label=$(basename "$netlist" .v)
+  python3 "$root/tests/scan/cell_models.py" --liberty $liberty --skip "$root/tb/et_cell_models.sv" \
+    --out "$out/cells.v" > "$out/cells.log" 2>&1 || { cat "$out/cells.log"; fail "no cell models"; }
+  python3 "$root/tests/scan/sim_netlist.py" --netlist "$netlist" --out "$out/$label.sim.v" \
+    > "$out/$label.sim.log" 2>&1 || { cat "$out/$label.sim.log"; fail "no simulation copy of $netlist"; }
+  design=$out/$label.sim.v
+  cells="$out/cells.v $root/tb/et_cell_models.sv"
+fi
+for file in $design $cells $monitor; do
+  [ -f "$file" ] || fail "missing $file"
+done
+
+# BUILD
+# The monitors are bound to every clock gate cell, which the sign-off bench may not do.
+build=$out/$label
+rm -rf "$build" && mkdir -p "$build"
+(cd "$root" && poppy verilate --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
+  -j "$threads" --Mdir "$build/obj" --top-module "$top" -o bench $cells $design $bench_files "$monitor") \
+  > "$build/build.log" 2>&1 || { tail -20 "$build/build.log"; fail "the bench did not build on $label"; }
+
+# RUNS
+status=0
+for run in "${runs[@]}"; do
+  name=$(echo "$run" | tr -d '+' | tr ' ' ',')
+  log=$build/$name.log
+  (cd "$root" && "$build/obj/bench" +verilator+seed+"$seed" +verilator+rand+reset+2 $run +gate_watch \
+    +period_ns="$period_ns") > "$log" 2>&1
+  rc=$?
+  verdict=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -n 1)
+  watched=$(grep -m 1 '^clock gate watch:' "$log")
+  if [ "$rc" -eq 0 ] && [ "$verdict" = "BENCH PASS" ] && [ "$(grep -c 'BENCH FAIL' "$log")" -eq 0 ]; then
+    echo "$label $name: PASS, $watched"
+  else
+    grep -m 5 '^ERROR' "$log"
+    echo "$label $name: FAIL (exit $rc, ${verdict:-no verdict}), $watched"
+    status=1
+  fi
+done
+
+echo "gate_watch $label: $(( $(date +%s) - start )) s"
+if [ "$status" -eq 0 ]; then
+  echo "PASS gate_watch $label"
+else
+  echo "FAIL gate_watch $label"
+fi
+exit "$status"

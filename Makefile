@@ -31,7 +31,7 @@ early: $(BUILD)/place/$(TOP).odb
 	signoff run signoff/$(TOP).toml -j $(THREADS) --early $(BUILD)/place/$(TOP).def --out $(BUILD)/signoff_early
 
 # LANDING CHECK
-# The testbench, unit tests, the flow through placement with the spares and its checks, the spare
+# The testbench, unit tests, the clock gate watch on the RTL and its failure cases, the flow through placement with the spares and its checks, the spare
 # report on the placed database, equivalence of the placed netlist and the early sign-off of its
 # constraints. Each sign-off call has its own folder.
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
@@ -40,6 +40,7 @@ ci:
 	signoff run signoff/$(TOP).toml -j $(THREADS) --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff_ci
 	tools/run_align.sh
 	tools/run_reset_x.sh
+	$(MAKE) gate-watch gate-watch-fail
 	$(MAKE) place check check-fails equiv-place $(BUILD)/place/spares.log
 	$(MAKE) early
 
@@ -51,7 +52,7 @@ ci:
 signoff: $(BUILD)/final/$(TOP).gds
 	test "$(BUILD)" = build || { echo "FAIL signoff: signoff/$(TOP).toml reads build/final, run it with BUILD=build"; exit 1; }
 	status=0; signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k own-checks own-checks-fail $(BUILD)/eco/clock.rpt $(BUILD)/eco/ports.rpt eco-fails scan-sim equiv-final views views-compare \
+	$(MAKE) -k own-checks own-checks-fail $(BUILD)/eco/clock.rpt $(BUILD)/eco/ports.rpt eco-fails scan-sim gate-watch-final equiv-final views views-compare \
 	  drop-maps drop-maps-fail $(BUILD)/final/spares.png \
 	  || status=1; \
 	tools/run_reset_x.sh || status=1; \

@@ -18,6 +18,12 @@ puts "place: $scan_enable_port drives [llength [$enable_net getITerms]] pins bef
 set tree [buffer_tree [$enable_net getName] $scan_buffer $scan_fanout]
 puts "place: $tree buffers in the $scan_enable_port tree"
 
+# The setup repair removes buffers that it finds needless, the enable tree's among them, which left
+# tree nets with up to 71 loads. The tree's buffers are held, so no repair removes or resizes them.
+foreach inst [$block getInsts] {
+  if {[string match "${scan_enable_port}_buffer_*" [$inst getName]]} { $inst setDoNotTouch 1 }
+}
+
 # SCAN PORT BUFFERS
 # Another call on the outputs would buffer the functional outputs a second time, so each scan
 # output gets its buffer here. The last flop of a chain also drives functional logic, and the

@@ -159,8 +159,12 @@ switch $break {
     $inst setLocation [expr {$x + 54}] $y
   }
   spare_gone {
+    # The cell and the tie net on its inputs are do-not-touch, and odb refuses to cut either.
     set inst [$block findInst spare_g20_xor2_0]
     $inst setDoNotTouch 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} { [$iterm getNet] setDoNotTouch 0 }
+    }
     odb::dbInst_destroy $inst
   }
   spare_loose {

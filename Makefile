@@ -113,8 +113,8 @@ drc-probe: $(BUILD)/final/$(TOP).gds
 	flow/drc_probe.sh signoff/$(TOP).toml $(DRC_DIR)/probes "$(DIE_SIZE)" $(DRC_PROBE_SEEDS) | tee -a $(DRC_DIR)/probes.txt
 
 drc-draws: $(foreach seed,$(DRC_SEEDS),$(DRC_DIR)/seed_$(seed)/drc.log)
-	python3 flow/drc_windows.py --die $(DIE_SIZE) --def $(BUILD)/final/$(TOP).def --lef $(DRC_LEF) \
-	  $(foreach seed,$(DRC_SEEDS),$(DRC_DIR)/seed_$(seed)/drc) | tee $(DRC_DIR)/windows.txt
+	python3 flow/drc_windows.py $(foreach seed,$(DRC_SEEDS),$(DRC_DIR)/seed_$(seed)/drc) \
+	  --die $(DIE_SIZE) --def $(BUILD)/final/$(TOP).def --lef $(DRC_LEF) | tee $(DRC_DIR)/windows.txt
 
 $(DRC_DIR)/seed_%/drc.log: $(BUILD)/final/$(TOP).gds
 	@mkdir -p $(DRC_DIR)

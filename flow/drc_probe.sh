@@ -33,6 +33,9 @@ for seed in "$@"; do
     continue
   fi
   head -1 "$out/seed_$seed.windows" | sed "s|^$folder/drc|seed $seed|"
-  rm -rf "$folder"
+
+  # A stopped draw can still be writing for a moment.
+  sleep 2
+  rm -rf "$folder" 2> /dev/null || true
 done
 exit $status

@@ -39,6 +39,10 @@ signoff_r12d   10     sign-off    +36.5      0         +11.3  0         0    50,
 signoff_r12    10     sign-off    +36.5      0         +11.3  0         0    50,661        18,791       54.29 fp, 57.12 routed   SIGNOFF PASS, ``release_1_2``
 release_1_2    10     sign-off    +36.5      0         +11.3  0         0    50,661        18,791       54.29 fp, 57.12 routed   ``--release`` on signoff_r12, SIGNOFF PASS
 drc_seeds_r12  10     DRC         -          -         -      -         0    -             18,791       -                        5 draws, every window with an ECO cell
+signoff_r13d   10     sign-off    +32.0      0         +11.4  0         0    52,209        18,791       54.63 fp, 58.41 routed   release 1.3 before the scan enable fix, failed record only
+signoff_r13    10     sign-off    +26.4      0         +11.6  0         0    52,650        18,791       54.63 fp, 58.73 routed   SIGNOFF PASS, ``release_1_3``
+release_1_3    10     sign-off    +26.4      0         +11.6  0         0    52,650        18,791       54.63 fp, 58.73 routed   ``--release`` on signoff_r13, SIGNOFF PASS
+drc_seeds_r13  10     DRC         -          -         -      -         0    -             18,791       -                        14 draws and the release run's, 174 of 200 windows
 =============  =====  ==========  =========  ========  =====  ========  ===  ============  ===========  =======================  ======================================
 
 The drop of each sign-off row from ``signoff_h0`` on is in its record
@@ -60,3 +64,7 @@ Area: the ``signoff_f`` die is 193.86 x 96.93 um (18,791 um2), with
 7,456 um2 of cells and 2,809 um2 of SRAM, 56.5% of the core once routed.
 Run E had 7,509 um2 of cells and 57.3%. The ``signoff_g`` die is the same
 frozen outline, with 7,488 um2 of cells, 56.7% of the core once routed.
+
+Release 1.3's placed cells include its 1,174 spares, and its floorplan
+figure is the function's alone (the spares add 0.81% of the core).
+

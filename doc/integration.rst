@@ -7,13 +7,15 @@ Fethiye-ET is hardened flat as one ASAP7 macro, ``fethiye_et``, of
 The transceiver holds two instances, one per transmit chain, and these
 notes are for the team that places them.
 
-Every figure comes from the sign-off of release 1.1, run H (``make
-signoff THREADS=7`` on a clean clone of commit 2c024b5, recorded in the
-runs folder under release_1_1), unless it names another run. ``make
-signoff`` builds the views from the final database itself, and each figure
-names the report it was read from. Reports without a folder are in
-``build/views``. ``build/views/MANIFEST`` ties every file to that database
-(SHA-256 c42c0ac4...9566). Figures read from a timing model are taken at a
+Figures come from the release run of release 1.3 (``make signoff
+THREADS=7`` on a clean clone of commit a9c0533, recorded in the runs folder
+under release_1_3) where they say so or where a table was brought up to
+that release (pins and budgets, clocks, supplies, scan chains). Other
+figures come from the sign-off of release 1.1, run H (commit 2c024b5), and
+name it. ``make signoff`` builds the views from the final database itself,
+and each figure names the report it was read from. Reports without a
+folder are in ``build/views``. Release 1.3's ``build/views/MANIFEST`` ties
+every file to its database (SHA-256 e0a06192...ce97b). Figures read from a timing model are taken at a
 20 ps transition on clock and data pins and at the SDC's output load of
 10 fF.
 
@@ -220,8 +222,9 @@ top-level flow that reads the block as a macro sees none of this, and one
 that reads the netlist flat must keep the spares, whose outputs drive
 nothing, and the unjoined tie cells.
 
-Figures of release 1.3 are in its release record. Release 1.2 is
-described in its own record and in these notes as of its commit.
+The figures in these notes come from release 1.3's release run unless they
+say otherwise, and its record has the rest. Release 1.2 is described in its
+own record and in these notes as of its commit.
 
 Placement
 ---------
@@ -388,37 +391,38 @@ The top must meet the max budgets at SS and the min budgets at FF:
   and 0 min.
 
 The models state the same interface against the clock pins, with the
-block's clock tree inside. Worst bit of each group, in ps (``ports.rpt``):
+block's clock tree inside. Worst bit of each group, in ps, from release
+1.3's views (``ports.rpt`` of its release run):
 
 ===============  ===============  ===============
 Inputs           Setup SS / FF    Hold SS / FF
 ===============  ===============  ===============
-``iq_i``         10.6 / -13.7     71.6 / 60.0
-``iq_q``         9.2 / -14.4      71.9 / 59.9
-``iq_valid``     99.1 / 35.3      66.5 / 54.4
-``fb_power``     32.2 / -5.3      55.1 / 54.4
-``fb_valid``     76.0 / 20.0      16.9 / 35.5
-``apb_addr``     583.1 / 305.1    32.5 / 28.7
-``apb_wdata``    447.5 / 229.4    34.7 / 29.9
-``apb_write``    465.0 / 237.4    31.7 / 27.0
-``apb_sel``      321.9 / 160.0    3.5 / 13.4
-``apb_enable``   51.6 / 19.1      24.5 / 25.4
-``scan_in``      15.8 / 1.9       109.3 / 71.5
-``rst_n``        -114.1 / -78.7   none
-``preset_n``     -34.7 / -27.3    none
+``iq_i``         -9.2 / -22.9     89.8 / 68.7
+``iq_q``         -8.7 / -22.8     83.9 / 67.3
+``iq_valid``     52.6 / 14.2      87.0 / 66.3
+``fb_power``     -1.3 / -21.1     83.9 / 70.3
+``fb_valid``     40.4 / 3.6       50.0 / 52.1
+``apb_addr``     695.3 / 371.7    28.5 / 25.8
+``apb_wdata``    550.4 / 289.4    30.8 / 26.6
+``apb_write``    518.8 / 278.2    22.3 / 21.9
+``apb_sel``      306.5 / 153.0    -5.8 / 5.5
+``apb_enable``   58.5 / 23.6      24.9 / 24.4
+``scan_in``      26.3 / 8.2       113.2 / 76.7
+``rst_n``        -121.4 / -82.5   none
+``preset_n``     -35.4 / -26.9    none
 ===============  ===============  ===============
 
 ===============  =================  ==================
 Outputs          Latest SS / FF     Earliest SS / FF
 ===============  =================  ==================
-``env_sample0``  328.9 / 188.5      289.9 / 173.0
-``env_sample1``  303.8 / 177.3      279.5 / 167.4
-``env_valid``    306.2 / 177.9      286.9 / 170.3
-``apb_rdata``    249.2 / 138.4      195.2 / 114.4
-``apb_ready``    260.6 / 144.9      237.1 / 137.1
-``apb_slverr``   231.6 / 131.3      212.4 / 124.8
-``apb_irq``      232.8 / 131.7      217.9 / 125.6
-``scan_out``     390.3 / 231.2      229.9 / 130.2
+``env_sample0``  343.6 / 195.4      299.1 / 178.2
+``env_sample1``  313.1 / 182.1      283.5 / 170.3
+``env_valid``    308.3 / 179.8      288.9 / 171.9
+``apb_rdata``    261.1 / 144.0      204.0 / 117.1
+``apb_ready``    295.3 / 160.5      275.9 / 153.4
+``apb_slverr``   266.0 / 147.1      248.6 / 139.5
+``apb_irq``      226.5 / 127.9      210.0 / 121.7
+``scan_out``     399.9 / 241.4      243.8 / 138.0
 ===============  =================  ==================
 
 ``apb_addr[1:0]`` have pins with a load of 0.0078 fF (bit 0) and 0.0087 fF
@@ -430,17 +434,19 @@ Hold at the top level
 
 Inside the block hold is repaired to 10 ps at SS and FF
 (``flow/corners.tcl``). The ECO stage after routing repairs it to 12 ps and
-passes at 10 ps (``flow/eco.tcl``). Sign-off read +10.9 ps worst, at FF,
-on a port path (``apb_wdata[30]``, ``report.json`` of the sign-off, slack
-check). With the budgets' 0 ps minimum at every port, the timing of the
-views gives the block's own port paths 11.5 ps of hold at FF from the
-inputs and 41.7 ps to the outputs (``fethiye_et_func_timing.rpt``). That
+passes at 10 ps (``flow/eco.tcl``). On release 1.3 the sign-off read
++11.6 ps worst, at FF, inside the correlator, on its own extraction, which
+reads about 0.5 ps less than the router's (release 1.3 record, section Hold
+at FF). With the budgets' 0 ps minimum at every port, the block's own port
+paths have 12.2 ps of hold at FF from the inputs (``apb_wdata`` into a
+coefficient register) and 42.8 ps to the outputs (``build/eco/ports.rpt``
+of the release run). That
 margin is the block's, and we advise the top to spend none of it:
 
 * Time hold into and out of the block with the SS and the FF models of
-  both modes. The sample inputs need more at SS (``iq_i`` 71.6 ps) than
-  at FF (60.0 ps), while ``fb_valid`` needs more at FF (35.5 ps) than at
-  SS (16.9 ps).
+  both modes. The sample inputs need more at SS (``iq_i`` 89.8 ps) than
+  at FF (68.7 ps), while ``fb_valid`` needs more at FF (52.1 ps) than at
+  SS (50.0 ps).
 * Keep the block's hold uncertainty of 8 ps on ``clk`` and ``pclk``, and
   repair to a margin of at least the block's 10 ps.
 * Clock a top register that launches into ``iq_*``, ``fb_*`` or ``apb_*``
@@ -456,24 +462,24 @@ Clocks, resets and crossings
 ----------------------------
 
 ``clk`` enters at x = 99.084 um and ``pclk`` at x = 84.396 um on the pin
-row. The clock report of run H's final database (``build/eco/clock.rpt``)
-gives:
+row. The clock report of release 1.3's final database
+(``build/eco/clock.rpt`` of the release run) gives:
 
 ========  ======  =========  =========  ======  ==========================
 Clock     Corner  Registers  Insertion  Skew    SRAMs against the register
                              (ps)       (ps)    mean (ps)
 ========  ======  =========  =========  ======  ==========================
-``clk``   SS      6368       211.7      30.8    -13.3 to 1.6
-``clk``   FF      6368       130.7      19.2    -8.6 to -1.4
-``pclk``  SS      328        109.2      4.6
-``pclk``  FF      328        67.0       4.2
+``clk``   SS      6579       237.5      36.6    -12.9 to 5.4
+``clk``   FF      6579       149.6      26.3    -7.1 to 6.6
+``pclk``  SS      332        107.3      4.4
+``pclk``  FF      332        66.4       5.3
 ========  ======  =========  =========  ======  ==========================
 
 Insertion is the latest arrival at a register or SRAM clock pin, and skew
 the spread of the registers' mid arrivals. The models carry the tree as the
-minimum and maximum clock tree path of each clock pin: ``clk`` 151.9 to
-206.8 ps at SS and 97.2 to 125.9 ps at FF, ``pclk`` 83.0 to 100.2 ps at SS
-and 53.1 to 64.0 ps at FF (``ports.rpt``).
+minimum and maximum clock tree path of each clock pin: ``clk`` 163.5 to
+225.7 ps at SS and 106.3 to 143.6 ps at FF, ``pclk`` 82.3 to 101.4 ps at SS
+and 52.6 to 64.3 ps at FF (``ports.rpt``).
 
 The budgets assume that the top's registers on the port paths are clocked
 together with the block's registers, so the top's tree must reach each
@@ -567,15 +573,15 @@ without being reachable.
 
 The drop limit is 3% of 0.63 V, 18.9 mV a rail, from the supply to every
 cell. The specification gives the block 1.5% and the top 1.5% of each rail
-(Fethiye-ET specification, section Power grid). At the block's 43.3 mW
-at SS, 68.8 mA a rail for each instance, the block's own drop from
-its pins is (run H, ``report.json`` of the sign-off, ir check):
+(Fethiye-ET specification, section Power grid). At the block's 43.7 mW
+at SS, 69.3 mA a rail for each instance, the block's own drop from
+its pins is (release 1.3's release run, drop maps of its ir files):
 
 =======  ===============  ===========================  ===============================
 Rail     Block's drop     The top's share              Left if the block's drop counts
 =======  ===============  ===========================  ===============================
-``VDD``  0.84%, 5.29 mV   1.5%, 9.45 mV, 137 milliohm  2.16%, 13.61 mV, 198 milliohm
-``VSS``  0.83%, 5.24 mV   1.5%, 9.45 mV, 137 milliohm  2.17%, 13.66 mV, 199 milliohm
+``VDD``  0.87%, 5.50 mV   1.5%, 9.45 mV, 136 milliohm  2.13%, 13.40 mV, 193 milliohm
+``VSS``  0.98%, 6.17 mV   1.5%, 9.45 mV, 136 milliohm  2.02%, 12.73 mV, 184 milliohm
 =======  ===============  ===========================  ===============================
 
 The top's share is what the top may spend from its source to every point
@@ -618,12 +624,11 @@ What was not run:
   derived, not tried.
 * LVS traced the GDS's metal and vias to the cells' pins without a device
   deck, as ASAP7 has none, and the SRAMs were taken as their LEF pins.
-* DRC was sampled. The sign-off's drc check ran the deck on 40 of the
-  die's 200 windows in run H (``report.json`` of the sign-off, drc check),
-  and each further draw with another seed checks 40 as well. The union over
-  the draws in Closure of the signed-off layout (run G), section DRC over
-  the die, covers run G's layout only, and no further draw on run H's
-  layout is reported here.
+* DRC was sampled. Each sign-off draw runs the deck on 40 of the die's
+  200 windows. On release 1.3's layout the release run's draw and 14
+  seeded draws checked 174 windows, all clean, and the 26 never drawn lie
+  mostly over an SRAM or at a die corner (release 1.3 record, section
+  DRC).
 * No view holds the coupling of the top's M7 buses onto the block's wires,
   and no drop was computed with the top's grid.
 
@@ -641,4 +646,5 @@ Limits of the views
 * Both parasitic files hold the one extraction that the kit's rules give.
 * The stage report is written from the ECO stage's database
   (``build/eco/fethiye_et.odb``), and the other views from the final one.
-  In run H the two are the same file, with the same SHA-256.
+  In release 1.3's release run the two are the same file, with the same
+  SHA-256.

@@ -503,6 +503,11 @@ Clock-gate latch    38     the latch inside each ICG cell, whose test
                            enable is tied to ``scan_en``
 ==================  =====  ===============================================
 
+``scan_en`` reaches the scan flops through a tree of buffers with at most
+24 loads a net, built after the stitch. The tree's buffers are held from
+repair, which otherwise removes some of them as needless and leaves tree
+nets with up to 71 loads (release 1.3's first build).
+
 ``rst_n`` resets the ``clk`` domain and ``preset_n`` the ``pclk`` domain.
 Both are active low and asynchronous at the pin, and each is synchronized
 by two flip-flops in its own domain. ASAP7 scan flip-flops have no

@@ -625,10 +625,9 @@ What was not run:
 * LVS traced the GDS's metal and vias to the cells' pins without a device
   deck, as ASAP7 has none, and the SRAMs were taken as their LEF pins.
 * DRC was sampled. Each sign-off draw runs the deck on 40 of the die's
-  200 windows. On release 1.3's layout the release run's draw and 14
-  seeded draws checked 174 windows, all clean, and the 26 never drawn lie
-  mostly over an SRAM or at a die corner (release 1.3 record, section
-  DRC).
+  200 windows. On release 1.3's layout the release run's draw and 27
+  seeded draws checked 187 windows, all clean. Of the 13 never drawn, 12
+  lie half or more over an SRAM (release 1.3 record, section DRC).
 * No view holds the coupling of the top's M7 buses onto the block's wires,
   and no drop was computed with the top's grid.
 

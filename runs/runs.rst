@@ -42,7 +42,7 @@ drc_seeds_r12  10     DRC         -          -         -      -         0    -  
 signoff_r13d   10     sign-off    +32.0      0         +11.4  0         0    52,209        18,791       54.63 fp, 58.41 routed   release 1.3 before the scan enable fix, failed record only
 signoff_r13    10     sign-off    +26.4      0         +11.6  0         0    52,650        18,791       54.63 fp, 58.73 routed   SIGNOFF PASS, ``release_1_3``
 release_1_3    10     sign-off    +26.4      0         +11.6  0         0    52,650        18,791       54.63 fp, 58.73 routed   ``--release`` on signoff_r13, SIGNOFF PASS
-drc_seeds_r13  10     DRC         -          -         -      -         0    -             18,791       -                        14 draws and the release run's, 174 of 200 windows
+drc_seeds_r13  10     DRC         -          -         -      -         0    -             18,791       -                        27 draws and the release run's, 187 of 200 windows
 =============  =====  ==========  =========  ========  =====  ========  ===  ============  ===========  =======================  ======================================
 
 The drop of each sign-off row from ``signoff_h0`` on is in its record

@@ -94,8 +94,8 @@ Register map
 =======  ==============  ====  ==========  ======================================
 Address  Name            Type  Reset       Fields
 =======  ==============  ====  ==========  ======================================
-0x000    ID              RO    0x45540101  block identifier; bits 7:0 are the
-                                           function revision (changed in 1.2)
+0x000    ID              RO    0x45540102  block identifier; bits 7:0 are the
+                                           function revision (changed in 1.4)
 0x004    ENABLE          RW    0x1         [0] main path enable (staged)
 0x008    GAIN            RW    39797       [15:0] gain G (staged)
 0x00C    FLOOR           RW    0           [15:0] trough floor (staged)
@@ -140,12 +140,15 @@ ID identifies the block (bits 31:16, 0x4554), its interface version (bits
 15:8, 0x01) and its function revision (bits 7:0). Release 1.1 reads
 0x45540100; release 1.2, which adds the neighbour registers, reads
 0x45540101, and so does release 1.3, whose function is that of 1.2.
+Release 1.4, which refuses a SWEEP without a complete capture, reads
+0x45540102 (new in 1.4).
 
 From release 1.3 the eight revision bits come from metal-programmable
 cells. Each bit has a tie-high and a tie-low cell placed side by side, and
 its net is joined to one of them, so a metal-only change can set the
 revision to any value without new base layers. Bits 31:8 are fixed in the
-logic.
+logic. Release 1.4 joins bit 0 to its tie-low cell and bit 1 to its
+tie-high cell, in metal alone (new in 1.4).
 
 Neighbour registers (new in 1.2)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -222,7 +225,9 @@ Bit    Name             Meaning
 5      SWEEP_REFUSED    a sweep start was refused; cleared by CLEAR
 6      BANK             the active bank of both lanes
 7      ENABLED          the main path is enabled (shadow)
-8      CAPTURED         a capture has completed since the last reset
+8      CAPTURED         a capture has completed since the last ``clk``
+                        domain reset; a SWEEP is refused while it is clear
+                        (new in 1.4)
 =====  ===============  ======================================================
 
 ``apb_irq`` is high while ``IRQ_ENABLE[0]`` is set and DONE, as seen
@@ -256,7 +261,8 @@ nothing.
   edge A until the last word is written, and CAPTURED is set then.
 * SWEEP starts a sweep of the correlator and clears DONE. DONE is set when
   the peak registers hold the result, at most ceil(64 / LAGS) * 1024 + 64
-  clocks after edge A.
+  clocks after edge A. A SWEEP needs a complete capture in the buffers
+  (new in 1.4; see below).
 * CLEAR clears DONE, CAPTURE_REFUSED and SWEEP_REFUSED.
 
 When a bit meets a busy resource the outcome is fixed:
@@ -269,6 +275,37 @@ When a bit meets a busy resource the outcome is fixed:
 * APPLY and SWAP in one write both act at edge A.
 * CLEAR with SWEEP in one write leaves DONE clear and the sweep started.
 * CLEAR with a refused start in one write leaves that refusal flag set.
+
+Sweep without a complete capture (new in 1.4)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A SWEEP is refused while CAPTURED is clear. CAPTURED is judged like
+CAPTURE_BUSY and SWEEP_BUSY, on the state in the cycle before the command
+edge A. The refusal is the one above: SWEEP_REFUSED is set, the transfer
+ends with an error, DONE, the peak registers and the neighbour registers
+keep their values, and the other bits of the same write still act.
+Before release 1.4 such a SWEEP started and correlated buffers of undefined
+contents, and set DONE with no error.
+
+Each case where the rule meets another is stated once here:
+
+* With C the command edge of the first capture after a ``clk`` domain
+  reset, its last word is written at edge L = C + 1025, at which
+  CAPTURE_BUSY clears and CAPTURED is set. A SWEEP whose command edge is
+  L - 1 or L is refused, because CAPTURE_BUSY is still set before it (the
+  rule of release 1.3). A SWEEP at edge L + 1 starts.
+* CAPTURE and SWEEP in one write start the capture and refuse the sweep,
+  whether or not CAPTURED is set.
+* CLEAR and a refused SWEEP in one write clear DONE and CAPTURE_REFUSED and
+  leave SWEEP_REFUSED set. APPLY or SWAP with a refused SWEEP act as if
+  written alone, and the transfer ends with an error.
+* A ``clk`` domain reset alone, during a capture or not, clears CAPTURED.
+  From then on every SWEEP is refused until a capture has completed, that
+  is from the edge after that capture's last word.
+* A ``pclk`` domain reset alone leaves CAPTURED, the buffers and this rule
+  as they are: after a completed capture, a SWEEP is accepted.
+* After power-up, with both domains reset, every SWEEP is refused until
+  the first capture completes.
 
 When APPLY changes ENABLE from 1 to 0, every main-path register is cleared
 at edge A + 1 (``env_valid`` and both samples read zero after it) and the
@@ -325,7 +362,9 @@ Reset of the ``clk`` domain alone (``rst_n`` low):
   samples read zero, and ``iq_valid`` and ``fb_valid`` are ignored.
 * A capture or a sweep in progress stops. CAPTURE_BUSY, SWEEP_BUSY, DONE,
   the refusal flags and CAPTURED clear, the peak and neighbour registers
-  read zero and RESET_SEEN is set. Capture buffer contents are then undefined.
+  read zero and RESET_SEEN is set. Capture buffer contents are then
+  undefined, and a SWEEP is refused until a capture has completed (new in
+  1.4).
 * The ``pclk`` side keeps its staged registers. A crossing access in
   progress when the reset is seen ends with an error, and every crossing
   access that starts while the ``pclk`` side sees the ``clk`` domain in
@@ -345,8 +384,8 @@ cycle, before the reset acts, so that its write is undone.
   registers and ``IRQ_ENABLE``. ``apb_ready`` stays low, so no transfer is
   accepted, and ``apb_irq`` is low.
 * The ``clk`` domain keeps running on its shadow settings. A capture or a
-  sweep in progress goes on. A command that had not yet reached the ``clk``
-  side is dropped.
+  sweep in progress goes on, and CAPTURED keeps its value. A command that
+  had not yet reached the ``clk`` side is dropped.
 
 Each internal reset lasts at least until the other domain has seen it and
 its acknowledgement has returned, so a ``clk`` domain reset lasts at least

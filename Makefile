@@ -68,6 +68,33 @@ endef
 
 include tools/tools.mk
 
+# RELEASE 1.4
+# Release 1.4 is a metal-only change on release 1.3's final database. Its RTL, model and testbench
+# are release 1.3's with the patches in eco/, which make applies to a copy in the build folder, so
+# the head still builds release 1.3 and its testbench stays as released.
+R14 := $(BUILD)/release_1_4
+R14_SOURCES = $(shell find rtl model tb tests/align tests/gates -type f | sort)
+R14_PATCHES = $(wildcard eco/model.patch eco/rtl.patch eco/tb.patch)
+
+.PHONY: release-1-4-src release-1-4-rtl
+
+release-1-4-src: $(R14)/src/inputs.sha256
+
+$(R14)/src/inputs.sha256: $(R14_SOURCES) $(R14_PATCHES)
+	rm -rf $(R14)/src && mkdir -p $(R14)/src
+	cp -r --parents $(R14_SOURCES) $(R14)/src/
+	for patch in $(R14_PATCHES); do \
+	  patch --quiet --forward --batch -p1 -d $(R14)/src < $$patch || { echo "FAIL release 1.4: $$patch does not apply"; exit 1; }; \
+	done
+	sha256sum $(R14_SOURCES) $(R14_PATCHES) > $@
+
+# The RTL of release 1.4 for the hand-off, with its file list.
+release-1-4-rtl: $(R14)/src/inputs.sha256
+	rm -rf $(R14)/handoff/rtl && mkdir -p $(R14)/handoff/rtl
+	cp $(R14)/src/rtl/*.sv $(R14)/handoff/rtl/
+	python3 -c 'import json, os; print("\n".join(os.path.basename(f) for f in json.load(open("eco/design.json"))["files"]))' > $(R14)/handoff/rtl/files.f
+	ls $(R14)/handoff/rtl
+
 # EARLIER RELEASES
 # Each earlier release is built in a clone of its release commit, with its own build folder under
 # build/earlier, by the command that its README gives. Release 1.2's abstract and timing models are

@@ -43,18 +43,50 @@ ci:
 	$(MAKE) gate-watch gate-watch-fail
 	$(MAKE) place check check-fails equiv-place $(BUILD)/place/spares.log
 	$(MAKE) early
+	$(MAKE) ci-1-4
 
-# The configuration names build/final, so sign-off runs on the default build folder alone.
-# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv. The project's own scripts follow: stage and clone reports, SLVT, outline and M7 on the
-# ECO database with the scan chains, its clock and port reports, the ECO's own failure cases, the
-# scan shift, equivalence of the final netlist, the hand-off views and the four-state reset
-# simulation.
+# Release 1.4's testbench, coverage and mutants on its patched copy, its unit tests and the clock
+# gate watch on its RTL.
+.PHONY: ci-1-4
+ci-1-4: release-1-4-src
+	signoff run signoff/$(TOP)_1_4.toml -j $(THREADS) --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff_ci_1_4
+	ALIGN_SOURCE=$(CURDIR)/$(R14)/src ALIGN_OUT=$(CURDIR)/$(R14)/unit/align tools/run_align.sh
+	DESIGN_JSON=$(CURDIR)/eco/design.json RESET_X_OUT=$(CURDIR)/$(R14)/unit/reset_x tools/run_reset_x.sh
+	GATE_WATCH_DESIGN=$(CURDIR)/eco/design.json GATE_WATCH_OUT=$(CURDIR)/$(R14)/gate_watch THREADS=$(THREADS) tools/run_gate_watch.sh
+
+# SIGN-OFF OF BOTH RELEASES
+# Release 1.3 is rebuilt and release 1.4 made from it first. Then two chains run side by side:
+# the sign-off of each release in its own output folder, each followed by its drop maps, and the
+# project's own scripts on release 1.3 and then on release 1.4. SIGNOFF_ARGS=--record writes the
+# runs' figures to runs/signoff.csv. The configurations name build/, so this runs on the default
+# build folder alone.
 signoff: $(BUILD)/final/$(TOP).gds
 	test "$(BUILD)" = build || { echo "FAIL signoff: signoff/$(TOP).toml reads build/final, run it with BUILD=build"; exit 1; }
+	$(MAKE) --no-print-directory release-1-4
+	$(MAKE) --no-print-directory -k -j 2 signoff-runs own-checks-all
+
+.PHONY: signoff-runs own-checks-all own-checks-1-3
+
+signoff-runs:
 	status=0; signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k own-checks own-checks-fail $(BUILD)/eco/clock.rpt $(BUILD)/eco/ports.rpt eco-fails scan-sim gate-watch-final equiv-final views views-compare \
-	  drop-maps drop-maps-fail $(BUILD)/final/spares.png \
-	  || status=1; \
+	$(MAKE) --no-print-directory drop-maps drop-maps-fail || status=1; \
+	signoff run signoff/$(TOP)_1_4.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory drop-maps drop-maps-fail $(R14_VARS) || status=1; \
+	exit $$status
+
+own-checks-all:
+	status=0; $(MAKE) --no-print-directory own-checks-1-3 || status=1; \
+	$(MAKE) --no-print-directory own-checks-1-4-run || status=1; \
+	exit $$status
+
+# Stage and clone reports, SLVT, outline and M7 on the ECO database with the scan chains, its
+# clock and port reports, the ECO's own failure cases, the scan shift, the clock gate watch and
+# equivalence of the final netlist, the hand-off views and their comparison with release 1.2's,
+# the spare picture and the four-state reset simulation.
+own-checks-1-3: $(BUILD)/final/$(TOP).gds
+	status=0; \
+	$(MAKE) -k own-checks own-checks-fail $(BUILD)/eco/clock.rpt $(BUILD)/eco/ports.rpt eco-fails scan-sim gate-watch-final \
+	  equiv-final views views-compare $(BUILD)/final/spares.png || status=1; \
 	tools/run_reset_x.sh || status=1; \
 	exit $$status
 
@@ -94,6 +126,8 @@ release-1-4-rtl: $(R14)/src/inputs.sha256
 	cp $(R14)/src/rtl/*.sv $(R14)/handoff/rtl/
 	python3 -c 'import json, os; print("\n".join(os.path.basename(f) for f in json.load(open("eco/design.json"))["files"]))' > $(R14)/handoff/rtl/files.f
 	ls $(R14)/handoff/rtl
+
+include tools/release_1_4.mk
 
 # EARLIER RELEASES
 # Each earlier release is built in a clone of its release commit, with its own build folder under

@@ -92,9 +92,55 @@ if {[catch {
     if {![dict exists $expected [$inst getName]]} { problem "[$inst getName] was not placed by the spare stage" }
   }
 
+  # USED SPARES
+  # A spare is in use once an input leaves its cluster's tie net or its output drives a net.
+  # SPARE_USES lists the spares that a metal change took, with the function of each, and no
+  # other spare may be in use.
+  set listed [dict create]
+  if {[info exists ::env(SPARE_USES)]} {
+    set source [open $::env(SPARE_USES)]
+    foreach line [split [read $source] "\n"] {
+      if {$line eq ""} continue
+      set fields [split $line "\t"]
+      if {[llength $fields] != 3} { error "unreadable line in $::env(SPARE_USES): $line" }
+      dict set listed [lindex $fields 0] [lindex $fields 2]
+    }
+    close $source
+  }
+  set used [dict create]
+  set use_lines {}
+  foreach inst $spares {
+    if {![regexp {^(spare_[gd][0-9]+)_} [$inst getName] -> cluster]} continue
+    set pins {}
+    set in_use 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      set pin [[$iterm getMTerm] getName]
+      if {$net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+      if {[$iterm isOutputSignal]} {
+        if {[regexp {^SDF} [[$inst getMaster] getName]] || [$net getName] eq "${cluster}_tie"} continue
+        set in_use 1
+      } elseif {$pin in {CLK SE SI} && [regexp {^SDF} [[$inst getMaster] getName]]} {
+        continue
+      } elseif {[$net getName] ne "${cluster}_tie"} {
+        set in_use 1
+      }
+      lappend pins "$pin=[$net getName]"
+    }
+    if {!$in_use} continue
+    dict set used [$inst getName] 1
+    set function [expr {[dict exists $listed [$inst getName]] ? [dict get $listed [$inst getName]] : "not listed"}]
+    lappend use_lines [format "%-20s %-22s %s\n    %s" [$inst getName] [[$inst getMaster] getName] $function [join $pins " "]]
+    if {![dict exists $listed [$inst getName]]} { problem "[$inst getName] is in use but not listed" }
+  }
+  dict for {name function} $listed {
+    if {![dict exists $used $name]} { problem "$name is listed as used but is still tied" }
+  }
+
   # CLUSTERS
   set clusters [dict create]
   set counts [dict create]
+  set free [dict create]
   set listing {}
   array unset ::clock_root_of
   foreach inst [lsort -command compare_names $spares] {
@@ -103,8 +149,11 @@ if {[catch {
       continue
     }
     dict incr counts $kind
+    if {![dict exists $used [$inst getName]]} { dict incr free $kind }
     set box [$inst getBBox]
-    dict lappend clusters $cluster [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {![dict exists $used [$inst getName]]} {
+      dict lappend clusters $cluster [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
     set clock "-"
     if {$kind in {flop pflop}} {
       set clock_net [[$inst findITerm CLK] getNet]
@@ -122,7 +171,8 @@ if {[catch {
   foreach kind [lsort [dict keys [dict merge $plan $counts]]] {
     set planned [expr {[dict exists $plan $kind] ? [dict get $plan $kind] : 0}]
     set found [expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}]
-    lappend count_lines [format "%-6s %5d planned %5d" $kind $found $planned]
+    set left [expr {[dict exists $free $kind] ? [dict get $free $kind] : 0}]
+    lappend count_lines [format "%-6s %5d planned %5d, %5d free" $kind $found $planned $left]
     if {$planned != $found} { problem "$found spare $kind cells, planned $planned" }
   }
 
@@ -150,7 +200,7 @@ if {[catch {
 
   # REACH
   # Distance in a straight line from the centre of every placed cell of the function to the
-  # nearest edge of a cluster's box.
+  # nearest edge of a cluster's box, drawn round the cluster's free spares.
   set boxes {}
   dict for {cluster cell_boxes} $clusters {
     set x0 [tcl::mathfunc::min {*}[lmap box $cell_boxes { lindex $box 0 }]]
@@ -216,6 +266,9 @@ if {[catch {
   puts $out "Count by type"
   puts $out [join $count_lines "\n"]
   puts $out ""
+  puts $out "Spares in use: [dict size $used]"
+  if {[llength $use_lines]} { puts $out [join $use_lines "\n"] }
+  puts $out ""
   puts $out [format "Reach from %d placed cells to the nearest cluster: largest %.2f um, 95th percentile %.2f um, mean %.2f um, limit %.1f um" \
     [llength $distances] $largest $p95 $mean $spare_reach]
   puts $out "Farthest cells (distance and place in um): [join [lmap entry $farthest { format {%.2f at %.2f %.2f} [microns [lindex $entry 0]] [microns [lindex $entry 1]] [microns [lindex $entry 2]] }] {, }]"
@@ -229,8 +282,8 @@ if {[catch {
   puts $out "Spares by cluster (cluster, type, cell, x, y in um, clock)"
   puts $out [join $listing "\n"]
   close $out
-  puts [format "spares: %d cells, %d clusters, reach %.2f um largest, %.2f um at the 95th percentile, %d spare flops on chains, %d failures" \
-    [llength $spares] [dict size $clusters] $largest $p95 $chained $failed]
+  puts [format "spares: %d cells, %d in use, %d clusters, reach %.2f um largest, %.2f um at the 95th percentile, %d spare flops on chains, %d failures" \
+    [llength $spares] [dict size $used] [dict size $clusters] $largest $p95 $chained $failed]
 } message]} {
   puts "FAIL spares: $message"
   incr failed

@@ -18,8 +18,10 @@ fail() {
 for tool in poppy python3; do
   command -v "$tool" > /dev/null || fail "$tool not found"
 done
+# GATE_WATCH_DESIGN names another design list, such as a patched release's.
+design_json=${GATE_WATCH_DESIGN:-$root/design.json}
 read_design() {
-  python3 -c "import json, sys; d = json.load(open('$root/design.json')); $1" || fail "cannot read design.json"
+  python3 -c "import json, sys; d = json.load(open('$design_json')); $1" || fail "cannot read $design_json"
 }
 top=$(read_design "print(d['bench']['top'])")
 bench_files=$(read_design "print(' '.join(d['bench']['files']))")

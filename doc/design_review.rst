@@ -6,8 +6,9 @@ kept only faults that a case could show. The first came before design
 work (R1 to R15). The second came after the first complete sign-off run
 (R16 to R18), and each of its cases became a directed test that was run
 on the design as it then stood. The release 1.2 review (E1 to E4) worked
-cases through the plan for the functional ECO, and the release 1.3 review
-(S1 to S4) the plan for the spare cells, also by reading. Each
+cases through the plan for the functional ECO, the release 1.3 review
+(S1 to S4) the plan for the spare cells, and the release 1.4 review (F1
+to F6) the plan for the metal-only change, also by reading. Each
 finding below has its fix in the specification, and the
 last column names the test or run that covers it.
 A run of the top-level testbench is named by its plusargs
@@ -367,3 +368,91 @@ cell removal, the landing check and the floorplan check.
        The function's cells stay within the band.
      - The floorplan check in the landing check (function 54.63%, spares
        0.81% planned), and its failure on a die shrunk by 2%
+
+Release 1.4 review
+------------------
+
+Release 1.4 refuses a SWEEP without a complete capture, as a metal-only
+change on release 1.3. The review of its plan worked a first version,
+which added a STATUS bit CAPTURE_DONE, against the released interface,
+the command and capture RTL, the spare stage and report, and release
+1.3's record. F4 replaced that change with the refusal. F2 and F3 were
+found on CAPTURE_DONE, and their lessons are kept for the refusal.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 30 30
+
+   * - Id
+     - Failing case
+     - Fix
+     - Covered by
+   * - F1
+     - Serious. The flow's ECO routing uses M2 to M7 and clocks from M4,
+       destroys each touched net's wire and runs a full detailed route, in
+       which the router moves neighbours and clock trunks whatever their
+       wire type (release 1.2's ECO moved 6 other wires). A net that
+       crosses the power capture SRAM can only cross on M5 or above, so
+       routing it again whole changes M5 or M6.
+     - Held-net routing: a scratch design from the patched DEF with every
+       other net special, only the changed nets routed on M2 to M4, their
+       wiring spliced into the patched DEF. Taps whose start wiring lies
+       on M1 to M4, checked by query before the edit. The change lies in
+       the command unit, 1.7 um from a spare.
+     - ``[frozen] layers`` on M5 to M9 and V4 to V9 in release 1.4's
+       configuration, the DEF comparison with the start, and the mask
+       list (only M1 to M4 and V1 to V3 may differ)
+   * - F2
+     - Medium. The netlist change was larger than planned. The first
+       change's STATUS bit was a constant in the RTL, so no term of it
+       was left to join, the answer register's input also carries table
+       and buffer reads, and ``SDFHx1`` has only QN, which already drives
+       the next scan input.
+     - The change is derived from release 1.3's final netlist (the nets
+       that synthesis kept, pins and polarity), and the specification
+       lists the cells and nets used (Fethiye-ET specification, section
+       Release 1.4: metal-only change).
+     - ``equiv`` and ``rtl`` of the sign-off, the project's equivalence of
+       the final netlist with the patched RTL, and the gate simulation of
+       the patched testbench on the final netlist
+   * - F3
+     - Medium. With the last word written at edge L, a CLEAR and CAPTURE
+       at command edge L is refused for CAPTURE, and two rules of the
+       first change disagreed on the new bit there.
+     - Every case where the refusal meets another rule follows from the
+       existing rules, and the interface states each once (a SWEEP at L is
+       refused, at L + 1 it starts).
+     - Directed tests of a SWEEP at command edges L - 1, L and L + 1 of
+       the first capture after a reset, on the RTL and in the gate
+       simulation of the final netlist
+   * - F4
+     - Medium. The first change had no reason. A COMMAND write ends at its
+       command edge and crossing accesses are ordered, so software could
+       already see a capture end by CAPTURE_BUSY.
+     - The change is a refusal with a failing case: a SWEEP after a
+       ``clk`` reset or before the first capture correlated undefined
+       buffers and set DONE with no error. A SWEEP is now refused while
+       CAPTURED is clear.
+     - Tests of a SWEEP after each reset, before any capture and after a
+       ``clk`` reset in mid-capture, refused with SWEEP_REFUSED set and
+       DONE, peak and neighbour registers unchanged, on the RTL and in
+       gate simulation
+   * - F5
+     - Medium. ``make signoff`` would not build or sign off the ECO, which
+       the plan kept on a target of its own.
+     - ``make signoff`` rebuilds and signs off release 1.3, then builds
+       release 1.4 and signs it off, each in its own output folder, with
+       every own script of both.
+     - One ``make signoff`` on a clean clone with an empty build folder,
+       which must give SIGNOFF PASS for both configurations
+   * - F6
+     - Medium. Nothing committed let a rebuilt start be compared with
+       release 1.3. Only a prefix of the GDS hash was recorded, and a
+       start that differed from the released base would give wrong masks
+       that ``[frozen]`` cannot see, since it compares with that same
+       start.
+     - The full SHA-256 of release 1.3's GDS, DEF, database and final
+       netlist are committed, the stage stops on a start that differs,
+       and the mask list compares with release 1.3's GDS.
+     - The hash step of the release 1.4 build, and a mask list that names
+       no base layer

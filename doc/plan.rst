@@ -888,6 +888,121 @@ still fill 54% of the frozen core within 1%, and the spares' share is
 printed beside it (their planned area at the floorplan, their own once
 placed).
 
+Release 1.4: metal-only change
+------------------------------
+
+Release 1.4 refuses a SWEEP while CAPTURED is clear (Fethiye-ET interface,
+section Sweep without a complete capture). The change lies in the command
+unit's start logic, so it is made in metal and vias alone on release 1.3's
+final layout, with a spare gate and the revision cells. The head keeps
+release 1.3's RTL, model, testbench, constraints and flow, and the
+patches in ``eco/`` give release 1.4's copy (one line of
+``et_command``, the revision parameter of ``et_apb_regs``, the model's
+command outcomes and the testbench).
+
+Start
+~~~~~
+
+The start is release 1.3's final database as the head builds it at 7
+threads. Its GDS, DEF, database and netlist (written from the database as
+the views write it) must hash to the release run's files, whose SHA-256
+stand in ``eco/release_1_3.sha256``, and the stage stops otherwise. The
+mask list and ``[frozen]`` compare against that same start.
+
+Netlist change
+~~~~~~~~~~~~~~
+
+We derive the change from release 1.3's final netlist, not from the RTL.
+Synthesis kept sweep start as a net of its own: an ``INVx2`` (``_79693_``)
+on an ``OR4x1`` (``_79692_``) whose output (``_39818_``) is high for any
+reason not to start (no command write, SWEEP bit clear, CAPTURE in the
+same write, capture or sweep busy). The refusal is not a net of its own.
+An ``OR3x1`` (``_83022_``) forms its complement from the command, the
+SWEEP bit and sweep start, and drives both the SWEEP_REFUSED register's
+hold logic and the error terms of the answer and the APPLY answer. DONE's
+clear, the sweep counters and the correlator's clock gate enables all
+load sweep start. So a term ORed into ``_39818_`` changes sweep start,
+the refusal, the error response and the clear of DONE together, as the
+RTL patch does.
+
+CAPTURED is an ``SDFHx1``, which has only QN, so its output net
+(``_06671_``) reads 1 while no complete capture is held. It drives the
+STATUS read, the register's own hold logic and a hold buffer on the path
+to the next scan input. That polarity is the one the new term needs.
+
+The new term is an OR2. The spares hold no OR2, but an ``AO22x1`` with
+both pins of each pair joined is one:
+
+* ``spare_g17_ao22_0`` in grid cluster g17, 1.7 um from ``_79693_``, with
+  A1 and A2 on ``_39818_`` and B1 and B2 on ``_06671_``;
+* its output on a new net, ``eco14_sweep_start_n``, which takes
+  ``_79693_``'s input.
+
+Sweep start is then the old start and CAPTURED. The stage finds each of
+these cells by query from the SWEEP_REFUSED and CAPTURED registers, checks
+their masters and loads, and stops if the netlist does not have that
+structure. It takes the nearest free spare ``AO22x1`` to the inverter, so
+that the sweep start path stays short, and the CAPTURED net, which has
+most of a cycle to spare, runs the 18 um to it.
+
+Revision bits 0 and 1 move to the other cell of their pairs: bit 0 from
+its tie-high to its tie-low cell and bit 1 the other way, so ``ID`` reads
+0x45540102. Each move swaps the two cells' output nets.
+
+No cell is added, removed, moved or resized, and the used spare stays
+fixed and do-not-touch. Unused spares keep their tie nets. Eight nets
+change their pins: the cluster's tie net (which loses four pins), the
+no-start net, the CAPTURED net, the new net and the four revision nets
+(two of which keep a single pin and no wire).
+
+Routing
+~~~~~~~
+
+A changed net is routed again whole, so its start wiring must lie on M1
+to M4, and the stage checks that by query before any edit. The router
+moves regular wires that are in the way of new ones, whatever their
+type, so the changed nets are routed in a scratch design read from the
+patched DEF, in which every other net is special with its wiring copied
+as special shapes. Only the changed nets are routed there, on M2 to M4.
+The scratch session checks that every special shape is unchanged, that
+every changed net with two pins or more is routed, and that its wiring
+lies on M1 to M4 with the vias between them. Their wiring is then spliced
+into the patched DEF, and a comparison with the start's DEF requires
+every component, pin, special net and other net to be equal. The final
+database is read from the spliced DEF and must write it back unchanged.
+DEF holds neither the do-not-touch marks nor the FIRM status, so the
+database takes them from a list that the netlist stage writes.
+
+Timing
+~~~~~~
+
+Timing is repaired only by the choice of spares and by spare buffers. The
+stage reports each changed net's length, layers and worst slack at SS and
+FF, and stops if setup or hold misses the flow's margins. The sweep start
+path gains one AO22 and about 4 um of wire, against some 300 ps of setup
+slack through it.
+
+Checks
+~~~~~~
+
+* The start hashes, before the change.
+* The DEF comparison and the scratch session's checks, above.
+* The sign-off configuration of release 1.4, with ``[frozen]`` from
+  release 1.3's final DEF keeping the base layers, placement, clock tree,
+  pins, pin order and outline, and M5 to M9 with the vias above M4.
+  Goals hold the cells added, removed, moved and resized at 0. ``equiv``
+  compares the final netlist with the patched RTL's synthesis, and
+  ``rtl`` with the patched RTL, whose testbench is the patched one.
+* The project's equivalence of the final netlist with the patched RTL.
+* The mask list, which compares release 1.3's GDS with release 1.4's
+  layer by layer and fails on any change outside M1 to M4 and V1 to V3.
+* The spare report, which lists the spares in use with the function of
+  each and fails on a used spare not in the stage's list, the counts that
+  remain free and the reach of the free ones.
+* The revision report, the scan shift on every chain, the clock gate
+  watch on the final netlist and the views compared with release 1.3's
+  (the LEF must be equal).
+
 RTL freeze
 ----------
 

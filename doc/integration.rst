@@ -226,6 +226,44 @@ The figures in these notes come from release 1.3's release run unless they
 say otherwise, and its record has the rest. Release 1.2 is described in its
 own record and in these notes as of its commit.
 
+Release 1.4
+-----------
+
+Release 1.4 refuses a SWEEP while CAPTURED is clear, so a sweep after a
+``clk`` reset or before the first capture ends with an error and sets
+SWEEP_REFUSED, and DONE, the peak and the neighbour registers keep their
+values (Fethiye-ET interface, section Sweep without a complete capture).
+``ID`` reads 0x45540102. Nothing else changes at the ports, in the
+register map or in the main path. Software that sweeps after a reset must
+capture first. A driver that checked the error response of a SWEEP needs
+no change.
+
+The change is made in metal alone on release 1.3's layout (Fethiye-ET
+specification, section Release 1.4: metal-only change). The top must
+read these views of release 1.4 again:
+
+* the netlist (one spare AO22 now in use, two revision nets moved),
+* the timing models of both modes at SS and FF
+  (``build/release_1_4/views/compare.rpt`` lists every table that changed
+  against release 1.3's),
+* the parasitics,
+* the GDS.
+
+The top keeps release 1.3's abstract, which ``make views-compare-1-4``
+requires to be equal to release 1.4's, byte for byte. The pin budgets and
+the constraints are unchanged.
+
+Only the masks of M1 to M4 and of the vias V1 to V3 are cut again. The
+mask list (``build/release_1_4/final/mask_list.rpt``, made by
+``flow/mask_list.py`` from release 1.3's GDS as rebuilt and hash-checked
+and release 1.4's) names every layer that differs, with its changed
+shapes, and fails on any other layer. The base layers and M5 to M9 are
+those of release 1.3.
+
+The spare report of release 1.4 (``build/release_1_4/owncheck/spares.rpt``)
+lists the spare in use with its function and the free spares that remain:
+83 AO22 and every other spare of release 1.3.
+
 Placement
 ---------
 

@@ -72,6 +72,8 @@ $(R14)/final/changed_nets.rpt: $(R14)/final/$(TOP).odb flow/eco_metal_report.tcl
 	cat $@
 
 $(R14)/final/$(TOP).gds: $(R14)/final/$(TOP).odb flow/gds.py flow/settings.tcl $(CELL_GDS)
+	sha256sum $(R14)/final/$(TOP).odb $(R14)/final/$(TOP).def flow/gds.py flow/settings.tcl $(CELL_GDS) > $(@D)/inputs.sha256
+	echo "$(KLAYOUT_VERSION)" >> $(@D)/inputs.sha256
 	$(PYTHON_EXE) flow/gds.py --def $(@D)/$(TOP).def --out $@ > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
 	grep '^gds:' $(@D)/gds.log
 
@@ -115,6 +117,9 @@ $(R14)/final/changes.png: $(R14)/final/$(TOP).gds flow/eco_metal_picture.tcl
 R14_VARS = OWN_CHECK_BUILD=$(R14) OWN_CHECK_DIR=$(R14)/owncheck SCAN_SIM_DB=$(R14)/final/$(TOP).odb \
   SCAN_SIM_DIR=$(R14)/scan_sim VIEWS_DB=$(R14)/final/$(TOP).odb VIEWS_DIR=$(R14)/views \
   DROP_IR=$(BUILD)/signoff/$(TOP)_1_4/ir DROP_DIR=$(R14)/drop
+# These change the synthesis that the whole flow of release 1.3 reads, so every make call with
+# them names release 1.4's final database and synthesis as old files (-o), and never rebuilds
+# the start from the patched RTL.
 R14_EQUIV_VARS = DESIGN_JSON=eco/design.json SYNTH_DIR=$(R14)/synth SYNTH_NETLIST=$(R14_SYNTH) \
   FINAL_EQUIV_DB=$(R14)/final/$(TOP).odb FINAL_EQUIV_DIR=$(realpath $(BUILD))/release_1_4/final/equiv
 
@@ -131,7 +136,7 @@ own-checks-1-4-run:
 	status=0; \
 	$(MAKE) --no-print-directory -k own-checks own-checks-fail $(R14)/eco/clock.rpt $(R14)/eco/ports.rpt scan-sim \
 	  $(R14_VARS) SPARE_USES=$(R14)/metal/spares_used.txt || status=1; \
-	$(MAKE) --no-print-directory equiv-final $(R14_EQUIV_VARS) || status=1; \
+	$(MAKE) --no-print-directory equiv-final $(R14_EQUIV_VARS) -o $(R14)/final/$(TOP).odb -o $(R14_SYNTH) || status=1; \
 	$(MAKE) --no-print-directory views-compare-1-4 mask-list || status=1; \
 	GATE_WATCH_DESIGN=$(CURDIR)/eco/design.json GATE_WATCH_OUT=$(CURDIR)/$(R14)/gate_watch THREADS=$(THREADS) \
 	  tools/run_gate_watch.sh $(abspath $(R14)/scan_sim/$(TOP).v) || status=1; \

@@ -70,8 +70,8 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=replay",
-      "+test=settings_delay",
-      "+test=burst_edges"
+      "+test=settings_delay,burst_edges",
+      "+test=sweep_resets,sweep_edges,sweep_clk_reset,sweep_commands"
     ]
   },
   "spec": "doc/plan.rst",

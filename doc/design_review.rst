@@ -422,9 +422,10 @@ found on CAPTURE_DONE, and their lessons are kept for the refusal.
      - Every case where the refusal meets another rule follows from the
        existing rules, and the interface states each once (a SWEEP at L is
        refused, at L + 1 it starts).
-     - Directed tests of a SWEEP at command edges L - 1, L and L + 1 of
-       the first capture after a reset, on the RTL and in the gate
-       simulation of the final netlist
+     - ``test=sweep_edges``: a SWEEP at command edges L - 1, L and L + 1
+       of the first capture after a reset, each in its own round, on the
+       RTL (bench) and on the final netlist (the sign-off's gate
+       simulation)
    * - F4
      - Medium. The first change had no reason. A COMMAND write ends at its
        command edge and crossing accesses are ordered, so software could
@@ -433,9 +434,12 @@ found on CAPTURE_DONE, and their lessons are kept for the refusal.
        ``clk`` reset or before the first capture correlated undefined
        buffers and set DONE with no error. A SWEEP is now refused while
        CAPTURED is clear.
-     - Tests of a SWEEP after each reset, before any capture and after a
-       ``clk`` reset in mid-capture, refused with SWEEP_REFUSED set and
-       DONE, peak and neighbour registers unchanged, on the RTL and in
+     - ``test=sweep_resets`` (a SWEEP after power-up and after each kind
+       of reset, and an access in the first cycle after each),
+       ``test=sweep_clk_reset`` (``clk`` resets in and out of a capture)
+       and ``test=sweep_commands`` (CLEAR, APPLY, SWAP and CAPTURE with a
+       SWEEP), each refusal with SWEEP_REFUSED set, an error response and
+       DONE, peak and neighbour registers unchanged, on the RTL and in the
        gate simulation
    * - F5
      - Medium. ``make signoff`` would not build or sign off the ECO, which

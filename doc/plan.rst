@@ -969,9 +969,10 @@ every changed net with two pins or more is routed, and that its wiring
 lies on M1 to M4 with the vias between them. Their wiring is then spliced
 into the patched DEF, and a comparison with the start's DEF requires
 every component, pin, special net and other net to be equal. The final
-database is read from the spliced DEF and must write it back unchanged.
-DEF holds neither the do-not-touch marks nor the FIRM status, so the
-database takes them from a list that the netlist stage writes.
+database is the patched one with the changed nets' wiring encoded from the
+spliced DEF, so it keeps what DEF does not hold (do-not-touch marks, the
+FIRM status, the order of the pins, which the abstract follows). Written
+out, it must give the spliced DEF byte for byte.
 
 Timing
 ~~~~~~

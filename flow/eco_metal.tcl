@@ -178,19 +178,6 @@ set list [open $eco_dir/spares_used.txt w]
 puts $list "[$spare getName]\t[[$spare getMaster] getName]\tOR2 of [$no_start getName] and [$not_captured getName] into [$start_inverter getName]/A"
 close $list
 
-# DEF holds neither do-not-touch marks nor the FIRM status, so the final database, read from the
-# spliced DEF, takes them from this list.
-set list [open $eco_dir/attributes.tsv w]
-foreach inst [$block getInsts] {
-  if {[$inst isDoNotTouch] || [$inst getPlacementStatus] ni {PLACED}} {
-    puts $list "cell\t[$inst getName]\t[$inst getPlacementStatus]\t[$inst isDoNotTouch]"
-  }
-}
-foreach net [$block getNets] {
-  if {[$net isDoNotTouch]} { puts $list "net\t[$net getName]\t-\t1" }
-}
-close $list
-
 write_db $eco_dir/$top.odb
 write_def $eco_dir/$top.def
 puts "metal eco: [llength $changed_nets] nets changed: [join [lmap net $changed_nets {$net getName}] {, }]"

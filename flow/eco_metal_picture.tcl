@@ -26,12 +26,14 @@ foreach inst [$block getInsts] {
   if {[is_revision_tie $inst]} { lappend ties [$inst getName] }
 }
 
-# The view is the box round every changed wire, with 4 um about it.
+# The view is the box round every cell on a changed net, with 4 um about it.
 set x0 1e9; set y0 1e9; set x1 -1e9; set y1 -1e9
 foreach name $nets {
-  set box [[[$block findNet $name] getWire] getBBox]
-  set x0 [expr {min($x0, [$box xMin])}]; set y0 [expr {min($y0, [$box yMin])}]
-  set x1 [expr {max($x1, [$box xMax])}]; set y1 [expr {max($y1, [$box yMax])}]
+  foreach iterm [[$block findNet $name] getITerms] {
+    set box [[$iterm getInst] getBBox]
+    set x0 [expr {min($x0, [$box xMin])}]; set y0 [expr {min($y0, [$box yMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]; set y1 [expr {max($y1, [$box yMax])}]
+  }
 }
 set margin [expr {4 * $dbu}]
 set area [list [expr {($x0 - $margin) / double($dbu)}] [expr {($y0 - $margin) / double($dbu)}] \
@@ -43,7 +45,6 @@ gui::show {
   foreach name $ties { gui::highlight_inst $name 4 }
   foreach name $nets { gui::highlight_net $name 0 }
   gui::set_display_controls "Instances/Physical/*" visible false
-  gui::set_display_controls "Nets/Power" visible false
-  gui::set_display_controls "Nets/Ground" visible false
+  gui::set_display_controls "Nets/*" visible false
   save_image -width $width -area $area $::env(PICTURE_PNG)
 } false

@@ -103,3 +103,29 @@ reason = "the function revision is a constant of each base, set by which tie cel
 [[goal]]
 figure = "ir_drop_pct"
 max = 1.5
+
+# FROZEN
+# Release 1.4 changes metal and vias on M1 to M4 alone, on release 1.3's final layout as the head
+# rebuilds it, which the build checks against the released hashes before the change.
+[frozen]
+start = "build/final/fethiye_et.def"
+keep = ["base_layers", "placement", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8", "V9"]
+reason = "release 1.3 is on wafers, so release 1.4 keeps its base layers, cells, clock tree, pins and upper metal"
+
+# No cell of the start may be added, removed, moved or resized.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0

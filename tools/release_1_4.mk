@@ -149,5 +149,8 @@ own-checks-1-4-run:
 views-compare-1-4: $(R14)/final/$(TOP).gds $(VIEWS_DIR)/MANIFEST
 	$(MAKE) --no-print-directory views VIEWS_DB=$(R14)/final/$(TOP).odb VIEWS_DIR=$(R14)/views
 	python3 flow/compare_views.py --before $(VIEWS_DIR) --after $(R14)/views --report $(R14)/views/compare.rpt
-	cmp $(VIEWS_DIR)/$(TOP).lef $(R14)/views/$(TOP).lef && echo "PASS views-compare-1-4: the abstract equals release 1.3's"
+	tail -n +2 $(VIEWS_DIR)/$(TOP).lef > $(R14)/views/release_1_3.lef.body
+	tail -n +2 $(R14)/views/$(TOP).lef | cmp - $(R14)/views/release_1_3.lef.body \
+	  && echo "PASS views-compare-1-4: the abstract equals release 1.3's but for its first line, which names the database" \
+	  || { echo "FAIL views-compare-1-4: the abstract differs from release 1.3's"; exit 1; }
 	tests/cases/view_compare_breaks.sh $(VIEWS_DIR) $(R14)/views $(R14)/views/breaks

@@ -165,21 +165,28 @@ views-compare: $(VIEWS_DIR)/MANIFEST
 # that together they check every window. make -j N drc-draws DRC_SEEDS="..." runs N at a time.
 DRC_SEEDS ?=
 DRC_PROBE_SEEDS ?=
-DRC_DIR = $(BUILD)/drc_draws
+DRC_DIR = $(if $(DRC_RELEASE),$(R14),$(BUILD))/drc_draws
 DRC_LEF = $(addprefix $(or $(PLATFORM_DIR),$(FLOW_HOME)/platforms/asap7)/lef/,fakeram7_256x32.lef fakeram_256x64.lef)
+
+# DRC_RELEASE=1-4 draws release 1.4's layout with its configuration, and requires every window
+# that holds a shape changed against release 1.3 to be among the drawn ones.
+DRC_RELEASE ?=
+DRC_CONFIG = signoff/$(TOP)$(if $(DRC_RELEASE),_$(subst -,_,$(DRC_RELEASE))).toml
+DRC_LAYOUT = $(if $(DRC_RELEASE),$(R14)/final,$(BUILD)/final)
+DRC_CHANGED = $(if $(DRC_RELEASE),--changed $(R14)/final/mask_list.rpt)
 
 .PHONY: drc-probe drc-draws
 
-drc-probe: $(BUILD)/final/$(TOP).gds
-	flow/drc_probe.sh signoff/$(TOP).toml $(DRC_DIR)/probes "$(DIE_SIZE)" $(DRC_PROBE_SEEDS) | tee -a $(DRC_DIR)/probes.txt
+drc-probe: $(DRC_LAYOUT)/$(TOP).gds
+	flow/drc_probe.sh $(DRC_CONFIG) $(DRC_DIR)/probes "$(DIE_SIZE)" $(DRC_PROBE_SEEDS) | tee -a $(DRC_DIR)/probes.txt
 
 drc-draws: $(foreach seed,$(DRC_SEEDS),$(DRC_DIR)/seed_$(seed)/drc.log)
 	python3 flow/drc_windows.py $(foreach seed,$(DRC_SEEDS),$(DRC_DIR)/seed_$(seed)/drc) \
-	  --die $(DIE_SIZE) --def $(BUILD)/final/$(TOP).def --lef $(DRC_LEF) | tee $(DRC_DIR)/windows.txt
+	  --die $(DIE_SIZE) --def $(DRC_LAYOUT)/$(TOP).def --lef $(DRC_LEF) $(DRC_CHANGED) | tee $(DRC_DIR)/windows.txt
 
-$(DRC_DIR)/seed_%/drc.log: $(BUILD)/final/$(TOP).gds
+$(DRC_DIR)/seed_%/drc.log: $(DRC_LAYOUT)/$(TOP).gds
 	@mkdir -p $(DRC_DIR)
-	signoff run signoff/$(TOP).toml --only drc --seed $* -j 2 --out $(DRC_DIR)/seed_$* > $(DRC_DIR)/seed_$*.log 2>&1; \
+	signoff run $(DRC_CONFIG) --only drc --seed $* -j 2 --out $(DRC_DIR)/seed_$* > $(DRC_DIR)/seed_$*.log 2>&1; \
 	  grep -q '^PASS  drc' $(DRC_DIR)/seed_$*.log || { tail -5 $(DRC_DIR)/seed_$*.log; exit 1; }
 	grep '^PASS  drc' $(DRC_DIR)/seed_$*.log > $@
 

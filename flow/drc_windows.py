@@ -15,6 +15,7 @@ parser.add_argument("--die", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"), r
 parser.add_argument("--window", type=float, default=10.0, help="largest window edge in um")
 parser.add_argument("--def", dest="def_file", help="placed DEF, to tell which windows lie over a macro")
 parser.add_argument("--lef", nargs="*", default=[], help="LEF files with the macros' sizes")
+parser.add_argument("--changed", help="mask list report; every window that holds a changed shape must be checked")
 parser.add_argument("--cut-only", action="store_true",
                     help="list the windows a draw has cut, finished or not, to choose seeds; never a DRC result")
 args = parser.parse_args()
@@ -105,3 +106,29 @@ if args.def_file and missing:
     print(f"not checked, half or more over a macro: {len(over)}: " + " ".join(f"{column},{row}" for column, row in over))
     rest = [window for window in missing if window not in over]
     print(f"not checked, mostly cells: {len(rest)}: " + " ".join(f"{column},{row}" for column, row in rest))
+
+# CHANGED SHAPES
+# Every shape that the mask list names as added, removed or changed marks each window it touches,
+# and each such window must be among the checked ones. A layer whose shapes the report lists only
+# in part fails, since its other shapes could lie anywhere.
+if args.changed:
+    text = open(args.changed).read()
+    changed = set()
+    for block in re.split(r"\n(?=\S.*: differs)", text):
+        counted = re.search(r"XOR: (\d+) polygons", block)
+        if not counted:
+            continue
+        shapes = re.findall(r"^\s+(?:added|removed|changed)\s+\((-?[\d.]+),(-?[\d.]+);(-?[\d.]+),(-?[\d.]+)\) um", block, re.M)
+        if len(shapes) < int(counted.group(1)):
+            sys.exit(f"drc_windows: {block.splitlines()[0]} lists {len(shapes)} of {counted.group(1)} changed shapes")
+        for x0, y0, x1, y1 in (tuple(map(float, shape)) for shape in shapes):
+            for column in range(int(x0 // width_of_window), min(int(x1 // width_of_window), columns - 1) + 1):
+                for row in range(int(y0 // height_of_window), min(int(y1 // height_of_window), rows - 1) + 1):
+                    changed.add((column, row))
+    if not changed and "masks: differ none" not in text:
+        sys.exit(f"drc_windows: no changed shape read from {args.changed}")
+    print(f"changed: {len(changed)} windows hold changed shapes: " + " ".join(f"{column},{row}" for column, row in sorted(changed)))
+    unchecked = sorted(changed - covered)
+    print("changed, not checked: " + (" ".join(f"{column},{row}" for column, row in unchecked) if unchecked else "none"))
+    if unchecked:
+        sys.exit(1)

@@ -79,15 +79,24 @@ $(R14)/final/$(TOP).gds: $(R14)/final/$(TOP).odb flow/gds.py flow/settings.tcl $
 
 # MASK LIST
 # Every layer that differs between the two GDS files, with its changed shapes. Only M1 to M4 and
-# the vias between them may differ.
+# the vias between them may differ. The merge numbers the placement blockage layer itself and no
+# platform file names it, so it is named here.
 MASK_ALLOWED = M1,M2,M3,M4,V1,V2,V3
+MASK_LAYERS = --layers $(R14_LYT) --name 31/0=PLACEMENT_BLK
+
+.PHONY: mask-list-fail
 
 mask-list: $(R14)/final/mask_list.rpt
 
 $(R14)/final/mask_list.rpt: $(R14)/final/$(TOP).gds $(R14)/start/check.log flow/mask_list.py
-	$(PYTHON_EXE) flow/mask_list.py --before $(R14_START)/$(TOP).gds --after $< --layers $(R14_LYT) --top $(TOP) \
+	$(PYTHON_EXE) flow/mask_list.py --before $(R14_START)/$(TOP).gds --after $< $(MASK_LAYERS) --top $(TOP) \
 	  --allowed $(MASK_ALLOWED) --threads $(THREADS) --report $@.new > $(@D)/mask_list.log 2>&1; status=$$?; \
 	  mv $@.new $@ 2> /dev/null; grep -E '^(masks|FAIL)' $(@D)/mask_list.log; exit $$status
+
+# The list must fail on a shape added on M5, a cell layout changed, a label moved, a shape off the
+# die, an unnamed layer, a renamed top cell and a cut file.
+mask-list-fail: $(R14)/start/check.log
+	PYTHON_EXE=$(PYTHON_EXE) THREADS=$(THREADS) tests/cases/mask_list_breaks.sh $(R14_START)/$(TOP).gds $(R14)/mask_breaks $(MASK_LAYERS)
 
 # OWN CHECK FOLDER
 # The own checks read a build folder's eco/, floorplan/ and spares/: release 1.4's are its final
@@ -137,7 +146,7 @@ own-checks-1-4-run:
 	$(MAKE) --no-print-directory -k own-checks own-checks-fail $(R14)/eco/clock.rpt $(R14)/eco/ports.rpt scan-sim \
 	  $(R14_VARS) SPARE_USES=$(R14)/metal/spares_used.txt || status=1; \
 	$(MAKE) --no-print-directory equiv-final $(R14_EQUIV_VARS) -o $(R14)/final/$(TOP).odb -o $(R14_SYNTH) || status=1; \
-	$(MAKE) --no-print-directory views-compare-1-4 mask-list || status=1; \
+	$(MAKE) --no-print-directory views-compare-1-4 mask-list mask-list-fail || status=1; \
 	GATE_WATCH_DESIGN=$(CURDIR)/eco/design.json GATE_WATCH_OUT=$(CURDIR)/$(R14)/gate_watch THREADS=$(THREADS) \
 	  tools/run_gate_watch.sh $(abspath $(R14)/scan_sim/$(TOP).v) || status=1; \
 	DESIGN_JSON=$(CURDIR)/eco/design.json RESET_X_OUT=$(CURDIR)/$(R14)/unit/reset_x tools/run_reset_x.sh || status=1; \

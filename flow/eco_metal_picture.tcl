@@ -45,6 +45,7 @@ gui::show {
   foreach name $ties { gui::highlight_inst $name 4 }
   foreach name $nets { gui::highlight_net $name 0 }
   gui::set_display_controls "Instances/Physical/*" visible false
+  gui::set_display_controls "Layers/*" visible false
   gui::set_display_controls "Nets/*" visible false
   save_image -width $width -area $area $::env(PICTURE_PNG)
 } false

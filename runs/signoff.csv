@@ -35,3 +35,21 @@ fethiye_et_1_2,setup_slack_ns,0.036525
 fethiye_et_1_2,synth_cells,46475
 fethiye_et_1_2,timed_endpoints,28074
 fethiye_et_1_2,wire_length_um,235588
+fethiye_et_1_4,bench_cycles,27531
+fethiye_et_1_4,bench_env_msps,2212.39
+fethiye_et_1_4,bench_latency_cycles,26
+fethiye_et_1_4,bench_workload_end_ns,24852
+fethiye_et_1_4,bench_workload_start_ns,20830
+fethiye_et_1_4,cell_area_um2,7768.44
+fethiye_et_1_4,core_area_um2,18167.4
+fethiye_et_1_4,die_area_um2,18790.8
+fethiye_et_1_4,excepted_endpoints,2320
+fethiye_et_1_4,exceptions,10
+fethiye_et_1_4,hold_slack_ns,0.011579
+fethiye_et_1_4,max_delays_ns,0.9
+fethiye_et_1_4,period_ns,0.9042
+fethiye_et_1_4,power_mw,43.6681
+fethiye_et_1_4,setup_slack_ns,0.026402
+fethiye_et_1_4,synth_cells,46883
+fethiye_et_1_4,timed_endpoints,28274
+fethiye_et_1_4,wire_length_um,227209

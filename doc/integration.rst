@@ -253,12 +253,14 @@ The top keeps release 1.3's abstract, which ``make views-compare-1-4``
 requires to be equal to release 1.4's, byte for byte. The pin budgets and
 the constraints are unchanged.
 
-Only the masks of M1 to M4 and of the vias V1 to V3 are cut again. The
+Six masks are cut again: M2, M3 and M4 and the vias V1, V2 and V3. The
 mask list (``build/release_1_4/final/mask_list.rpt``, made by
 ``flow/mask_list.py`` from release 1.3's GDS as rebuilt and hash-checked
 and release 1.4's) names every layer that differs, with its changed
-shapes, and fails on any other layer. The base layers and M5 to M9 are
-those of release 1.3.
+shapes, and would fail on any layer outside M1 to M4 and V1 to V3. M1's
+geometry is unchanged (its shape count differs by two, its merged shapes
+do not), and the base layers and M5 to M9 are those of release 1.3.
+Release 1.4's release run gave this list (``runs/release_1_4``).
 
 The spare report of release 1.4 (``build/release_1_4/owncheck/spares.rpt``)
 lists the spare in use with its function and the free spares that remain:

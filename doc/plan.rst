@@ -842,8 +842,7 @@ which gives about 11 flops and 86 gates.
 Cell                   Grid cluster (72)   Dense cluster (12)  Total
 =====================  ==================  ==================  =======
 ``SDFHx1`` (``clk``)   1                   2                   96
-``SDFHx1`` (``pclk``)  in the 4 clusters nearest the APB       4
-                       registers
+``SDFHx1`` (``pclk``)  1 in 2 near APB     1 in 2 near APB     4
 ``NAND2x1``            2                   3                   180
 ``NOR2x1``             2                   3                   180
 ``INVx1``              2                   2                   168

@@ -43,6 +43,9 @@ signoff_r13d   10     sign-off    +32.0      0         +11.4  0         0    52,
 signoff_r13    10     sign-off    +26.4      0         +11.6  0         0    52,650        18,791       54.63 fp, 58.73 routed   SIGNOFF PASS, ``release_1_3``
 release_1_3    10     sign-off    +26.4      0         +11.6  0         0    52,650        18,791       54.63 fp, 58.73 routed   ``--release`` on signoff_r13, SIGNOFF PASS
 drc_seeds_r13  10     DRC         -          -         -      -         0    -             18,791       -                        27 draws and the release run's, 187 of 200 windows
+signoff_r14    10     sign-off    +26.4      0         +11.6  0         0    52,650        18,791       58.73 routed             SIGNOFF PASS for 1.3 and 1.4, ``release_1_4``
+release_1_4    10     sign-off    +26.4      0         +11.6  0         0    52,650        18,791       58.73 routed             ``--release`` of 1.4 on signoff_r14, SIGNOFF PASS
+drc_seeds_r14  10     DRC         -          -         -      -         0    -             18,791       -                        2 draws and the release run's, the 5 windows with changed shapes
 =============  =====  ==========  =========  ========  =====  ========  ===  ============  ===========  =======================  ======================================
 
 The drop of each sign-off row from ``signoff_h0`` on is in its record
@@ -68,3 +71,6 @@ frozen outline, with 7,488 um2 of cells, 56.7% of the core once routed.
 Release 1.3's placed cells include its 1,174 spares, and its floorplan
 figure is the function's alone (the spares add 0.81% of the core).
 
+Release 1.4's row is its metal-only change on release 1.3's layout, with
+the same cells; its release run also signed off release 1.3 again, with
+release 1.3's figures.

@@ -120,8 +120,8 @@ Frozen and masks
 ``[frozen]`` of release 1.4's configuration starts from release 1.3's final
 DEF as the head rebuilds it and passed with 17 of 17 items: base layers,
 placement, clock tree, pins, pin order, outline, and the layers M5 to M9
-and V4 to V9. Its figures were 0 cells added, removed, resized and moved,
-and 6 nets rerouted, which the goals hold at 0 for the cells.
+and V4 to V9. It counted 0 cells added, removed, resized and moved, which
+goals hold at 0, and 6 nets rerouted.
 
 The mask list (``mask_list.rpt``, ``flow/mask_list.py`` on release 1.3's
 GDS as rebuilt and release 1.4's) compared 43 layer and datatype pairs:

@@ -43,49 +43,29 @@ ci:
 	$(MAKE) gate-watch gate-watch-fail
 	$(MAKE) place check check-fails equiv-place $(BUILD)/place/spares.log
 	$(MAKE) early
-	$(MAKE) ci-1-4
 
-# Release 1.4's testbench, coverage and mutants on its patched copy, its unit tests and the clock
-# gate watch on its RTL.
-.PHONY: ci-1-4
-ci-1-4: release-1-4-src
-	signoff run signoff/$(TOP)_1_4.toml -j $(THREADS) --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff_ci_1_4
-	ALIGN_SOURCE=$(CURDIR)/$(R14)/src ALIGN_OUT=$(CURDIR)/$(R14)/unit/align tools/run_align.sh
-	DESIGN_JSON=$(CURDIR)/eco/design.json RESET_X_OUT=$(CURDIR)/$(R14)/unit/reset_x tools/run_reset_x.sh
-	GATE_WATCH_DESIGN=$(CURDIR)/eco/design.json GATE_WATCH_OUT=$(CURDIR)/$(R14)/gate_watch THREADS=$(THREADS) tools/run_gate_watch.sh
-
-# SIGN-OFF OF BOTH RELEASES
-# Release 1.3 is rebuilt and release 1.4 made from it first. Then two chains run side by side:
-# the sign-off of each release in its own output folder, each followed by its drop maps, and the
-# project's own scripts on release 1.3 and then on release 1.4. SIGNOFF_ARGS=--record writes the
-# runs' figures to runs/signoff.csv. The configurations name build/, so this runs on the default
-# build folder alone.
+# SIGN-OFF
+# Two chains run side by side once the layout is built: the sign-off, followed by its drop maps,
+# and the project's own scripts. SIGNOFF_ARGS=--record writes the run's figures to
+# runs/signoff.csv. The configuration names build/, so this runs on the default build folder alone.
 signoff: $(BUILD)/final/$(TOP).gds
 	test "$(BUILD)" = build || { echo "FAIL signoff: signoff/$(TOP).toml reads build/final, run it with BUILD=build"; exit 1; }
-	$(MAKE) --no-print-directory release-1-4
-	$(MAKE) --no-print-directory -k -j 2 signoff-runs own-checks-all
+	$(MAKE) --no-print-directory -k -j 2 signoff-run own-checks-release
 
-.PHONY: signoff-runs own-checks-all own-checks-1-3
+.PHONY: signoff-run own-checks-release
 
-signoff-runs:
+signoff-run:
 	status=0; signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory drop-maps drop-maps-fail || status=1; \
-	signoff run signoff/$(TOP)_1_4.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory drop-maps drop-maps-fail $(R14_VARS) || status=1; \
 	exit $$status
 
-own-checks-all:
-	status=0; $(MAKE) --no-print-directory own-checks-1-3 || status=1; \
-	$(MAKE) --no-print-directory own-checks-1-4-run || status=1; \
-	exit $$status
-
-# Stage and clone reports, SLVT, outline and M7 on the ECO database with the scan chains, its
-# clock and port reports, the ECO's own failure cases, the scan shift, the clock gate watch and
-# equivalence of the final netlist, the hand-off views and their comparison with release 1.2's,
-# the spare picture and the four-state reset simulation.
-own-checks-1-3: $(BUILD)/final/$(TOP).gds
+# Stage, clone, flavour, outline, M7 and scan-chain reports, the spare and revision reports on the
+# final database, its clock and port reports, the failure cases, the scan shift, the clock gate
+# watch and equivalence of the final netlist, the hand-off views and their comparison with
+# release 1.4's, the spare picture and the four-state reset simulation.
+own-checks-release: $(BUILD)/final/$(TOP).gds
 	status=0; \
-	$(MAKE) -k own-checks own-checks-fail $(BUILD)/eco/clock.rpt $(BUILD)/eco/ports.rpt eco-fails scan-sim gate-watch-final \
+	$(MAKE) -k own-checks own-checks-fail $(BUILD)/final/clock.rpt $(BUILD)/final/ports.rpt eco-fails scan-sim gate-watch-final \
 	  equiv-final views views-compare $(BUILD)/final/spares.png || status=1; \
 	tools/run_reset_x.sh || status=1; \
 	exit $$status
@@ -100,41 +80,13 @@ endef
 
 include tools/tools.mk
 
-# RELEASE 1.4
-# Release 1.4 is a metal-only change on release 1.3's final database. Its RTL, model and testbench
-# are release 1.3's with the patches in eco/, which make applies to a copy in the build folder, so
-# the head still builds release 1.3 and its testbench stays as released.
-R14 := $(BUILD)/release_1_4
-R14_SOURCES = $(shell find rtl model tb tests/align tests/gates -type f | sort)
-R14_PATCHES = $(wildcard eco/model.patch eco/rtl.patch eco/tb.patch)
-
-.PHONY: release-1-4-src release-1-4-rtl
-
-release-1-4-src: $(R14)/src/inputs.sha256
-
-$(R14)/src/inputs.sha256: $(R14_SOURCES) $(R14_PATCHES)
-	rm -rf $(R14)/src && mkdir -p $(R14)/src
-	cp -r --parents $(R14_SOURCES) $(R14)/src/
-	for patch in $(R14_PATCHES); do \
-	  patch --quiet --forward --batch -p1 -d $(R14)/src < $$patch || { echo "FAIL release 1.4: $$patch does not apply"; exit 1; }; \
-	done
-	sha256sum $(R14_SOURCES) $(R14_PATCHES) > $@
-
-# The RTL of release 1.4 for the hand-off, with its file list.
-release-1-4-rtl: $(R14)/src/inputs.sha256
-	rm -rf $(R14)/handoff/rtl && mkdir -p $(R14)/handoff/rtl
-	cp $(R14)/src/rtl/*.sv $(R14)/handoff/rtl/
-	python3 -c 'import json, os; print("\n".join(os.path.basename(f) for f in json.load(open("eco/design.json"))["files"]))' > $(R14)/handoff/rtl/files.f
-	ls $(R14)/handoff/rtl
-
-include tools/release_1_4.mk
-
 # EARLIER RELEASES
 # Each earlier release is built in a clone of its release commit, with its own build folder under
-# build/earlier, by the command that its README gives. Release 1.2's abstract and timing models are
-# the reference for this release's views, since the top keeps release 1.2's LEF.
-RELEASE_COMMITS = 1-0:0096206 1-1:2c024b5 1-2:a83e92a
-RELEASE_TARGETS = 1-0:gds_views 1-1:gds_views 1-2:release-1-2
+# build/earlier, by the command that its README gives. Releases 1.3 and 1.4 both build from the last
+# commit that holds release 1.4. Release 1.4's abstract and timing models are the reference for
+# this release's views, since the top keeps its LEF.
+RELEASE_COMMITS = 1-0:0096206 1-1:2c024b5 1-2:a83e92a 1-3:b37d679 1-4:b37d679
+RELEASE_TARGETS = 1-0:gds_views 1-1:gds_views 1-2:release-1-2 1-3:gds_views 1-4:release-1-4
 EARLIER = $(BUILD)/earlier
 release_commit = $(patsubst $(1):%,%,$(filter $(1):%,$(RELEASE_COMMITS)))
 release_target = $(subst _, ,$(patsubst $(1):%,%,$(filter $(1):%,$(RELEASE_TARGETS))))
@@ -150,12 +102,12 @@ earlier-%: FORCE
 	  || { tail -20 $(EARLIER)/$*/build.log; exit 1; }
 	@echo "release $*: commit $(call release_commit,$*), built in $(EARLIER)/$*/build"
 
-# The abstract's pins, their order and the size must equal release 1.2's, and every Liberty arc
+# The abstract's pins, their order and the size must equal release 1.4's, and every Liberty arc
 # must stand in both. The report lists each table that changed.
-VIEWS_BEFORE ?= $(EARLIER)/1-2/build/release_1_2/views
+VIEWS_BEFORE ?= $(EARLIER)/1-4/build/release_1_4/views
 
 views-compare: $(VIEWS_DIR)/MANIFEST
-	@test -f $(VIEWS_BEFORE)/MANIFEST || $(MAKE) --no-print-directory earlier-1-2
+	@test -f $(VIEWS_BEFORE)/MANIFEST || $(MAKE) --no-print-directory earlier-1-4
 	python3 flow/compare_views.py --before $(VIEWS_BEFORE) --after $(VIEWS_DIR) --report $(VIEWS_DIR)/compare.rpt
 	tests/cases/view_compare_breaks.sh $(VIEWS_BEFORE) $(VIEWS_DIR) $(VIEWS_DIR)/compare_breaks
 
@@ -165,15 +117,10 @@ views-compare: $(VIEWS_DIR)/MANIFEST
 # that together they check every window. make -j N drc-draws DRC_SEEDS="..." runs N at a time.
 DRC_SEEDS ?=
 DRC_PROBE_SEEDS ?=
-DRC_DIR = $(if $(DRC_RELEASE),$(R14),$(BUILD))/drc_draws
+DRC_CONFIG = signoff/$(TOP).toml
+DRC_LAYOUT = $(BUILD)/final
+DRC_DIR = $(BUILD)/drc_draws
 DRC_LEF = $(addprefix $(or $(PLATFORM_DIR),$(FLOW_HOME)/platforms/asap7)/lef/,fakeram7_256x32.lef fakeram_256x64.lef)
-
-# DRC_RELEASE=1-4 draws release 1.4's layout with its configuration, and requires every window
-# that holds a shape changed against release 1.3 to be among the drawn ones.
-DRC_RELEASE ?=
-DRC_CONFIG = signoff/$(TOP)$(if $(DRC_RELEASE),_$(subst -,_,$(DRC_RELEASE))).toml
-DRC_LAYOUT = $(if $(DRC_RELEASE),$(R14)/final,$(BUILD)/final)
-DRC_CHANGED = $(if $(DRC_RELEASE),--changed $(R14)/final/mask_list.rpt)
 
 .PHONY: drc-probe drc-draws
 
@@ -182,7 +129,7 @@ drc-probe: $(DRC_LAYOUT)/$(TOP).gds
 
 drc-draws: $(foreach seed,$(DRC_SEEDS),$(DRC_DIR)/seed_$(seed)/drc.log)
 	python3 flow/drc_windows.py $(foreach seed,$(DRC_SEEDS),$(DRC_DIR)/seed_$(seed)/drc) \
-	  --die $(DIE_SIZE) --def $(DRC_LAYOUT)/$(TOP).def --lef $(DRC_LEF) $(DRC_CHANGED) | tee $(DRC_DIR)/windows.txt
+	  --die $(DIE_SIZE) --def $(DRC_LAYOUT)/$(TOP).def --lef $(DRC_LEF) | tee $(DRC_DIR)/windows.txt
 
 $(DRC_DIR)/seed_%/drc.log: $(DRC_LAYOUT)/$(TOP).gds
 	@mkdir -p $(DRC_DIR)

@@ -39,7 +39,7 @@ module et_apb_regs (
 );
 
   localparam logic [23:0]     ID_FIXED = 24'h4554_01;  // block and interface version
-  localparam logic [7:0]      REVISION = 8'h01;        // function revision of this base
+  localparam logic [7:0]      REVISION = 8'h02;        // function revision of this base
   localparam logic [8*18-1:0] COEF_DEFAULT = {
     18'sd82424, -18'sd24902, 18'sd12213, -18'sd6357,
     18'sd3143,  -18'sd1365,  18'sd463,   -18'sd83

@@ -134,7 +134,8 @@ module et_command (
 
   assign capture_start  = capture_wanted && !align_busy;
   assign capture_refuse = capture_wanted && align_busy;
-  assign sweep_start    = sweep_wanted && !align_busy && !capture_wanted;
+  // A sweep needs a complete capture in the buffers, which CAPTURED tells.
+  assign sweep_start    = sweep_wanted && !align_busy && !capture_wanted && captured;
   assign sweep_refuse   = sweep_wanted && !sweep_start;
   assign clear_done     = clear || sweep_start;
 

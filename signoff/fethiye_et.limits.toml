@@ -11,6 +11,8 @@ top_supply_layer = "M9"
 
 [power]
 corner = "SS"
+from_ns = "workload_start_ns"   # sustained traffic of the workload run, not its start-up
+to_ns = "workload_end_ns"
 macro_mw.fakeram7_256x32 = 3.0
 macro_mw.fakeram_256x64 = 4.0
 

@@ -119,6 +119,7 @@ module et_align #(
 
   et_sram_256x64 u_env_buffer (
     .clk     (clk),
+    .scan_en (scan_en),
     .ce_in   (env_ce),
     .we_in   (capture_write),
     .addr_in (env_address),
@@ -128,6 +129,7 @@ module et_align #(
 
   et_sram_256x64 u_power_buffer (
     .clk     (clk),
+    .scan_en (scan_en),
     .ce_in   (power_ce),
     .we_in   (capture_write),
     .addr_in (power_address),

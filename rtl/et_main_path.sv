@@ -10,6 +10,7 @@ module et_main_path #(
 ) (
   input  logic               clk,
   input  logic               clk_path,
+  input  logic               path_open,    // enable of the gate that makes clk_path
   input  logic               reset,
   input  logic               clear,
   input  logic               scan_en,
@@ -221,6 +222,7 @@ module et_main_path #(
       .reset        (reset),
       .clear        (clear),
       .scan_en      (scan_en),
+      .path_open    (path_open),
       .load         (load_stage[16]),
       .floor        (floor),
       .bank         (bank),

@@ -1,9 +1,11 @@
-// Shaping table of one lane, two banks on the free clock.
+// Shaping table of one lane, two banks, each clocked through a gate of its own.
 module et_shape_table #(
   parameter int CLONES = 3                 // clones of the bank select
 ) (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
+  input  logic        path_open,           // the main path's clock gate passes the next edge
   input  logic        bank,                // active bank
 
   input  logic [7:0]  read_entry,          // taken by the macro at the next edge
@@ -36,7 +38,11 @@ module et_shape_table #(
   end
 
   // BANKS
-  // The active bank reads for the main path on every clock. An access that
+  // The active bank reads for the main path on every edge that the path's
+  // own gate passes, so it stops and starts with the path registers. While
+  // the path is stopped its read port holds the word of its last edge, and
+  // the live bits, cleared on that same edge, keep the word from the outputs.
+  // The inactive bank is enabled for a table access only. An access that
   // names the active bank is dropped here as well as in the command unit.
   logic [31:0] bank_word [2];
 
@@ -51,7 +57,8 @@ module et_shape_table #(
 
     et_sram_256x32 u_sram (
       .clk     (clk),
-      .ce_in   (active || accessed),
+      .scan_en (scan_en),
+      .ce_in   ((active && path_open) || accessed),
       .we_in   (accessed && access_write),
       .addr_in (active ? read_entry : access_entry),
       .wd_in   (access_wdata),

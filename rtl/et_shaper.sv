@@ -7,6 +7,7 @@ module et_shaper #(
   input  logic               reset,
   input  logic               clear,
   input  logic               scan_en,
+  input  logic               path_open,    // the path's clock gate passes the next edge
   input  logic               load,         // strobe for the stage-16 copy
   input  logic [15:0]        floor,
   input  logic               bank,         // active bank
@@ -61,6 +62,8 @@ module et_shaper #(
   ) u_table (
     .clk          (clk),
     .reset        (reset),
+    .scan_en      (scan_en),
+    .path_open    (path_open),
     .bank         (bank),
     .read_entry   (clamped[15:8]),
     .read_word    (word),

@@ -203,6 +203,7 @@ module fethiye_et (
   // MAIN PATH CLOCK AND CLEAR
   // The gate stays open for one edge after a disable so that the clear lands.
   logic path_enable_q;
+  logic path_open;
   logic clear;
   logic clk_path;
 
@@ -210,11 +211,12 @@ module fethiye_et (
     path_enable_q <= reset || path_enable;
   end
 
-  assign clear = reset || !path_enable;
+  assign clear     = reset || !path_enable;
+  assign path_open = path_enable || path_enable_q || reset;
 
   et_clock_gate u_path_gate (
     .clk         (clk),
-    .enable      (path_enable || path_enable_q || reset),
+    .enable      (path_open),
     .test_enable (scan_en),
     .clk_gated   (clk_path)
   );
@@ -258,6 +260,7 @@ module fethiye_et (
   et_main_path u_main_path (
     .clk         (clk),
     .clk_path    (clk_path),
+    .path_open   (path_open),
     .reset       (reset),
     .clear       (clear),
     .scan_en     (scan_en),

@@ -460,3 +460,83 @@ found on CAPTURE_DONE, and their lessons are kept for the refusal.
        and the mask list compares with release 1.3's GDS.
      - The hash step of the release 1.4 build, and a mask list that names
        no base layer
+
+Release 1.5 review
+------------------
+
+Release 1.5 recovers the power of idle SRAM clocks and of leaky cells, as
+a new full-layer base that carries release 1.4's function. The review of
+its plan worked the first version against the table bank and capture
+buffer RTL, the clock stage, the gate monitor, the testbench's workload
+and release 1.4's record. It confirmed that the gated edges equal
+today's ``ce_in`` in a SWAP, a table access of the inactive bank, a
+capture write, a sweep read, a buffer read, a ``clk`` reset, and scan
+shift and capture, and that the SRAM Liberty figures (1.345 pJ an edge,
+0.129 mW of leakage), the clock gating check (about 600 ps at SS), the
+hold into the SRAMs with a gate in place of the buffer, and the flavours'
+shared footprints hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 30 30
+
+   * - Id
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - Serious. A table's ``ce_in`` was ``active || accessed``, with
+       ``active`` the bank select alone, so the active bank of each lane
+       would pass an edge on every clock at rest. The testbench's start-up
+       stops the path and counts gated edges over 40 ``clk`` periods with
+       the monitor on every clock gate cell, so 80 edges would fail it,
+       and ``+test=enable`` again with the path disabled in traffic.
+     - The active bank is enabled only while the main path's gate is
+       open, plus table accesses. The specification says what a stopped
+       bank's read port holds (Fethiye-ET specification, section Power).
+     - The gate watch on the RTL and on the final netlist, and the locked
+       testbench's ``+test=enable``, which checks the first outputs after
+       the path is enabled
+   * - G2
+     - Serious. Power and the drop were taken over the whole workload
+       run, 24.9 us of which 20.8 us are start-up with the path stopped.
+       The released 43.67 mW dilutes the standard cells about six times,
+       the drop is taken at that power, and the current given to the top
+       is too low.
+     - The locked limits set the power window to the workload's
+       ``workload_start_ns`` and ``workload_end_ns``. Release 1.4 is
+       measured again over the window, and the target is its windowed
+       power less at least 10 mW.
+     - The sign-off's power and ir checks over the window on release
+       1.4's build and on release 1.5
+   * - G3
+     - Serious. A setup-only judge would swap clock cells where the
+       registers behind them have setup to spare. LVT to RVT on an
+       ``ICGx2`` into 23 fF adds 6.7 ps at FF, and SLVT to LVT on each of
+       two ``BUFx12`` into 60 fF adds 3.5 ps, 13.7 ps in all against a
+       worst hold of +11.6 ps at FF.
+     - No clock network cell is swapped: tree buffers, every clock gate
+       and the SRAM gates. After each group of swaps setup at SS and hold
+       at SS and FF are judged against the flow's margins, and a group
+       that loses one is undone.
+     - The sign-off's timing at SS and FF, and the clock report's
+       insertion, SRAM offsets and skew against release 1.4's
+   * - G4
+     - Serious. Swapping down to the 0 ps setup margin leaves each stage
+       within one swap step of it, and a later metal-only fix with one
+       spare ``AO22x1`` (about 38 ps at SS) and a 12 um wire (about
+       11 ps) would then miss by 30 to 50 ps.
+     - A cell is swapped only where its worst setup slack at SS stays
+       above 60 ps after the swap.
+     - The leakage stage's final check of every swapped cell, the
+       record's slack histogram of swapped cells, and the leakage before
+       and after
+   * - G5
+     - Minor. The scan shift and gate watch build cell models from the
+       LVT and SLVT Liberty only, and the flow and synthesis read only
+       the L and SL LEF, so RVT cells would break both simulations and
+       leave the swap without masters.
+     - The RVT LEF and Liberty join the flow's settings, synthesis (as
+       cells it may not use) and both simulations, in the same change as
+       the leakage stage.
+     - The scan shift and the gate watch on release 1.5's final netlist

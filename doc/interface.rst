@@ -141,7 +141,10 @@ ID identifies the block (bits 31:16, 0x4554), its interface version (bits
 0x45540100; release 1.2, which adds the neighbour registers, reads
 0x45540101, and so does release 1.3, whose function is that of 1.2.
 Release 1.4, which refuses a SWEEP without a complete capture, reads
-0x45540102 (new in 1.4).
+0x45540102 (new in 1.4). Release 1.5 reads 0x45540102 as well. It changes
+no behaviour at any port or register, cycle for cycle: it gates the SRAM
+clocks and moves cells to slower threshold flavours, which only the
+block's power shows.
 
 From release 1.3 the eight revision bits come from metal-programmable
 cells. Each bit has a tie-high and a tie-low cell placed side by side, and

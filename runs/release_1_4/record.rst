@@ -193,6 +193,44 @@ Hold at SS fell by 0.1 ps (28.5 to 28.4 ps); every other timing and
 power figure is unchanged at the sign-off's precision. The stage's own
 figures (+20.5 ps setup at SS, +12.1 ps hold at FF) did not move.
 
+Power over the sustained window
+-------------------------------
+
+The figures above, like release 1.3's, were taken over the whole workload
+run of 24.9 us, of which the first 20.8 us are start-up with the path
+stopped. The limits now take power over the sustained traffic alone, from
+``workload_start_ns`` (20,830 ns) to ``workload_end_ns`` (24,852 ns). We
+measured release 1.4 again over that window, on the release run's build,
+with ``signoff run signoff/fethiye_et_1_4.toml --only power,ir`` from a
+clone of b37d679 that holds the new limits file (``window.txt``):
+
+========================================  ======================  ======================
+Figure at SS                              Whole run (released)    Sustained window
+========================================  ======================  ======================
+Power                                     43.67 mW                57.61 mW
+Internal / switching / leakage            20.47 / 1.34 / 1.85 mW  29.64 / 6.30 / 1.68 mW
+Clock network                             1.01 mW                 2.16 mW
+Sequential / combinational cells          1.55 / 2.48 mW          6.36 / 10.45 mW
+SRAMs, Liberty and stated figures         38.64 mW                38.65 mW
+Standard cells                            5.03 mW                 18.96 mW
+Drop ``VDD``                              0.87%, 5.50 mV          1.39%, 8.78 mV
+Drop ``VSS``                              0.98%, 6.17 mV          1.98%, 12.48 mV
+Current a rail                            69.3 mA                 91.4 mA
+========================================  ======================  ======================
+
+Each SRAM draws 3.10 to 3.12 mW from its Liberty over the window, of which
+2.98 mW is clock pin energy, whether the macro is enabled or not, and
+0.13 mW leakage. The stated 3 and 4 mW are added to each. The whole-run
+split is that of the release run's ``report.json``. Leakage is lower over
+the window because the Liberty's leakage depends on the cells' states.
+
+The ``VSS`` drop over the window, 1.98%, is above the block's 1.5% share
+of the drop limit. This is an open item of release 1.4. Its worst point is
+a flop of lane 0's shaper, ``slope_14[10]`` at (68.9, 71.3) um, and
+``VDD``'s worst is a cell at (80.6, 52.1) um. The block still passes the
+limit of 3% that the sign-off judges, but the top's share shrinks to
+1.02% (``VSS``) at this current.
+
 Views
 -----
 

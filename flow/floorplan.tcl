@@ -114,6 +114,19 @@ foreach {west east} $tables {
   $blockage setMaxDensity [expr {100.0 * $channel_density}]
 }
 
+# Partial blockages east of each table pair, over the table rows. The first VSS strap east of a pair
+# lies 9 to 10 um from its halo, so the rails there carry the current of every cell between halo and
+# strap. Release 1.4's densely placed rows there drew the block's worst VSS drop in sustained traffic
+# (12.5 mV at the halo edge, 1.98%), so the half of the strip farthest from the strap takes fewer cells.
+# Like the channel blockages, they leave the end caps beside the halo clear.
+foreach {west east} $tables {
+  set box [$east getBBox]
+  set x0 [expr {[$box xMax] + $inset}]
+  set x1 [expr {[$box xMax] + $halo + round($relief_width * $dbu)}]
+  set blockage [odb::dbBlockage_create $block $x0 [$box yMin] $x1 [$box yMax]]
+  $blockage setMaxDensity [expr {100.0 * $relief_density}]
+}
+
 # PINS
 set west_pins [concat iq_valid [interleave [bus_bits iq_i] [bus_bits iq_q]]]
 set east_pins [concat env_valid [interleave [bus_bits env_sample0] [bus_bits env_sample1]]]

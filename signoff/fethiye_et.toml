@@ -101,3 +101,14 @@ reason = "the function revision is a constant of each base, set by which tie cel
 [[goal]]
 figure = "ir_drop_pct"
 max = 1.5
+
+# Release 1.5 recovers the clock power of idle SRAMs and part of the leakage. Release 1.4 drew
+# 57.614 mW at SS over the sustained window, 1.676 mW of it leakage (its build measured again with
+# the power window of the limits).
+[[goal]]
+figure = "power_mw"
+max = 47.61
+
+[[goal]]
+figure = "leakage_power_mw"
+max = 1.675

@@ -12,17 +12,25 @@ set_wire_rc -clock -layer $clock_rc_layer
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
-# SRAM CLOCK PINS
-# The tree builder puts SRAMs on a macro tree of their own, which can be clocked far from the
-# registers around them and then costs hold buffers on every SRAM input. Their clock pins are
-# taken off before the tree and joined to the register tree after it.
-set sram_clock_pins {}
+# SRAM CLOCK GATES
+# Each SRAM is clocked through a gate of its own. The tree builder would give the gates a tree of
+# their own, clocked far from the registers around them, which then costs hold buffers on every
+# SRAM input. The gates' clock pins are taken off before the tree and joined to the register tree
+# after it.
+set sram_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set pin [$inst findITerm clk]
   if {$pin eq "NULL" || [$pin getNet] eq "NULL"} { error "SRAM [$inst getName] has no clock" }
-  lappend sram_clock_pins [list $pin [$pin getNet]]
-  $pin disconnect
+  set driver [[$pin getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    error "the clock of SRAM [$inst getName] comes from no clock gate"
+  }
+  set gate [$driver getInst]
+  set gate_clock [$gate findITerm CLK]
+  if {[llength [[$pin getNet] getITerms]] != 2} { error "the gate of [$inst getName] drives more than the SRAM" }
+  lappend sram_gates [list $pin $gate [$gate_clock getNet]]
+  $gate_clock disconnect
 }
 
 # TREE
@@ -46,12 +54,12 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$t
 foreach inst $spare_flops { $inst setDoNotTouch 1 }
 puts "cts: [llength $spare_flops] spare flops on the tree and held again"
 
-# SRAM CLOCK PINS BACK ON THE TREE
-# An SRAM clock pin loads as much as 50 registers, so each SRAM gets a buffer of its own at its
-# pin. The buffer is tried in three sizes on the nets one, two and three levels above the leaf
-# buffer nearest the pin, and stays where the SRAM is clocked closest to a set lead over the
-# registers' mean at SS. The lead is there for the 50 ps of hold at the SRAM inputs. Only
-# buffers are followed up and down the tree, never a clock gate.
+# SRAM GATES BACK ON THE TREE
+# An SRAM clock pin loads as much as 50 registers, and its gate takes the place of a buffer of its
+# own at the pin. The gate is tried in four sizes on the nets one, two and three levels above the
+# leaf buffer nearest the pin, and stays where the SRAM is clocked closest to a set lead over the
+# registers' mean at SS. The lead is there for the 50 ps of hold at the SRAM inputs. Only buffers
+# are followed up and down the tree, never a clock gate.
 proc register_leaf_nets {root} {
   set leaves {}
   set pending [list $root]
@@ -83,74 +91,126 @@ proc register_mean_arrival {clock corner} {
   return [expr {[tcl::mathop::+ {*}$middles] / [llength $middles]}]
 }
 
-set sram_clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+# Each gate goes just outside the halo at the macro edge that holds the clock pin, in the row of
+# the pin, and is legalized there before it is sized. The legalizer keeps cells out of the partial
+# blockages of the table channels, so that row is cut out of any blockage under the gate, as the
+# spare stage does for its rows. Global placement, which the blockages are for, is done.
+proc cut_blockage_row {block x0 x1 y0 y1} {
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {$x0 >= [$box xMax] || $x1 <= [$box xMin] || $y0 >= [$box yMax] || $y1 <= [$box yMin]} continue
+    set density [$blockage getMaxDensity]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] box_x0 box_y0 box_x1 box_y1
+    odb::dbBlockage_destroy $blockage
+    if {$y0 > $box_y0} { [odb::dbBlockage_create $block $box_x0 $box_y0 $box_x1 $y0] setMaxDensity $density }
+    if {$y1 < $box_y1} { [odb::dbBlockage_create $block $box_x0 $y1 $box_x1 $box_y1] setMaxDensity $density }
+  }
+}
+
+set halo [expr {int($macro_halo * [$block getDbUnitsPerMicron])}]
+set step [expr {[$block getDbUnitsPerMicron] / 2}]
+foreach entry $sram_gates {
+  lassign $entry pin gate root
+  set box [[$pin getInst] getBBox]
+  lassign [$pin getAvgXY] ok pin_x pin_y
+  set width [[$gate getMaster] getWidth]
+  set sides [list \
+    [expr {abs($pin_x - [$box xMin])}] [expr {[$box xMin] - $halo - $step - $width}] $pin_y \
+    [expr {abs($pin_x - [$box xMax])}] [expr {[$box xMax] + $halo + $step}] $pin_y \
+    [expr {abs($pin_y - [$box yMin])}] $pin_x [expr {[$box yMin] - $halo - $step}] \
+    [expr {abs($pin_y - [$box yMax])}] $pin_x [expr {[$box yMax] + $halo + $step}]]
+  set nearest inf
+  foreach {distance x y} $sides {
+    if {$distance < $nearest} { lassign [list $distance $x $y] nearest gate_x gate_y }
+  }
+  set core [$block getCoreArea]
+  set height [[$gate getMaster] getHeight]
+  set gate_x [expr {max([$core xMin], min($gate_x, [$core xMax] - $width))}]
+  set gate_y [expr {[$core yMin] + $height * (($gate_y - [$core yMin]) / $height)}]
+  set gate_y [expr {max([$core yMin], min($gate_y, [$core yMax] - $height))}]
+  cut_blockage_row $block $gate_x [expr {$gate_x + $width}] $gate_y [expr {$gate_y + $height}]
+  $gate setLocation $gate_x $gate_y
+  $gate setPlacementStatus PLACED
+}
+detailed_placement
+foreach entry $sram_gates {
+  lassign $entry pin gate root
+  lassign [$pin getAvgXY] ok pin_x pin_y
+  lassign [$gate getLocation] gate_x gate_y
+  puts [format "cts: %s legalized %.2f um from the clock pin of %s" [$gate getName] \
+    [expr {(abs($gate_x - $pin_x) + abs($gate_y - $pin_y)) / double([$block getDbUnitsPerMicron])}] [[$pin getInst] getName]]
+}
+
+set sram_gate_masters {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L}
 set sram_clock_lead 10.0
 estimate_parasitics -placement
-foreach entry $sram_clock_pins {
-  lassign $entry pin root
-  set sram [$pin getInst]
-  lassign [$pin getAvgXY] ok pin_x pin_y
-  if {!$ok} { error "no shape for the clock pin of [$sram getName]" }
-  set leaf_buffer "NULL"
-  set best_distance inf
-  foreach net [register_leaf_nets $root] {
-    set driver [[$net getFirstOutput] getInst]
-    lassign [$driver getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $best_distance} {
-      set leaf_buffer $driver
-      set best_distance $distance
-    }
-  }
-  if {$leaf_buffer eq "NULL"} { error "no register leaf of [$root getName] for [$sram getName]" }
-
-  set feeds {}
-  set driver $leaf_buffer
-  while {[llength $feeds] < 3} {
-    set feed [[$driver findITerm A] getNet]
-    lappend feeds $feed
-    set next [$feed getFirstOutput]
-    if {$next eq "NULL" || ![string match BUF* [[[$next getInst] getMaster] getName]]} break
-    set driver [$next getInst]
-  }
-
-  set name "[$sram getName]_clock"
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $sram_clock_buffers 0]] ${name}_buffer]
-  set branch [odb::dbNet_create $block $name]
-  $branch setSigType CLOCK
-  $buffer setLocation $pin_x $pin_y
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm Y] connect $branch
-  $pin connect $branch
-
-  set clock ""
-  foreach port [$root getBTerms] {
-    foreach candidate [all_clocks] {
-      if {[get_full_name [get_property $candidate sources]] eq [$port getName]} { set clock $candidate }
-    }
-  }
-  if {$clock eq ""} { error "the clock of [$sram getName] comes from no clock port" }
-  set target [expr {[register_mean_arrival $clock SS] - $sram_clock_lead}]
-  set sta_pin [get_pins -of_objects [get_cells [$sram getName]] -filter "name == clk"]
-  set best_error inf
-  foreach feed $feeds {
-    [$buffer findITerm A] connect $feed
-    foreach master $sram_clock_buffers {
-      $buffer swapMaster [[ord::get_db] findMaster $master]
-      estimate_parasitics -placement
-      set arrival [lindex [rise_arrival $sta_pin $clock SS] 0]
-      if {abs($arrival - $target) < $best_error} {
-        set best [list $feed $master $arrival]
-        set best_error [expr {abs($arrival - $target)}]
+# Gates that share a feed load it for each other, so a second pass chooses each gate again with
+# all the others in place.
+foreach pass {1 2} {
+  foreach entry $sram_gates {
+    lassign $entry pin gate root
+    set sram [$pin getInst]
+    if {$pass == 2} { [$gate findITerm CLK] disconnect }
+    lassign [$pin getAvgXY] ok pin_x pin_y
+    if {!$ok} { error "no shape for the clock pin of [$sram getName]" }
+    set leaf_buffer "NULL"
+    set best_distance inf
+    foreach net [register_leaf_nets $root] {
+      set driver [[$net getFirstOutput] getInst]
+      lassign [$driver getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$distance < $best_distance} {
+        set leaf_buffer $driver
+        set best_distance $distance
       }
     }
-    [$buffer findITerm A] disconnect
+    if {$leaf_buffer eq "NULL"} { error "no register leaf of [$root getName] for [$sram getName]" }
+
+    set feeds {}
+    set driver $leaf_buffer
+    while {[llength $feeds] < 4} {
+      set feed [[$driver findITerm A] getNet]
+      lappend feeds $feed
+      set next [$feed getFirstOutput]
+      if {$next eq "NULL" || ![string match BUF* [[[$next getInst] getMaster] getName]]} break
+      set driver [$next getInst]
+    }
+
+    # The gate is held from repair by synthesis, and is released here only to be sized.
+    set held [$gate isDoNotTouch]
+    $gate setDoNotTouch 0
+
+    set clock ""
+    foreach port [$root getBTerms] {
+      foreach candidate [all_clocks] {
+        if {[get_full_name [get_property $candidate sources]] eq [$port getName]} { set clock $candidate }
+      }
+    }
+    if {$clock eq ""} { error "the gate of [$sram getName] is clocked from no clock port" }
+    set target [expr {[register_mean_arrival $clock SS] - $sram_clock_lead}]
+    set sta_pin [get_pins -of_objects [get_cells [$sram getName]] -filter "name == clk"]
+    set best_error inf
+    foreach feed $feeds {
+      [$gate findITerm CLK] connect $feed
+      foreach master $sram_gate_masters {
+        $gate swapMaster [[ord::get_db] findMaster $master]
+        estimate_parasitics -placement
+        set arrival [lindex [rise_arrival $sta_pin $clock SS] 0]
+        if {abs($arrival - $target) < $best_error} {
+          set best [list $feed $master $arrival]
+          set best_error [expr {abs($arrival - $target)}]
+        }
+      }
+      [$gate findITerm CLK] disconnect
+    }
+    lassign $best feed master arrival
+    [$gate findITerm CLK] connect $feed
+    $gate swapMaster [[ord::get_db] findMaster $master]
+    $gate setDoNotTouch $held
+    if {$pass == 1} continue
+    puts [format "cts: %s clocked by its gate %s (%s) from %s at %.1f ps, aim %.1f ps at SS" [$sram getName] \
+      [$gate getName] $master [$feed getName] $arrival $target]
   }
-  lassign $best feed master arrival
-  [$buffer findITerm A] connect $feed
-  $buffer swapMaster [[ord::get_db] findMaster $master]
-  puts [format "cts: %s clocked by %s from %s at %.1f ps, aim %.1f ps at SS" [$sram getName] $master \
-    [$feed getName] $arrival $target]
 }
 global_connect
 detailed_placement

@@ -13,11 +13,13 @@ under release_1_3) where they say so or where a table was brought up to
 that release (pins and budgets, clocks, supplies, scan chains). Other
 figures come from the sign-off of release 1.1, run H (commit 2c024b5), and
 name it. ``make signoff`` builds the views from the final database itself,
-and each figure names the report it was read from. Reports without a
-folder are in ``build/views``. Release 1.3's ``build/views/MANIFEST`` ties
-every file to its database (SHA-256 e0a06192...ce97b). Figures read from a timing model are taken at a
-20 ps transition on clock and data pins and at the SDC's output load of
-10 fF.
+and each figure names the report it was read from. Power, current and
+drop in sustained traffic come from the sign-off's power and ir checks
+over the workload's sustained window on release 1.4's build, and name it.
+Reports without a folder are in ``build/views``. Release 1.3's
+``build/views/MANIFEST`` ties every file to its database (SHA-256
+e0a06192...ce97b). Figures read from a timing model are taken at a 20 ps
+transition on clock and data pins and at the SDC's output load of 10 fF.
 
 Views
 -----
@@ -265,6 +267,94 @@ Release 1.4's release run gave this list (``runs/release_1_4``).
 The spare report of release 1.4 (``build/release_1_4/owncheck/spares.rpt``)
 lists the spare in use with its function and the free spares that remain:
 83 AO22 and every other spare of release 1.3.
+
+Release 1.5
+-----------
+
+Release 1.5 is a new full-layer base with release 1.4's function. Each
+SRAM is clocked through a gate of its own that passes only the edges on
+which the macro reads or writes, and a leakage stage moves cells with
+setup to spare to slower threshold flavours (Fethiye-ET specification,
+section Power). The block is placed and routed anew at the same outline
+and pins, and every mask is cut again. ``ID`` reads 0x45540102, and
+nothing changes at the ports, in the register map or in any cycle of the
+main path (Fethiye-ET interface, section Register map). Software needs no
+change.
+
+The top must read these views of release 1.5 again:
+
+* the GDS,
+* the netlist, which adds a clock gate in front of each SRAM and holds RVT
+  cells (``_R``) beside the LVT and SLVT ones, so a flow that reads it
+  flat must also load the kit's RVT LEF and Liberty,
+* the parasitics at SS and FF,
+* the timing models of both modes at SS and FF.
+
+The abstract is unchanged in pins and size, and the top keeps release
+1.4's. The release run's views comparison checks that release 1.5's
+abstract has release 1.4's pins, pin order and size. The pin budgets are
+unchanged.
+
+Every arc of the timing models comes from the new layout, so the
+clock-to-output, setup and hold figures at the ports change. The release
+run's views comparison lists every table and pin attribute that changed
+against release 1.4's models. The port tables
+under Pins and budgets are from release 1.3's views.
+
+The spare clusters and revision cells are placed anew with the rest of
+the layout, so a metal-only fix on release 1.5 takes its cells from
+release 1.5's own spare report.
+
+Power of a capture and a sweep (estimate)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures in this section are an ESTIMATE from the SRAM Liberty and the
+duty of each capture buffer's gate, worked out from the RTL. They are not
+a measurement. No sign-off run covers a capture or a sweep, since the
+workload's sustained window holds neither.
+
+In release 1.4 both capture buffers were clocked on every edge, so a
+capture or a sweep added nothing to their clock power. In release 1.5 a
+buffer's gate opens only on the edges at which the buffer is written or
+read. Its clock pin then takes 1.345 pJ on the rising and 1.345 pJ on the
+falling edge (the Liberty of ``fakeram_256x64``), 2.69 pJ a clock, which
+is 2.976 mW at a duty of 1 with the workload's ``clk`` period of
+0.904 ns. The added power of a buffer is 2.976 mW times the share of
+``clk`` cycles in which its gate is open:
+
+* A capture writes one word into both buffers every four clocks, 256 words
+  in the 1,024 clocks of the capture. The duty is 256 / 1,024 = 0.25 for
+  each buffer.
+* A sweep at ``LAGS`` = 10 runs seven passes, 7,128 clocks from its
+  command edge to DONE (Fethiye-ET interface, section Neighbour
+  registers). The envelope buffer reads words 0 to 240 in every pass,
+  7 x 241 = 1,687 reads, and its duty is 1,687 / 7,128 = 0.237. In pass p
+  the power buffer reads from word floor(10 p / 4), which holds the
+  pass's first power sample, to word 255: 256 + 254 + 251 + 249 + 246 +
+  244 + 241 = 1,741 reads, a duty of 1,741 / 7,128 = 0.244.
+* A buffer read over APB opens one buffer for one clock, 2.69 pJ. A whole
+  buffer takes 512 reads (256 words in two halves), 1.38 nJ. Even one
+  read every two ``pclk`` periods (8 ns), faster than a crossing access
+  can go, would add only 0.34 mW.
+
+========  ========  ======  =============  =====  =========  ==========
+Activity  Buffer    Clocks  Enabled edges  Duty   Power      Energy
+========  ========  ======  =============  =====  =========  ==========
+Capture   envelope  1,024   256            0.250  0.744 mW   0.69 nJ
+Capture   power     1,024   256            0.250  0.744 mW   0.69 nJ
+Sweep     envelope  7,128   1,687          0.237  0.704 mW   4.54 nJ
+Sweep     power     7,128   1,741          0.244  0.727 mW   4.68 nJ
+========  ========  ======  =============  =====  =========  ==========
+
+A capture therefore adds about 1.49 mW for its 0.93 us (2.4 mA a rail at
+0.63 V), and a sweep about 1.43 mW for its 6.45 us (2.3 mA). The command
+unit never lets a capture, a sweep and a buffer read overlap, so at most
+one of these applies at a time.
+
+The estimate counts the buffers' clock pins and nothing else. It leaves
+out the capture and correlator cells, whose power no run has measured,
+the small energy of the macros' other pins, and the stated 4 mW a
+buffer, which sign-off adds whatever the activity.
 
 Placement
 ---------
@@ -613,23 +703,54 @@ without being reachable.
 
 The drop limit is 3% of 0.63 V, 18.9 mV a rail, from the supply to every
 cell. The specification gives the block 1.5% and the top 1.5% of each rail
-(Fethiye-ET specification, section Power grid). At the block's 43.7 mW
-at SS, 69.3 mA a rail for each instance, the block's own drop from
-its pins is (release 1.3's release run, drop maps of its ir files):
+(Fethiye-ET specification, section Power grid).
 
-=======  ===============  ===========================  ===============================
-Rail     Block's drop     The top's share              Left if the block's drop counts
-=======  ===============  ===========================  ===============================
-``VDD``  0.87%, 5.50 mV   1.5%, 9.45 mV, 136 milliohm  2.13%, 13.40 mV, 193 milliohm
-``VSS``  0.98%, 6.17 mV   1.5%, 9.45 mV, 136 milliohm  2.02%, 12.73 mV, 184 milliohm
-=======  ===============  ===========================  ===============================
+Current
+~~~~~~~
 
-The top's share is what the top may spend from its source to every point
-of the pins, given in milliohm at the block's current. A path of the top
-that carries the current of both instances has half that resistance. The
-block's drop counts the SRAMs above their stated figures, so it is
-pessimistic, as the next section explains, and the top should be judged
-against its own 1.5% and not against what the block leaves.
+The top must supply the block's current in sustained traffic. Each rail
+carries the block's power at SS over 0.63 V. Release 1.4 was measured
+over two windows of the workload run, and each figure belongs to its
+window:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 11 11 13 13
+
+   * - Window
+     - Run
+     - Power at SS
+     - Current a rail
+     - Block's drop ``VDD``
+     - Block's drop ``VSS``
+   * - Whole run, 24.9 us (the released figures)
+     - release 1.4's release run
+     - 43.67 mW
+     - 69.3 mA
+     - 0.87%, 5.50 mV
+     - 0.98%, 6.17 mV
+   * - Sustained traffic, 4,022 ns from ``workload_start_ns`` to
+       ``workload_end_ns``
+     - the sign-off's power and ir checks over the window on release 1.4's
+       build (release 1.4 record, section Power over the sustained window)
+     - 57.61 mW
+     - 91.4 mA
+     - 1.39%, 8.78 mV
+     - 1.98%, 12.48 mV
+
+The whole run spends its first 20.8 us in start-up with the path stopped,
+so its figure understates the current in traffic. We advise the top to
+supply 91.4 mA a rail to each instance, 182.8 mA on a path that carries
+both. At that current the top's 1.5% (9.45 mV) allows 103 milliohm from
+its source to every point of one instance's pins, and 52 milliohm on a
+path that carries both instances.
+
+Over the window release 1.4's ``VSS`` drop is above the block's 1.5%, an
+open item of release 1.4. On release 1.4 the top therefore has 1.02% of
+``VSS`` left (6.42 mV, 70 milliohm at 91.4 mA), and 1.61% of ``VDD``
+(10.12 mV, 111 milliohm). The block's drop counts the SRAMs above their
+stated figures, so it is pessimistic, as the next section explains. We
+still advise the top to keep its own 1.5% at the sustained current.
 
 Estimates and what was not run
 ------------------------------
@@ -642,14 +763,16 @@ a 10% derate. Figures that rest on it are estimates:
   and 491.1 ps out of them at SS, hold 16.8 ps into and 171.9 ps out of
   them at FF (``fethiye_et_func_timing.rpt``),
 * the SRAMs' clock offsets from the register mean in the clock report,
-* the block's power, 43.3 mW at SS on the workload (``report.json`` of the
-  sign-off), and its drop under Supplies. Sign-off takes each SRAM at the
-  power of its Liberty (18.6 mW for the six, ``power/instances.tsv`` of
-  the sign-off) and adds the stated 3 and 4 mW (20.0 mW), so both figures
-  count the SRAMs above their stated figures and are pessimistic. The
-  standard cells take 4.7 mW of the total (1.4 mW sequential, 2.4 mW
-  combinational and 0.9 mW clock tree). With the stated figures alone the
-  block would draw about 24.7 mW.
+* the block's power and its drop under Supplies. Sign-off takes each SRAM
+  at the power of its Liberty (18.65 mW for the six over the sustained
+  window on release 1.4's build, ``power/instances.tsv`` of that run) and
+  adds the stated 3 and 4 mW (20.0 mW), so both figures count the SRAMs
+  above their stated figures and are pessimistic. Over the window the
+  standard cells take 18.96 mW of the 57.61 mW (6.36 mW sequential,
+  10.45 mW combinational and 2.16 mW clock network). With the stated
+  figures alone the block would draw about 38.96 mW,
+* the power that a capture or a sweep adds to release 1.5 (under Release
+  1.5, section Power of a capture and a sweep).
 
 The port arcs of the models are not estimates. No timed path joins a port
 and an SRAM in either mode (``fethiye_et_func_timing.rpt`` and

@@ -382,11 +382,11 @@ The macros' Liberty is typical only (0.7 V, 25 C, 218 ps clock to output,
 50 ps setup and hold). Sign-off derates it by 10%, and every SRAM timing or
 power figure in these documents is an estimate for that reason.
 
-The main path reads the active bank of both lanes on every clock. The
-address of a sample is taken by the macro at the edge that ends stage 12,
-with the bank select beside it, so each word comes from the bank that was
-addressed. APB reaches only the inactive bank. A swap changes the bank
-select of both lanes at one edge.
+The main path reads the active bank of both lanes on every clock while
+the path is enabled. The address of a sample is taken by the macro at the
+edge that ends stage 12, with the bank select beside it, so each word
+comes from the bank that was addressed. APB reaches only the inactive
+bank. A swap changes the bank select of both lanes at one edge.
 
 The envelope buffer takes ``env_sample0`` (u12, zero-extended to 16 bits)
 and the power buffer takes the feedback power register, one sample a
@@ -520,7 +520,9 @@ test enable on ``scan_en``. Gates stand wherever a register bank has an
 enable (configuration copies and clones, capture, correlator, table write
 path, APB registers), and each gate's enable is ORed with its domain's
 internal reset, so that a synchronous reset reaches gated registers. The
-main path has one gate, which is open while the path is enabled.
+main path has one gate, which is open while the path is enabled. From
+release 1.5 each SRAM has a gate of its own, enabled by the macro's
+``ce_in`` alone (section Power).
 
 Floorplan
 ---------
@@ -670,6 +672,299 @@ arrival 211.3 ps), and is checked at the gate's own clock pin near the
 root (38.6 ps). Between registers the arrivals of run G spread by 30.3 ps
 mid to mid, 0.3 ps above the aim, and by 56.7 ps from the latest late to
 the earliest early arrival, so no register pair sees a skew of that size.
+
+Power
+-----
+
+Release 1.4 drew 57.61 mW at SS over the sustained traffic of the
+workload run, the 4,022 ns from ``workload_start_ns`` (20,830 ns) to
+``workload_end_ns`` (24,852 ns). The figures are from the sign-off's power
+check over that window on release 1.4's build (``signoff run
+signoff/fethiye_et_1_4.toml --only power,ir`` on the release run's build
+of commit 9447fbe, with the limits that set the window), split by
+``flow/power_split.py`` (release 1.4 record, section Power over the
+sustained window). The released 43.67 mW was taken over the whole run,
+whose first 20.8 us are start-up with the path stopped.
+
+========================================  ======================
+Part                                      Release 1.4, window
+========================================  ======================
+Total                                     57.61 mW
+Internal                                  29.64 mW
+Switching                                 6.30 mW
+Leakage                                   1.68 mW
+Clock network                             2.16 mW
+Sequential cells                          6.36 mW
+Combinational cells                       10.45 mW
+SRAMs, Liberty and stated figures         38.65 mW
+Standard cells                            18.96 mW
+========================================  ======================
+
+The clock network, the sequential and combinational cells and the SRAMs
+add up to the total. Internal, switching and leakage power add up to
+37.61 mW, and the SRAMs' stated 20.0 mW comes on top of them. By SRAM,
+from the same run (mW):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 10 10 10 10 8
+
+   * - Instance
+     - Internal
+     - Switching
+     - Leakage
+     - Liberty
+     - Stated
+   * - ``u_align.u_env_buffer.u_macro``
+     - 2.976
+     - 0.000
+     - 0.129
+     - 3.104
+     - 4.0
+   * - ``u_align.u_power_buffer.u_macro``
+     - 2.976
+     - 0.000
+     - 0.129
+     - 3.104
+     - 4.0
+   * - ``u_main_path.g_lane[0].u_shaper.u_table.g_bank[0].u_sram.u_macro``
+     - 2.976
+     - 0.004
+     - 0.129
+     - 3.108
+     - 3.0
+   * - ``u_main_path.g_lane[0].u_shaper.u_table.g_bank[1].u_sram.u_macro``
+     - 2.976
+     - 0.011
+     - 0.129
+     - 3.115
+     - 3.0
+   * - ``u_main_path.g_lane[1].u_shaper.u_table.g_bank[0].u_sram.u_macro``
+     - 2.976
+     - 0.002
+     - 0.129
+     - 3.107
+     - 3.0
+   * - ``u_main_path.g_lane[1].u_shaper.u_table.g_bank[1].u_sram.u_macro``
+     - 2.976
+     - 0.008
+     - 0.129
+     - 3.112
+     - 3.0
+   * - Six SRAMs
+     -
+     -
+     -
+     - 18.652
+     - 20.0
+
+The SRAM Liberty charges the clock pin 1.345 pJ on each rising and each
+falling edge, whether ``ce_in`` is high or not. At the workload's ``clk``
+period of 0.904 ns that is the 2.976 mW of every macro above, 17.86 mW for
+the six. In the window the path runs throughout, with two SWAPs and no
+table access, capture or sweep, so only the two active banks act on their
+edges. The other four macros spend 11.90 mW on edges that do nothing. Each
+macro's leakage of 0.129 mW is fixed by its Liberty, so of the 1.68 mW of
+leakage the standard cells hold 0.90 mW.
+
+Release 1.5 recovers power in two ways. Each SRAM is clocked through a
+gate of its own, and a leakage stage moves cells to slower threshold
+flavours where slack allows. The sign-off configuration holds release 1.5
+to at most 47.61 mW over the same window (release 1.4's figure less
+10 mW) and to at most 1.675 mW of leakage, as goals.
+
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+Each SRAM wrapper (``et_sram_256x32``, ``et_sram_256x64``) clocks its macro
+through an ``et_clock_gate``, ``u_clock_gate``, whose enable is the
+macro's ``ce_in`` and whose test enable is ``scan_en``. The macro then sees
+an edge exactly when it reads or writes. ``ce_in`` stays connected, so the
+macro stores and returns on those edges what it did before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 30 28
+
+   * - Wrapper (macro ``u_macro``)
+     - Gate
+     - Enable (``ce_in``)
+     - Registers of the terms
+   * - ``u_align.u_env_buffer``
+     - ``u_clock_gate``
+     - ``capture_write | sweep_env_read | (buffer_read & ~buffer_read_select)``
+     - capture write ``u_align.u_capture.write``, sweep read
+       ``u_align.u_correlator.env_read``, buffer read
+       ``u_align.buffer_read`` and ``u_align.buffer_read_select``
+   * - ``u_align.u_power_buffer``
+     - ``u_clock_gate``
+     - ``capture_write | sweep_power_read | (buffer_read & buffer_read_select)``
+     - capture write ``u_align.u_capture.write``, sweep read
+       ``u_align.u_correlator.power_read``, buffer read
+       ``u_align.buffer_read`` and ``u_align.buffer_read_select``
+   * - ``u_main_path.g_lane[0].u_shaper.u_table.g_bank[0].u_sram``
+     - ``u_clock_gate``
+     - ``(bank == 0 && path_open) || (access[0] && access_bank == 0 && bank != 0)``
+     - active bank ``u_command.bank_q``, ``path_open`` (below), table
+       access ``u_main_path.access[0]`` and ``u_main_path.access_bank``
+   * - ``u_main_path.g_lane[0].u_shaper.u_table.g_bank[1].u_sram``
+     - ``u_clock_gate``
+     - ``(bank == 1 && path_open) || (access[0] && access_bank == 1 && bank != 1)``
+     - active bank ``u_command.bank_q``, ``path_open`` (below), table
+       access ``u_main_path.access[0]`` and ``u_main_path.access_bank``
+   * - ``u_main_path.g_lane[1].u_shaper.u_table.g_bank[0].u_sram``
+     - ``u_clock_gate``
+     - ``(bank == 0 && path_open) || (access[1] && access_bank == 0 && bank != 0)``
+     - active bank ``u_command.bank_q``, ``path_open`` (below), table
+       access ``u_main_path.access[1]`` and ``u_main_path.access_bank``
+   * - ``u_main_path.g_lane[1].u_shaper.u_table.g_bank[1].u_sram``
+     - ``u_clock_gate``
+     - ``(bank == 1 && path_open) || (access[1] && access_bank == 1 && bank != 1)``
+     - active bank ``u_command.bank_q``, ``path_open`` (below), table
+       access ``u_main_path.access[1]`` and ``u_main_path.access_bank``
+
+``path_open = path_enable || path_enable_q || reset`` is the enable of the
+main path's gate ``u_path_gate`` in ``fethiye_et``. ``path_enable`` is the
+shadow register ``u_command.path_enable``, and ``path_enable_q`` is the
+register in ``fethiye_et`` that holds the gate open for one edge after a
+disable. ``u_main_path.access[lane]`` is set for the edge at which the
+lane's macro takes a table access.
+
+Every term is the output of a ``clk`` register except ``reset``, the
+internal reset of the ``clk`` domain. ``u_reset_bridge`` forms it in logic,
+as ``!test_mode && (!rst_n_sync || (reset_q && !(reset_request_q &&
+reset_ack)))``, from four ``clk`` flip-flops (the second stages of
+``u_rst_sync`` and ``u_reset_ack_sync``, ``reset_q`` and
+``reset_request_q``) and the ``test_mode`` pin, which is static in both
+modes. It is the same reset term that every other ``clk`` gate takes. No
+term comes from the ``pclk`` domain or from a data port.
+
+For the active bank ``accessed`` is always low, because it requires the
+bank to be inactive, so the active bank's enable is ``path_open`` and its
+gate passes exactly the edges that the path's gate passes. The inactive
+bank is enabled only on the edge at which it takes a table access. The
+capture buffers are enabled on the edges of a capture write, a sweep read
+or a buffer read, which the command unit never lets overlap.
+
+An SRAM gate's enable is ``ce_in`` and nothing more, so unlike the other
+gates it takes no reset term of its own (the active bank has one through
+``path_open``). A macro holds nothing that a reset clears, and its gate
+must pass only the edges on which ``ce_in`` is high. In ``shift`` ``scan_en``
+holds every SRAM gate open, as it holds every other gate. The six gates
+add six clock-gate latches that are on no chain.
+
+A stopped table bank
+~~~~~~~~~~~~~~~~~~~~
+
+While a gate is closed its macro sees no edge, so the macro's output
+register keeps the word of its last enabled edge. For the active bank
+that is the read at the edge at which the path stopped. A bank that
+becomes active through a SWAP while the path is stopped keeps the word of
+its last table access instead, which need not be defined (a four-state
+simulation shows it as unknown).
+
+The table is read in stage 13. The macro takes the entry from the stage-12
+register at the edge that ends stage 12, and the stage-14 registers
+(``level_14``, ``slope_14``) take the word at the next edge of the path.
+The bank select clones beside the macro address run on the free clock, so
+after a SWAP they already select the new active bank when the path
+starts. With the active bank's gate and the path's gate on the same
+enable, the word held while the path is stopped is taken by the path once
+and never used:
+
+* An APPLY that clears ENABLE at edge A leaves ``path_open`` high for edge
+  A + 1 through ``path_enable_q``. At A + 1 ``clear`` zeroes every path
+  register, the live bits included, and the active bank reads once more.
+  That read is the word it then holds. From A + 2 both gates are closed.
+* An APPLY that sets ENABLE at edge A opens both gates for edge A + 1. At
+  that edge the stage-14 registers take the held word, because the macro's
+  new read appears only after the edge. They take ``live_13`` with it,
+  which is 0 since the clear, and a fraction of 0.
+* The held word moves to stage 15 at A + 2 with ``live_15`` at 0, and the
+  stage-16 register is forced to zero at A + 3, as for every sample that
+  entered before a clear (section Clear and fill). It never reaches the
+  slew limiter.
+* From A + 1 the bank reads on every edge. The stage-14 registers hold
+  fresh reads of entry 0, since the stage-12 registers are clear, until
+  the sample captured at A + 1 reaches stage 12 at A + 13. The macro takes
+  its entry at A + 14 and its word reaches stage 14 at A + 15. Lane 1
+  stays forced to zero for its first seven pairs by the fill rule.
+
+The outputs after an enable are therefore those of the model, which reads
+every sample at or before the last clear as zero and invalid. A four-state
+simulation shows the held word, possibly unknown, in the stage-14 and
+stage-15 registers for one clock each, and never beyond stage 15.
+
+Clock stage
+~~~~~~~~~~~
+
+Up to release 1.4 each SRAM clock pin was taken off the clock net before
+the tree was built and joined to the register tree afterwards through a
+buffer of its own at the pin (``flow/cts.tcl``). The buffer was tried in
+three sizes on the nets one, two and three levels above the leaf buffer
+nearest the pin, and kept where the pin was clocked closest to 10 ps ahead
+of the registers' mean arrival at SS. The lead is kept for the hold into
+the SRAM inputs, whose Liberty asks 50 ps.
+
+From release 1.5 the SRAM's gate takes the place of that buffer:
+
+* Its clock input is taken off the clock net before the tree is built, as
+  the pin was, so that the tree builder gives the SRAM no tree of its own.
+* It is placed beside the macro's clock pin, so that its output is a short
+  stub to one load.
+* It is sized for that load, the pin's 25 fF in both macros' Liberty and
+  the stub.
+* Its clock input is tapped from the register tree on the net, one to
+  three levels above the leaf buffer nearest the pin, on which the SRAM
+  pin keeps its lead of about 10 ps over the register mean at SS.
+
+The gate takes the buffer's place in the tree, so the clock report's
+insertion delay, SRAM leads and skew are compared with release 1.4's.
+
+Leakage stage
+~~~~~~~~~~~~~
+
+ASAP7 gives every cell in three threshold flavours with the same
+footprint and pins: SLVT (``_SL``), LVT (``_L``) and RVT (``_R``), in
+falling order of speed and leakage. A scripted stage on the routed
+database swaps cells in place, LVT to RVT and SLVT to LVT, so that no cell
+moves and no wire changes.
+
+* A cell is swapped only where its worst setup slack at SS stays above
+  60 ps after the swap. A later metal-only fix on this base must be able
+  to spend one spare ``AO22x1``, about 38 ps at SS, and a 12 um wire to
+  it, about 11 ps (section Spare cells). The 60 ps holds those 49 ps with
+  about 11 ps beside them.
+* No clock network cell is swapped: the tree buffers, every clock gate and
+  the SRAM gates. A slower clock cell takes hold margin from the
+  registers it clocks, and moves the insertion delay, the SRAM leads and
+  the skew of the port registers, which the timing models carry. An LVT
+  ``ICGx2`` into 23 fF is 6.7 ps slower at FF as RVT, against a worst
+  hold of +11.6 ps at FF (Design review, section Release 1.5 review).
+* Spare cells and revision tie cells keep their flavour. A fix's timing is
+  reckoned with LVT spares, and the spare report compares the master of
+  every spare and revision cell with the one the spare stage wrote.
+* Cells are swapped in groups. After each group, setup at SS and hold at
+  SS and FF are timed against the flow's margins (0 ps setup, 10 ps hold),
+  and a group that loses either is undone.
+* The flow reads the RVT LEF and Liberty. Synthesis reads them as cells it
+  may not use, so that only this stage places RVT cells, and the scan
+  shift and clock gate watch simulations take their models.
+
+Checks
+~~~~~~
+
+* The clock gate watch on the RTL and on the final netlist, with its
+  monitor on every clock gate cell, SRAM gates included, counts the edges
+  that pass a gate at rest with the path stopped.
+* The testbench's ``test=enable`` compares every output after each enable
+  with the model, after disables in traffic, back to back and with a
+  capture between.
+* The sign-off's power and ir checks over the window, and its goals.
+* The sign-off's timing at SS and FF, and the clock report's insertion,
+  SRAM leads and skew against release 1.4's.
+* The leakage stage's final check of every swapped cell against the 60 ps,
+  and the leakage before and after the stage.
 
 Functional ECO
 --------------

@@ -215,3 +215,9 @@ $(BUILD)/final/spares.png: $(BUILD)/final/$(TOP).gds flow/spare_picture.tcl
 	PICTURE_DEF=$(BUILD)/final/$(TOP).def PICTURE_PNG=$@ $(VIEWER) flow/spare_picture.tcl > $(BUILD)/final/spare_picture.log 2>&1 \
 	  || { tail -5 $(BUILD)/final/spare_picture.log; exit 1; }
 	grep '^picture:' $(BUILD)/final/spare_picture.log
+
+# The final placement with its units, SRAMs and SRAM clock gates marked, which the README opens with.
+$(BUILD)/final/units.png: $(BUILD)/final/$(TOP).gds flow/unit_picture.tcl
+	PICTURE_DEF=$(BUILD)/final/$(TOP).def PICTURE_PNG=$@ $(VIEWER) flow/unit_picture.tcl > $(BUILD)/final/unit_picture.log 2>&1 \
+	  || { tail -5 $(BUILD)/final/unit_picture.log; exit 1; }
+	grep '^picture:' $(BUILD)/final/unit_picture.log

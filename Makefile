@@ -56,17 +56,32 @@ signoff: $(BUILD)/final/$(TOP).gds
 
 signoff-run:
 	status=0; signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory drop-maps drop-maps-fail || status=1; \
+	$(MAKE) --no-print-directory drop-maps drop-maps-fail power-split power-split-fail || status=1; \
 	exit $$status
+
+# POWER SPLIT
+# The sign-off run's power by part and by SRAM, over the window that the limits set. Broken copies
+# of its report and instance table must stop the split.
+POWER_RUN ?= $(BUILD)/signoff/$(TOP)
+POWER_SPLIT_LABEL ?= release 1.5
+
+.PHONY: power-split power-split-fail
+
+power-split:
+	python3 flow/power_split.py --run $(POWER_RUN) --limits signoff/$(TOP).limits.toml --label "$(POWER_SPLIT_LABEL)" \
+	  --out $(POWER_RUN)/split.txt
+
+power-split-fail:
+	tests/cases/power_split_breaks.sh $(POWER_RUN) signoff/$(TOP).limits.toml $(BUILD)/power_split_breaks
 
 # Stage, clone, flavour, outline, M7 and scan-chain reports, the spare and revision reports on the
 # final database, its clock and port reports, the failure cases, the scan shift, the clock gate
 # watch and equivalence of the final netlist, the hand-off views and their comparison with
-# release 1.4's, the spare picture and the four-state reset simulation.
+# release 1.4's, the spare and unit pictures and the four-state reset simulation.
 own-checks-release: $(BUILD)/final/$(TOP).gds
 	status=0; \
 	$(MAKE) -k own-checks own-checks-fail $(BUILD)/final/clock.rpt $(BUILD)/final/ports.rpt eco-fails scan-sim gate-watch-final \
-	  equiv-final views views-compare $(BUILD)/final/spares.png || status=1; \
+	  equiv-final views views-compare $(BUILD)/final/spares.png $(BUILD)/final/units.png || status=1; \
 	tools/run_reset_x.sh || status=1; \
 	exit $$status
 

@@ -114,15 +114,22 @@ foreach {west east} $tables {
   $blockage setMaxDensity [expr {100.0 * $channel_density}]
 }
 
-# Partial blockages east of each table pair, over the table rows. The first VSS strap east of a pair
-# lies 9 to 10 um from its halo, so the rails there carry the current of every cell between halo and
-# strap. Release 1.4's densely placed rows there drew the block's worst VSS drop in sustained traffic
-# (12.5 mV at the halo edge, 1.98%), so the half of the strip farthest from the strap takes fewer cells.
-# Like the channel blockages, they leave the end caps beside the halo clear.
+# Partial blockages east and west of each table pair, over the table rows. The rails end at the
+# halos, and the first strap of one rail lies 8 to 10 um from the halo on each side of a pair (VSS
+# to the east, VDD to the west), so those rails carry the current of every cell between halo and
+# strap. Release 1.4's densely placed rows east of the pairs drew the block's worst VSS drop in
+# sustained traffic (12.5 mV at the halo edge, 1.98%). With the east strips relieved, the rows west
+# of lane 1's pair drew the worst VDD drop (9.6 mV, 1.53%), so the strip beside each halo takes
+# fewer cells on both sides. Like the channel blockages, they leave the end caps beside the halo clear.
 foreach {west east} $tables {
   set box [$east getBBox]
   set x0 [expr {[$box xMax] + $inset}]
   set x1 [expr {[$box xMax] + $halo + round($relief_width * $dbu)}]
+  set blockage [odb::dbBlockage_create $block $x0 [$box yMin] $x1 [$box yMax]]
+  $blockage setMaxDensity [expr {100.0 * $relief_density}]
+  set box [$west getBBox]
+  set x0 [expr {[$box xMin] - $halo - round($relief_width * $dbu)}]
+  set x1 [expr {[$box xMin] - $inset}]
   set blockage [odb::dbBlockage_create $block $x0 [$box yMin] $x1 [$box yMax]]
   $blockage setMaxDensity [expr {100.0 * $relief_density}]
 }

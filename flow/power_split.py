@@ -3,6 +3,7 @@
 import argparse
 import csv
 import json
+import math
 import os
 import sys
 import tomllib
@@ -65,6 +66,8 @@ with open(table_path, newline="") as handle:
             internal, switching, leakage, total = (1000.0 * float(value) for value in row[2:])
         except ValueError:
             fail(f"{table_path} line {number} does not parse")
+        if not all(math.isfinite(value) for value in (internal, switching, leakage, total)):
+            fail(f"{table_path} line {number} holds a value that is not a number")
         if row[1] in stated:
             srams.append((row[0], row[1], internal, switching, leakage, total, float(stated[row[1]])))
 if len(srams) != 6:
@@ -86,7 +89,8 @@ gap = figures["macro_power_mw"] - (liberty_sum + stated_sum)
 if abs(gap) > 0.01:
     fail(f"the SRAMs by instance and the stated figures give {liberty_sum + stated_sum:.3f} mW, "
          f"the report's macro power {figures['macro_power_mw']:.3f} mW")
-lines.append(f"standard cells {figures['power_mw'] - figures['macro_power_mw']:.3f} mW")
+lines.append(f"standard cells {figures['power_mw'] - figures['macro_power_mw']:.3f} mW, "
+             f"leakage {figures['leakage_power_mw'] - sum(sram[4] for sram in srams):.3f} mW")
 
 with open(args.out, "w") as handle:
     handle.write("\n".join(lines) + "\n")

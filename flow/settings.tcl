@@ -46,7 +46,7 @@ set capture_channel 40.0
 set power_buffer_pattern {power|pwr|fb}
 set envelope_buffer_pattern {env}
 set channel_density 0.5               ;# partial blockage in the table channels
-set relief_width 5.0                  ;# partial blockage east of each table pair, um
+set relief_width 5.0                  ;# partial blockages east and west of each table pair, um
 set relief_density 0.3
 
 # PINS

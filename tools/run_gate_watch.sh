@@ -43,9 +43,9 @@ if [ -z "$netlist" ]; then
 else
   [ -f "$netlist" ] || fail "missing $netlist"
   command -v yosys > /dev/null || fail "yosys not found"
-  liberty=$(ls "$platform"/lib/NLDM/asap7sc7p5t_{INVBUF,SIMPLE,AO,OA}_{LVT,SLVT}_SS_*.lib.gz \
-    "$platform"/lib/NLDM/asap7sc7p5t_SEQ_{LVT,SLVT}_SS_*.lib 2> /dev/null)
-  [ "$(echo "$liberty" | wc -w)" -eq 10 ] || fail "expected 10 Liberty files in $platform/lib/NLDM"
+  liberty=$(ls "$platform"/lib/NLDM/asap7sc7p5t_{INVBUF,SIMPLE,AO,OA}_{RVT,LVT,SLVT}_SS_*.lib.gz \
+    "$platform"/lib/NLDM/asap7sc7p5t_SEQ_{RVT,LVT,SLVT}_SS_*.lib 2> /dev/null)
+  [ "$(echo "$liberty" | wc -w)" -eq 15 ] || fail "expected 15 Liberty files in $platform/lib/NLDM"
   label=$(basename "$netlist" .v)
   python3 "$root/tests/scan/cell_models.py" --liberty $liberty --skip "$root/tb/et_cell_models.sv" \
     --out "$out/cells.v" > "$out/cells.log" 2>&1 || { cat "$out/cells.log"; fail "no cell models"; }
@@ -59,7 +59,7 @@ for file in $design $cells $monitor; do
 done
 
 # BUILD
-# The monitors are bound to every clock gate cell, which the sign-off bench may not do.
+# Monitors are bound to every clock gate cell and SRAM, which the sign-off bench may not do.
 build=$out/$label
 rm -rf "$build" && mkdir -p "$build"
 (cd "$root" && poppy verilate --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
@@ -68,23 +68,58 @@ rm -rf "$build" && mkdir -p "$build"
   > "$build/build.log" 2>&1 || { tail -20 "$build/build.log"; fail "the bench did not build on $label"; }
 
 # RUNS
+# Every run must print an edge count for each of the six SRAMs and each of the two shaping tables,
+# and each SRAM must take an edge in some run, or its rule was never exercised.
+srams=6
+tables=2
+declare -A sram_edges=()
+declare -A table_shared=()
 status=0
 for run in "${runs[@]}"; do
   name=$(echo "$run" | tr -d '+' | tr ' ' ',')
   log=$build/$name.log
   (cd "$root" && "$build/obj/bench" +verilator+seed+"$seed" +verilator+rand+reset+2 $run +gate_watch \
-    +period_ns="$period_ns") > "$log" 2>&1
+    +sram_watch +period_ns="$period_ns") > "$log" 2>&1
   rc=$?
   verdict=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -n 1)
   watched=$(grep -m 1 '^clock gate watch:' "$log")
-  if [ "$rc" -eq 0 ] && [ "$verdict" = "BENCH PASS" ] && [ "$(grep -c 'BENCH FAIL' "$log")" -eq 0 ]; then
-    echo "$label $name: PASS, $watched"
+  counted=$(grep -c '^SRAM watch: ' "$log")
+  low=$(awk '/^SRAM watch: / { low += $(NF - 3) } END { print low + 0 }' "$log")
+  while read -r edges macro; do
+    sram_edges[$macro]=$(( ${sram_edges[$macro]:-0} + edges ))
+  done < <(awk '/^SRAM watch: / { sub(/^SRAM watch: /, ""); split($0, part, ", "); split(part[2], count, " ");
+    print count[1], part[1] }' "$log")
+  paired=$(grep -c '^bank watch: ' "$log")
+  in_step=$(awk '/^bank watch: / { count += $(NF - 5) } END { print count + 0 }' "$log")
+  while read -r shared table; do
+    table_shared[$table]=$(( ${table_shared[$table]:-0} + shared ))
+  done < <(awk '/^bank watch: / { sub(/^bank watch: /, ""); split($0, part, ", "); split(part[2], count, " ");
+    print count[1], part[1] }' "$log")
+  sram_watched="$counted SRAMs, $low edges with ce_in low, $paired tables, $in_step bank edges in a row"
+  [ "$counted" -gt 0 ] || sram_watched="no SRAM edge counts, the run stopped before them"
+  if [ "$rc" -eq 0 ] && [ "$verdict" = "BENCH PASS" ] && [ "$(grep -c 'BENCH FAIL' "$log")" -eq 0 ] \
+    && [ "$counted" -eq "$srams" ] && [ "$paired" -eq "$tables" ]; then
+    echo "$label $name: PASS, $watched, $sram_watched"
   else
     grep -m 5 '^ERROR' "$log"
-    echo "$label $name: FAIL (exit $rc, ${verdict:-no verdict}), $watched"
+    grep -m 1 '%Error' "$log"
+    echo "$label $name: FAIL (exit $rc, ${verdict:-no verdict}), $watched, $sram_watched"
     status=1
   fi
 done
+
+# SRAM EDGES OVER ALL RUNS
+[ "${#sram_edges[@]}" -eq "$srams" ] || { echo "FAIL: ${#sram_edges[@]} SRAMs counted, expected $srams"; status=1; }
+while read -r macro; do
+  [ -n "$macro" ] || continue
+  echo "$label SRAM ${macro#*.dut.}: ${sram_edges[$macro]} gated edges"
+  [ "${sram_edges[$macro]}" -gt 0 ] || { echo "FAIL: $macro took no edge in any run"; status=1; }
+done < <(printf '%s\n' "${!sram_edges[@]}" | sort)
+[ "${#table_shared[@]}" -eq "$tables" ] || { echo "FAIL: ${#table_shared[@]} tables counted, expected $tables"; status=1; }
+while read -r table; do
+  [ -n "$table" ] || continue
+  echo "$label table ${table#*.dut.}: ${table_shared[$table]} edges on both banks"
+done < <(printf '%s\n' "${!table_shared[@]}" | sort)
 
 echo "gate_watch $label: $(( $(date +%s) - start )) s"
 if [ "$status" -eq 0 ]; then

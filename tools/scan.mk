@@ -23,9 +23,11 @@ scan-sim: $(SCAN_SIM_NETLIST)
 	THREADS=$(THREADS) SCAN_SIM_OUT=$(SCAN_SIM_DIR) tools/run_scan_shift.sh $<
 
 # CLOCK GATE WATCH
-# The testbench with a monitor bound to every clock gate cell, which the sign-off's bench may not
-# hold: no gate may pass an edge at rest or with its test enable high. On the RTL, on the final
-# netlist of the scan shift, and on spoiled copies of the RTL that it must fail.
+# The testbench with monitors bound to every clock gate cell and SRAM macro, which the sign-off's
+# bench may not hold: no gate may pass an edge at rest or with its test enable high, no SRAM may
+# take an edge with ce_in low, and the two banks of a shaping table may not take two edges in a row
+# together. On the RTL, on the final netlist of the scan shift, and on spoiled copies of the RTL
+# that it must fail.
 .PHONY: gate-watch gate-watch-final gate-watch-fail
 
 gate-watch:

@@ -80,9 +80,11 @@ names = ["apb_addr[0]", "apb_addr[1]"]
 reason = "every register is a 32-bit word, so the two low bits of the byte address are ignored"
 
 # CLOCK GATE WATCH
-# The design's bench may not bind into the design, so a second bench of the same top adds the
-# monitor on every clock gate cell. It fails a gate that passes an edge at rest or with its test
-# enable high, which no port shows, and counts for coverage and mutants outside a release.
+# The design's bench may not bind into the design, so a second bench of the same top adds monitors
+# on every clock gate cell and SRAM macro. It fails a gate that passes an edge at rest or with its
+# test enable high, an SRAM clocked while its ce_in is low, and a table whose two banks are clocked
+# together on two edges in a row, none of which a port shows. It counts for coverage and mutants
+# outside a release.
 [[extra_bench]]
 top = "fethiye_et_tb"
 files = ["model/et_model_pkg.sv", "tb/et_sram_models.sv", "tb/fethiye_et_tb.sv", "tests/gates/et_gate_monitor.sv"]

@@ -15,6 +15,10 @@ define equiv_inputs
 	cp -r $(SYNTH_DIR)/stages $(1)/in/stages
 endef
 
+# The leakage stage puts RVT cells into the layout, which synthesis never uses, so a layout job
+# also reads the RVT Liberty that goes with each LVT file of the synthesis.
+LAYOUT_EQUIV_LIBS = $(EQUIV_LIBS) $(foreach lib,$(EQUIV_LIBS),$(if $(findstring _LVT_SS_,$(lib)),$(subst _LVT_,_RVT_,$(lib))))
+
 # $(2) is the wall budget in seconds and $(3) holds the echo commands of further keys.
 define equiv_job
 	{ echo "input_paths:"; \
@@ -22,7 +26,7 @@ define equiv_job
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
 	  echo "verilog_design1_top: '$(TOP)'"; \
 	  echo "verilog_design2_top: '$(TOP)'"; \
-	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(EQUIV_LIBS),'$(lib)'))]"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(LAYOUT_EQUIV_LIBS),'$(lib)'))]"; \
 	  echo "mode: replace"; \
 	  echo "golden_x: free"; \
 	  echo "coarse_cells: true"; \

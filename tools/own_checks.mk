@@ -1,9 +1,9 @@
 # OWN CHECKS
 # Stage timing and latency, clone loads, threshold mix, outline and the M7 reservation, read from
-# the ECO stage's database, which the GDS is made from. OWN_CHECK_BUILD names the build folder
+# the leakage stage's database, which the GDS is made from. OWN_CHECK_BUILD names the build folder
 # that holds it, for example OWN_CHECK_BUILD=build/route_dev, and the reports go to OWN_CHECK_DIR.
 OWN_CHECK_BUILD ?= $(BUILD)
-OWN_CHECK_DB = $(OWN_CHECK_BUILD)/eco/$(TOP).odb
+OWN_CHECK_DB = $(OWN_CHECK_BUILD)/leakage/$(TOP).odb
 OWN_CHECK_FLOORPLAN = $(OWN_CHECK_BUILD)/floorplan/$(TOP).def
 OWN_CHECK_DIR ?= $(BUILD)/owncheck
 OWN_BREAK_DIR = $(OWN_CHECK_DIR)/breaks
@@ -46,7 +46,8 @@ $(OWN_CHECK_DIR)/own_checks.log: $(OWN_CHECK_DB) $(OWN_CHECK_FLOORPLAN) flow/own
 	  > $@ 2>&1; status=$$?; grep -E '^(PASS|FAIL|NOTE)|passed,' $@; exit $$status
 
 # Each check must fail on a broken copy of the routed database and on a missing input. A broken
-# copy is deleted once its check has run, since each one is as large as the database.
+# copy is deleted once its check has run, since each one is as large as the database. The leakage
+# stage's own breaks follow.
 own-checks-fail: $(OWN_CHECK_DB)
 	@mkdir -p $(OWN_BREAK_DIR)
 	@BREAK_LIST=1 $(PNR) tests/cases/own_check_breaks.tcl 2>&1 | grep '^break ' > $(OWN_BREAK_DIR)/list || true
@@ -75,4 +76,5 @@ own-checks-fail: $(OWN_CHECK_DB)
 	  CHECK_REPORT=$(OWN_BREAK_DIR)/no_database_clones.rpt; \
 	expect_fail no_floorplan own_checks outline CHECK_DB=$(OWN_CHECK_DB) \
 	  CHECK_REPORT=$(OWN_BREAK_DIR)/no_floorplan.rpt FLOORPLAN_DEF=$(OWN_BREAK_DIR)/missing.def; \
+	$(MAKE) --no-print-directory leakage-fails BUILD=$(OWN_CHECK_BUILD) || status=1; \
 	exit $$status

@@ -24,9 +24,9 @@ done
 for file in $models "$bench"; do
   [ -f "$file" ] || fail "missing $file"
 done
-liberty=$(ls "$platform"/lib/NLDM/asap7sc7p5t_{INVBUF,SIMPLE,AO,OA}_{LVT,SLVT}_SS_*.lib.gz \
-  "$platform"/lib/NLDM/asap7sc7p5t_SEQ_{LVT,SLVT}_SS_*.lib 2> /dev/null)
-[ "$(echo "$liberty" | wc -w)" -eq 10 ] || fail "expected 10 Liberty files in $platform/lib/NLDM"
+liberty=$(ls "$platform"/lib/NLDM/asap7sc7p5t_{INVBUF,SIMPLE,AO,OA}_{LVT,RVT,SLVT}_SS_*.lib.gz \
+  "$platform"/lib/NLDM/asap7sc7p5t_SEQ_{LVT,RVT,SLVT}_SS_*.lib 2> /dev/null)
+[ "$(echo "$liberty" | wc -w)" -eq 15 ] || fail "expected 15 Liberty files in $platform/lib/NLDM"
 mkdir -p "$out" && out=$(cd "$out" && pwd) || fail "cannot create $out"
 start=$(date +%s)
 

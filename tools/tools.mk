@@ -91,6 +91,8 @@ ROUTE_INPUTS = $(BUILD)/cts/$(TOP).odb flow/route.tcl $(TIMING_INPUTS)
 # resized cell with -hold_missed_only, so the ECO repairs only the ends that miss.
 ECO_HOLD_ARGS = -hold_missed_only
 ECO_INPUTS = $(BUILD)/route/$(TOP).odb flow/eco.tcl $(TIMING_INPUTS)
+# The leakage stage compares its DEF with the ECO stage's, so that DEF is an input too.
+LEAKAGE_INPUTS = $(BUILD)/eco/$(TOP).odb $(BUILD)/eco/$(TOP).def flow/leakage.tcl flow/common.tcl $(TIMING_INPUTS)
 
 $(BUILD)/floorplan/inputs.sha256: $(SYNTH_NETLIST) FORCE
 	$(call stamp,$(FLOORPLAN_INPUTS),$(PNR_VERSION))
@@ -110,6 +112,8 @@ $(BUILD)/route/inputs.sha256: $(BUILD)/cts/$(TOP).odb FORCE
 	$(call stamp,$(ROUTE_INPUTS),$(PNR_VERSION))
 $(BUILD)/eco/inputs.sha256: $(BUILD)/route/$(TOP).odb FORCE
 	$(call stamp,$(ECO_INPUTS),$(PNR_VERSION) $(ECO_HOLD_ARGS))
+$(BUILD)/leakage/inputs.sha256: $(BUILD)/eco/$(TOP).odb FORCE
+	$(call stamp,$(LEAKAGE_INPUTS),$(PNR_VERSION))
 
 $(BUILD)/floorplan/$(TOP).odb: $(BUILD)/floorplan/inputs.sha256
 	$(call layout_stage,floorplan,floorplan)
@@ -132,6 +136,9 @@ $(BUILD)/route/$(TOP).odb: $(BUILD)/route/inputs.sha256
 $(BUILD)/eco/$(TOP).odb: $(BUILD)/eco/inputs.sha256
 	$(call layout_stage,eco,eco)
 $(BUILD)/eco/$(TOP).odb: FLOW_ENV += ECO_HOLD_ARGS="$(ECO_HOLD_ARGS)"
+$(BUILD)/leakage/$(TOP).odb: $(BUILD)/leakage/inputs.sha256
+	$(call layout_stage,leakage,leakage)
+	@grep -E '^  (swapped|standard cells|after )|^PASS leakage' $(BUILD)/leakage/leakage.rpt
 
 define layout_stage
 	@start=$$(date +%s); \
@@ -197,6 +204,34 @@ eco-fails: $(BUILD)/route/$(TOP).odb
 	  fi; \
 	  rm -f $$source $(ECO_BREAK_DIR)/$$name/*.odb $(ECO_BREAK_DIR)/$$name/*.def $(ECO_BREAK_DIR)/$$name/*.spef; \
 	done < $(ECO_BREAK_DIR)/list; exit $$status
+
+# The leakage stage's final check, run alone on each broken copy of the stage's database and on a
+# missing one, must fail with the message that the break names.
+LEAKAGE_BREAK_DIR = $(BUILD)/leakage_breaks
+
+.PHONY: leakage-fails
+
+leakage-fails: $(BUILD)/leakage/$(TOP).odb
+	@mkdir -p $(LEAKAGE_BREAK_DIR)
+	@BREAK_LIST=1 $(PNR) tests/cases/leakage_breaks.tcl 2>&1 | grep '^break ' > $(LEAKAGE_BREAK_DIR)/list || true
+	@test -s $(LEAKAGE_BREAK_DIR)/list || { echo "FAIL leakage-fails: no breaks listed"; exit 1; }
+	@echo "break no_database no database or DEF" >> $(LEAKAGE_BREAK_DIR)/list
+	@status=0; while read -r word name expected; do \
+	  source=$(LEAKAGE_BREAK_DIR)/$$name.odb; \
+	  if [ $$name != no_database ]; then \
+	    BREAK=$$name BREAK_SOURCE=$(BUILD)/leakage/$(TOP).odb BREAK_DB=$$source $(FLOW_ENV) \
+	      $(PNR) tests/cases/leakage_breaks.tcl > $(LEAKAGE_BREAK_DIR)/$$name.log 2>&1 \
+	      || { echo "FAIL $$name: the break did not apply"; status=1; continue; }; \
+	  fi; \
+	  LEAKAGE_CHECK_DB=$$source LEAKAGE_DIR=$(LEAKAGE_BREAK_DIR)/$$name $(FLOW_ENV) \
+	    $(PNR) flow/leakage.tcl > $(LEAKAGE_BREAK_DIR)/$$name.check 2>&1; result=$$?; \
+	  if [ $$result -ne 0 ] && grep -q "^FAIL leakage: $$expected" $(LEAKAGE_BREAK_DIR)/$$name.check; then \
+	    echo "PASS $$name: $$(grep -o "^FAIL leakage: $$expected.*" $(LEAKAGE_BREAK_DIR)/$$name.check | head -1 | cut -c1-120)"; \
+	  else \
+	    echo "FAIL $$name: exit $$result, no message FAIL leakage: $$expected"; status=1; \
+	  fi; \
+	  rm -f $$source $(LEAKAGE_BREAK_DIR)/$$name/*.def $(LEAKAGE_BREAK_DIR)/$$name/*.spef; \
+	done < $(LEAKAGE_BREAK_DIR)/list; exit $$status
 
 # PICTURES
 $(BUILD)/%/layout.png: $(BUILD)/%/$(TOP).odb flow/picture.tcl

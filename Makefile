@@ -6,7 +6,7 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).synth.v
 RTL_FILES ?= $(shell test -f $(DESIGN_JSON) && python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
 .DELETE_ON_ERROR:
-.PHONY: equiv-place synth equiv sim floorplan pdn scan gplace spares place cts route eco gds signoff check check-fails eco-fails picture early ci FORCE
+.PHONY: equiv-place synth equiv sim floorplan pdn scan gplace spares place cts route eco leakage gds signoff check check-fails eco-fails picture early ci FORCE
 
 # STAGES
 synth: $(SYNTH_NETLIST)
@@ -19,6 +19,7 @@ place: $(BUILD)/place/$(TOP).odb
 cts: $(BUILD)/cts/$(TOP).odb $(BUILD)/cts/clock.rpt
 route: $(BUILD)/route/$(TOP).odb $(BUILD)/route/clock.rpt
 eco: $(BUILD)/eco/$(TOP).odb $(BUILD)/eco/clock.rpt
+leakage: $(BUILD)/leakage/$(TOP).odb $(BUILD)/leakage/clock.rpt
 gds: $(BUILD)/final/$(TOP).gds
 picture: $(BUILD)/floorplan/layout.png $(BUILD)/place/layout.png
 
@@ -153,19 +154,19 @@ $(DRC_DIR)/seed_%/drc.log: $(DRC_LAYOUT)/$(TOP).gds
 	grep '^PASS  drc' $(DRC_DIR)/seed_$*.log > $@
 
 # GDS
-# The final database and DEF are those of the ECO stage, which follows routing. The merge reads
-# the DEF with the kit's cell layouts and reruns only when they, the DEF or the script change.
+# The final database and DEF are those of the leakage stage, which follows the ECO stage. The merge
+# reads the DEF with the kit's cell layouts and reruns only when they, the DEF or the script change.
 PYTHON_EXE ?= python3
 KLAYOUT_VERSION = $(shell $(PYTHON_EXE) -c 'import klayout; print("klayout", klayout.__version__)')
 CELL_GDS = $(wildcard $(or $(PLATFORM_DIR),$(FLOW_HOME)/platforms/asap7)/gds/*.gds)
-GDS_INPUTS = $(BUILD)/eco/$(TOP).odb $(BUILD)/eco/$(TOP).def flow/gds.py flow/settings.tcl $(CELL_GDS)
+GDS_INPUTS = $(BUILD)/leakage/$(TOP).odb $(BUILD)/leakage/$(TOP).def flow/gds.py flow/settings.tcl $(CELL_GDS)
 
-$(BUILD)/final/inputs.sha256: $(BUILD)/eco/$(TOP).odb FORCE
+$(BUILD)/final/inputs.sha256: $(BUILD)/leakage/$(TOP).odb FORCE
 	$(call stamp,$(GDS_INPUTS),$(KLAYOUT_VERSION))
 
 $(BUILD)/final/$(TOP).gds: $(BUILD)/final/inputs.sha256
 	@start=$$(date +%s); \
-	cp $(BUILD)/eco/$(TOP).odb $(BUILD)/eco/$(TOP).def $(BUILD)/final/ && \
+	cp $(BUILD)/leakage/$(TOP).odb $(BUILD)/leakage/$(TOP).def $(BUILD)/final/ && \
 	$(PYTHON_EXE) flow/gds.py --def $(BUILD)/final/$(TOP).def --out $@ > $(BUILD)/final/gds.log 2>&1 \
 	  || { tail -20 $(BUILD)/final/gds.log; exit 1; }; \
 	grep '^gds:' $(BUILD)/final/gds.log; \

@@ -11,6 +11,17 @@ proc is_scan_flop {name} {
   return [regexp {^SDF[HL]x[0-9]+_ASAP7_75t_[A-Z]+$} $name]
 }
 
+# FLAVOURS
+# A standard cell's threshold flavour from its name: R, L or SL, and "" for anything else.
+proc cell_flavour {name} {
+  if {[regexp {_ASAP7_75t_(R|L|SL)$} $name -> flavour]} { return $flavour }
+  return ""
+}
+
+proc flavour_twin {name flavour} {
+  return [regsub {_ASAP7_75t_(R|L|SL)$} $name "_ASAP7_75t_$flavour"]
+}
+
 # CLOCK DOMAINS
 # A flop belongs to the clock port that its CLK net traces back to through buffers, inverters and
 # clock gates.

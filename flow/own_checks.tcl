@@ -30,22 +30,25 @@ proc is_filler {master} {
 }
 
 # THRESHOLD MIX
-set slvt_cap 28.0
-
+# The shares of all three flavours are reported, and SLVT is held to its cap.
 proc check_slvt {} {
   global slvt_cap
-  set cells 0
-  set slvt 0
+  set counts [dict create R 0 L 0 SL 0 other 0]
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [is_filler $master]} continue
-    incr cells
-    if {[string match *_SL [$master getName]]} { incr slvt }
+    set flavour [cell_flavour [$master getName]]
+    dict incr counts [expr {$flavour eq "" ? "other" : $flavour}]
   }
+  set cells [tcl::mathop::+ {*}[dict values $counts]]
   if {!$cells} { error "no standard cells in the database" }
-  set share [expr {100.0 * $slvt / $cells}]
+  set shares [lmap flavour {R L SL} {
+    format "%s %d (%.2f%%)" $flavour [dict get $counts $flavour] [expr {100.0 * [dict get $counts $flavour] / $cells}]
+  }]
+  if {[dict get $counts other]} { lappend shares "other [dict get $counts other]" }
+  set share [expr {100.0 * [dict get $counts SL] / $cells}]
   verdict slvt_share [expr {$share <= $slvt_cap}] \
-    [format "%d of %d cells in SLVT, %.2f%%, cap %.0f%% (taps, fill and decap left out)" $slvt $cells $share $slvt_cap]
+    [format "%s of %d cells, SLVT cap %.0f%% (taps, fill and decap left out)" [join $shares ", "] $cells $slvt_cap]
 }
 
 # OUTLINE AND UTILIZATION

@@ -11,11 +11,12 @@ set lef_files [list \
   $platform_dir/lef/asap7_tech_1x_201209.lef \
   $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
   $platform_dir/lef/fakeram7_256x32.lef \
   $platform_dir/lef/fakeram_256x64.lef]
 set lib_dir $platform_dir/lib/NLDM
-set lib_files [list $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib]
-foreach vt {LVT SLVT} {
+set lib_files [list $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib]
+foreach vt {LVT SLVT RVT} {
   lappend lib_files \
     $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
     $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
@@ -23,7 +24,11 @@ foreach vt {LVT SLVT} {
     $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
 }
 lappend lib_files $lib_dir/fakeram7_256x32.lib $lib_dir/fakeram_256x64.lib
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*}
+# RVT cells are placed by the leakage stage alone, so placement, the tree and every repair keep to
+# LVT and SLVT, as synthesis does. The RVT Liberty still changes what those repairs choose: on the
+# same netlist the ECO stage ended with 52,373 cells and 5.9% SLVT, against 52,861 cells and 9.1%
+# without it.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL* *_ASAP7_75t_R}
 
 # FLOORPLAN
 set site asap7sc7p5t
@@ -104,6 +109,13 @@ set clock_rc_layer M5
 
 # PLACEMENT REPAIR
 set setup_margin 0
+
+# LEAKAGE
+# A cell moves to the next slower flavour (SLVT to LVT, LVT to RVT) only where its worst setup
+# slack at SS stays above the floor afterwards. The floor keeps room for a later metal-only fix
+# through one spare AO22x1 (about 38 ps at SS) and a 12 um wire (about 11 ps).
+set leakage_slack_floor 60            ;# ps
+set slvt_cap 28.0                     ;# percent of the standard cells
 
 # SPARE CELLS
 # A 12 by 6 grid over the core puts a cluster within 11.2 um of every point, under the 12 um that

@@ -99,14 +99,14 @@ switch $break {
     }
   }
   slvt {
-    # Two cells in five move to their SLVT twin.
+    # Two LVT or RVT cells in five move to their SLVT twin.
     set db [ord::get_db]
     set count 0
     foreach inst [$block getInsts] {
       set master [$inst getMaster]
-      if {[$master getType] ne "CORE" || ![string match *_ASAP7_75t_L [$master getName]] || [$inst isDoNotTouch]} continue
+      if {[$master getType] ne "CORE" || ![regexp {_ASAP7_75t_[LR]$} [$master getName]] || [$inst isDoNotTouch]} continue
       if {[incr count] % 5 >= 2} continue
-      set twin [$db findMaster [regsub {_L$} [$master getName] _SL]]
+      set twin [$db findMaster [regsub {_[LR]$} [$master getName] _SL]]
       if {$twin ne "NULL"} { $inst swapMaster $twin }
     }
   }

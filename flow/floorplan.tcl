@@ -104,13 +104,15 @@ foreach inst [concat $tables $captures] {
 }
 
 # Partial blockages over the table channels: logic may sit there, but not so densely that the
-# SRAM pins can't be reached. They stop a micron short of the halos, where the end caps stand.
+# SRAM pins can't be reached. They stop a micron short of the halos, where the end caps stand, and
+# reach down through the halo band below the macros, whose short rows draw their supply from rails
+# cut at the halos.
 set inset [expr {round(($macro_halo + 1.0) * $dbu)}]
 foreach {west east} $tables {
   set box [$west getBBox]
   set x0 [expr {[$box xMax] + $inset}]
   set x1 [expr {[[$east getBBox] xMin] - $inset}]
-  set blockage [odb::dbBlockage_create $block $x0 [$box yMin] $x1 [$box yMax]]
+  set blockage [odb::dbBlockage_create $block $x0 [expr {[$box yMin] - $halo}] $x1 [$box yMax]]
   $blockage setMaxDensity [expr {100.0 * $channel_density}]
 }
 
@@ -120,17 +122,19 @@ foreach {west east} $tables {
 # strap. Release 1.4's densely placed rows east of the pairs drew the block's worst VSS drop in
 # sustained traffic (12.5 mV at the halo edge, 1.98%). With the east strips relieved, the rows west
 # of lane 1's pair drew the worst VDD drop (9.6 mV, 1.53%), so the strip beside each halo takes
-# fewer cells on both sides. Like the channel blockages, they leave the end caps beside the halo clear.
+# fewer cells on both sides. Like the channel blockages, they leave the end caps beside the halo
+# clear and reach down through the halo band, where the next layout's worst drops on both rails
+# stood (1.52% and 1.53%, in the rows at the macros' lower edge).
 foreach {west east} $tables {
   set box [$east getBBox]
   set x0 [expr {[$box xMax] + $inset}]
   set x1 [expr {[$box xMax] + $halo + round($relief_width * $dbu)}]
-  set blockage [odb::dbBlockage_create $block $x0 [$box yMin] $x1 [$box yMax]]
+  set blockage [odb::dbBlockage_create $block $x0 [expr {[$box yMin] - $halo}] $x1 [$box yMax]]
   $blockage setMaxDensity [expr {100.0 * $relief_density}]
   set box [$west getBBox]
   set x0 [expr {[$box xMin] - $halo - round($relief_width * $dbu)}]
   set x1 [expr {[$box xMin] - $inset}]
-  set blockage [odb::dbBlockage_create $block $x0 [$box yMin] $x1 [$box yMax]]
+  set blockage [odb::dbBlockage_create $block $x0 [expr {[$box yMin] - $halo}] $x1 [$box yMax]]
   $blockage setMaxDensity [expr {100.0 * $relief_density}]
 }
 

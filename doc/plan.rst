@@ -556,6 +556,15 @@ Utilization     54.29% at the floorplan, 56.7% routed (run G)
   limiter under the middle of the table row, delay line and Farrow in the
   north-east above the capture SRAMs, and the output register at the upper
   half of the east edge. APB and the crossings sit at the south centre.
+* The M1 rails end at the table macros' halos, and on each side of a pair
+  the first strap of one rail lies 8 to 10 um from the halo (``VSS`` to
+  the east, ``VDD`` to the west), so those rails carry the current of every
+  cell between halo and strap. Partial blockages of 30% over strips 1 to
+  5 um beside each pair, and of 50% over the channels, reach from the top
+  of the table row down through the halo band below it, whose short rows
+  draw from rails cut at the halos. Over the sustained window release 1.4
+  dropped 1.98% on ``VSS`` east of lane 0's pair without them, and
+  release 1.5 stays within 1.5% on both rails (section Power).
 * Pins: ``iq_*`` on the west edge and ``env_*`` on the east edge, on M4,
   interleaved bit by bit (I and Q, sample 0 and sample 1); the south pins on
   M5.
@@ -910,13 +919,17 @@ From release 1.5 the SRAM's gate takes the place of that buffer:
 
 * Its clock input is taken off the clock net before the tree is built, as
   the pin was, so that the tree builder gives the SRAM no tree of its own.
-* It is placed beside the macro's clock pin, so that its output is a short
-  stub to one load.
+* It is placed in the row of the macro's clock pin, just outside the halo
+  on the pin's edge, so that its output is a short stub to one load. The
+  table channels' partial blockages keep the legalizer from moving a cell
+  into them, so that row is cut out of any blockage under the gate first.
 * It is sized for that load, the pin's 25 fF in both macros' Liberty and
-  the stub.
-* Its clock input is tapped from the register tree on the net, one to
-  three levels above the leaf buffer nearest the pin, on which the SRAM
-  pin keeps its lead of about 10 ps over the register mean at SS.
+  the stub, among ``ICGx2`` to ``ICGx6p67DC``.
+* Its clock input is tapped from the register tree on the net, one to four
+  levels above the leaf buffer nearest the pin, on which the SRAM pin
+  comes closest to 10 ps ahead of the register mean at SS. Gates that
+  share a feed load it for each other, so each gate is chosen a second
+  time with the others in place.
 
 The gate takes the buffer's place in the tree, so the clock report's
 insertion delay, SRAM leads and skew are compared with release 1.4's.
@@ -944,19 +957,25 @@ moves and no wire changes.
 * Spare cells and revision tie cells keep their flavour. A fix's timing is
   reckoned with LVT spares, and the spare report compares the master of
   every spare and revision cell with the one the spare stage wrote.
-* Cells are swapped in groups. After each group, setup at SS and hold at
-  SS and FF are timed against the flow's margins (0 ps setup, 10 ps hold),
-  and a group that loses either is undone.
-* The flow reads the RVT LEF and Liberty. Synthesis reads them as cells it
-  may not use, so that only this stage places RVT cells, and the scan
-  shift and clock gate watch simulations take their models.
+* Cells are swapped in groups of 2,000, from the most slack down. After
+  each group, every swapped cell at or under 60 ps goes back, and setup at
+  SS and hold at SS and FF are timed. Setup is judged at its 0 ps margin
+  and hold 1.5 ps above its 10 ps margin, since the sign-off's own
+  extraction reads hold up to about 1 ps lower. A group that misses first
+  gives back its cells on the failing paths and the loads of their nets,
+  and goes back whole if hold still misses.
+* The flow reads the RVT LEF and Liberty, and every stage but this one
+  bars RVT cells. Synthesis is unchanged. The equivalence of a layout, the
+  scan shift and the clock gate watch read the RVT Liberty too.
 
 Checks
 ~~~~~~
 
 * The clock gate watch on the RTL and on the final netlist, with its
   monitor on every clock gate cell, SRAM gates included, counts the edges
-  that pass a gate at rest with the path stopped.
+  that pass a gate at rest with the path stopped. A monitor on each SRAM
+  macro fails an edge while ``ce_in`` is low, and one on each table fails
+  its two banks clocked together on two edges in a row.
 * The testbench's ``test=enable`` compares every output after each enable
   with the model, after disables in traffic, back to back and with a
   capture between.

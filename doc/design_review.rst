@@ -517,8 +517,9 @@ shared footprints hold.
        worst hold of +11.6 ps at FF.
      - No clock network cell is swapped: tree buffers, every clock gate
        and the SRAM gates. After each group of swaps setup at SS and hold
-       at SS and FF are judged against the flow's margins, and a group
-       that loses one is undone.
+       at SS and FF are judged against the flow's margins, hold with
+       1.5 ps more for the sign-off's extraction, and a group that loses
+       one gives back its cells on the failing paths or is undone.
      - The sign-off's timing at SS and FF, and the clock report's
        insertion, SRAM offsets and skew against release 1.4's
    * - G4
@@ -536,7 +537,8 @@ shared footprints hold.
        LVT and SLVT Liberty only, and the flow and synthesis read only
        the L and SL LEF, so RVT cells would break both simulations and
        leave the swap without masters.
-     - The RVT LEF and Liberty join the flow's settings, synthesis (as
-       cells it may not use) and both simulations, in the same change as
-       the leakage stage.
+     - The RVT LEF and Liberty join the flow's settings, barred from
+       every stage but the leakage stage, the equivalence of layout
+       netlists and both simulations, in the same change as the leakage
+       stage. Synthesis stays as it was, since it places no RVT cell.
      - The scan shift and the gate watch on release 1.5's final netlist

@@ -82,6 +82,19 @@ set antennas [check_antennas -report_file $build_dir/route/antenna.rpt]
 puts "route: $antennas antenna violations"
 if {$antennas} { error "route: antenna violations and no diode cell" }
 
+# PARTIAL BLOCKAGES
+# The partial blockages of the table channels and beside the table pairs shaped placement. The
+# filler placer leaves them empty, which cut the n-wells of their rows off from the taps (62 wells
+# without a tap in the sign-off's LVS of the first layout with relief strips), so they go before fill.
+set partial 0
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+    odb::dbBlockage_destroy $blockage
+    incr partial
+  }
+}
+puts "route: $partial partial blockages removed before fill"
+
 # FILL
 # A gap beside an SLVT cell takes an SLVT filler, so both flavours are offered.
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -28,9 +28,16 @@ read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 read_routed_parasitics $platform_dir/rcx_patterns.rules $::env(BREAK_DB).spef
 file delete $::env(BREAK_DB).spef
-set path [lindex [find_timing_paths -path_delay min -corner FF -group_path_count 1] 0]
-set endpoint [$block findInst [get_full_name [get_cells -of_objects [get_property $path endpoint]]]]
-if {$endpoint eq "NULL"} { error "no register at the worst hold endpoint" }
+# SRAM inputs, which release 1.5's SRAM gates can put first, are passed over for the first register.
+set endpoint "NULL"
+foreach path [find_timing_paths -path_delay min -corner FF -group_path_count 50 -endpoint_path_count 1] {
+  set inst [$block findInst [get_full_name [get_cells -of_objects [get_property $path endpoint]]]]
+  if {$inst ne "NULL" && ![[$inst getMaster] isBlock] && [$inst findITerm D] ne "NULL"} {
+    set endpoint $inst
+    break
+  }
+}
+if {$endpoint eq "NULL"} { error "no register among the 50 worst hold endpoints" }
 puts "break: worst hold endpoint at FF is [$endpoint getName], slack [get_property $path slack] ps"
 
 proc first_segment {net layer_name} {

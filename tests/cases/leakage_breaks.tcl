@@ -85,7 +85,8 @@ switch $break {
     $buffer swapMaster [$db findMaster BUFx3_ASAP7_75t_R]
   }
   weak_driver {
-    # The buffer with the most loads off the clock network becomes a BUFx2 of its flavour.
+    # The buffer with the most loads off the clock network becomes the library's weakest buffer of
+    # its flavour. A BUFx2 still met every limit on release 1.5's layout.
     set most 0
     set buffer "NULL"
     foreach net [$block getNets] {
@@ -98,7 +99,7 @@ switch $break {
       }
     }
     if {$buffer eq "NULL"} { error "no buffer off the clock network" }
-    set weak [flavour_twin BUFx2_ASAP7_75t_L [cell_flavour [[$buffer getMaster] getName]]]
+    set weak [flavour_twin HB1xp67_ASAP7_75t_L [cell_flavour [[$buffer getMaster] getName]]]
     puts "break: [$buffer getName] drives $most pins, from [[$buffer getMaster] getName] to $weak"
     $buffer swapMaster [$db findMaster $weak]
   }

@@ -297,9 +297,31 @@ unchanged.
 
 Every arc of the timing models comes from the new layout, so the
 clock-to-output, setup and hold figures at the ports change. The release
-run's views comparison lists every table and pin attribute that changed
-against release 1.4's models. The port tables
-under Pins and budgets are from release 1.3's views.
+run's views comparison (``build/views/compare.rpt``, excerpt in
+``runs/release_1_5/views_compare.txt``) lists 5,112 changed tables over
+the four models, with every arc present in both releases. Each figure
+below is the range over the ports of the largest change of each table, at
+SS and in brackets at FF, as the top must read them again:
+
+==================  ==============================  ==============================
+Ports               Figure                          Change, SS (FF)
+==================  ==============================  ==============================
+``apb_addr``,       setup to ``pclk``               +17 to +270 ps (-3 to +97 ps),
+``apb_wdata``,                                      to at most 986 ps of 4 ns
+``apb_write``       hold to ``pclk``                -60 to -13 ps (-31 to +4 ps)
+``apb_rdata``,      clock to output                 +59 to +101 ps (+14 to +56 ps)
+``apb_ready``,      output transition               up to +147 ps (+62 ps)
+``apb_slverr``
+``scan_out``        clock to output                 -5 to +324 ps (-12 to +36 ps)
+``env_sample0``,    clock to output                 -33 to +39 ps (-19 to +11 ps)
+``env_sample1``
+``iq_i``, ``iq_q``  setup, hold to ``clk``          -46 to -24 ps, +21 to +42 ps
+                                                    (-25 to -15, +14 to +23 ps)
+``fb_power``        setup, hold to ``clk``          -30 to +67 ps, -57 to +30 ps
+                                                    (-17 to +37, -32 to +18 ps)
+==================  ==============================  ==============================
+
+The port tables under Pins and budgets are from release 1.3's views.
 
 The spare clusters and revision cells are placed anew with the rest of
 the layout, so a metal-only fix on release 1.5 takes its cells from
@@ -710,7 +732,8 @@ Current
 
 The top must supply the block's current in sustained traffic. Each rail
 carries the block's power at SS over 0.63 V. Release 1.4 was measured
-over two windows of the workload run, and each figure belongs to its
+over two windows of the workload run, and release 1.5 over the sustained
+window alone, as the limits now set it. Each figure belongs to its
 window:
 
 .. list-table::
@@ -737,13 +760,21 @@ window:
      - 91.4 mA
      - 1.39%, 8.78 mV
      - 1.98%, 12.48 mV
+   * - Release 1.5, sustained traffic, the same window
+     - the sign-off's power and ir checks in release 1.5's release run
+       (release 1.5 record, section Power over the sustained window)
+     - 44.97 mW
+     - 71.4 mA
+     - 1.26%, 7.96 mV
+     - 1.25%, 7.89 mV
 
 The whole run spends its first 20.8 us in start-up with the path stopped,
 so its figure understates the current in traffic. We advise the top to
-supply 91.4 mA a rail to each instance, 182.8 mA on a path that carries
-both. At that current the top's 1.5% (9.45 mV) allows 103 milliohm from
-its source to every point of one instance's pins, and 52 milliohm on a
-path that carries both instances.
+supply 71.4 mA a rail to each instance of release 1.5, 142.8 mA on a path
+that carries both. At that current the top's 1.5% (9.45 mV) allows
+132 milliohm from its source to every point of one instance's pins, and
+66 milliohm on a path that carries both instances. An instance of release
+1.4 needs 91.4 mA, which leaves 103 and 52 milliohm.
 
 Over the window release 1.4's ``VSS`` drop is above the block's 1.5%, an
 open item of release 1.4. On release 1.4 the top therefore has 1.02% of

@@ -46,6 +46,15 @@ drc_seeds_r13  10     DRC         -          -         -      -         0    -  
 signoff_r14    10     sign-off    +26.4      0         +11.6  0         0    52,650        18,791       58.73 routed             SIGNOFF PASS for 1.3 and 1.4, ``release_1_4``
 release_1_4    10     sign-off    +26.4      0         +11.6  0         0    52,650        18,791       58.73 routed             ``--release`` of 1.4 on signoff_r14, SIGNOFF PASS
 drc_seeds_r14  10     DRC         -          -         -      -         0    -             18,791       -                        2 draws and the release run's, the 5 windows with changed shapes
+window_r14     10     power, ir   -          -         -      -         -    52,650        18,791       -                        release 1.4 over the window: 57.61 mW, drop 1.39% VDD, 1.98% VSS
+drop_r15a      10     power, ir   -          -         -      -         -    -             18,791       -                        SRAM gates, east relief: 46.06 mW, 1.53% VDD, 1.31% VSS
+drop_r15b      10     sign-off    +25.0      0         +11.3  0         0    -             18,791       -                        east and west relief: 45.86 mW, 1.30% VDD, 1.41% VSS
+drop_r15c      10     sign-off    +18.9      0         +11.1  0         0    -             18,791       -                        with the leakage stage: 45.05 mW, 1.52% VDD, 1.53% VSS
+drop_r15d      10     sign-off    +18.6      0         +11.0  0         0    52,618        18,791       -                        relief through the halo band: 44.97 mW, 1.26% VDD, 1.25% VSS
+signoff_r15a   10     sign-off    +18.6      0         +11.0  0         0    52,618        18,791       58.61 routed             SIGNOFF PASS, one own check's break failed
+signoff_r15    10     sign-off    +18.6      0         +11.0  0         0    52,618        18,791       58.61 routed             SIGNOFF PASS, ``release_1_5``
+release_1_5    10     sign-off    +18.6      0         +11.0  0         0    52,618        18,791       58.61 routed             ``--release`` on signoff_r15, SIGNOFF PASS
+drc_seeds_r15  10     DRC         -          -         -      -         0    -             18,791       -                        @D15@
 =============  =====  ==========  =========  ========  =====  ========  ===  ============  ===========  =======================  ======================================
 
 The drop of each sign-off row from ``signoff_h0`` on is in its record
@@ -74,3 +83,8 @@ figure is the function's alone (the spares add 0.81% of the core).
 Release 1.4's row is its metal-only change on release 1.3's layout, with
 the same cells; its release run also signed off release 1.3 again, with
 release 1.3's figures.
+
+Release 1.5's ``drop_r15`` rows are the attempts at the drop over the
+sustained window (``release_1_5/record.rst``, section Drop), each on a
+development build with the sign-off's power and ir checks, and its slack
+and electrical checks where a setup figure is given.

@@ -782,6 +782,12 @@ flavours where slack allows. The sign-off configuration holds release 1.5
 to at most 47.61 mW over the same window (release 1.4's figure less
 10 mW) and to at most 1.675 mW of leakage, as goals.
 
+In its release run (commit ab25b94, release 1.5 record) release 1.5 drew
+44.97 mW over the same window, of which 26.75 mW are the SRAMs (6.75 mW
+from their Liberty), 18.22 mW the standard cells and 1.446 mW leakage. The
+two capture buffers took no edge in the window, and each lane's two table
+banks together took one edge a clock.
+
 SRAM clock gates
 ~~~~~~~~~~~~~~~~
 

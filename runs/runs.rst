@@ -54,7 +54,7 @@ drop_r15d      10     sign-off    +18.6      0         +11.0  0         0    52,
 signoff_r15a   10     sign-off    +18.6      0         +11.0  0         0    52,618        18,791       58.61 routed             SIGNOFF PASS, one own check's break failed
 signoff_r15    10     sign-off    +18.6      0         +11.0  0         0    52,618        18,791       58.61 routed             SIGNOFF PASS, ``release_1_5``
 release_1_5    10     sign-off    +18.6      0         +11.0  0         0    52,618        18,791       58.61 routed             ``--release`` on signoff_r15, SIGNOFF PASS
-drc_seeds_r15  10     DRC         -          -         -      -         0    -             18,791       -                        @D15@
+drc_seeds_r15  10     DRC         -          -         -      -         0    -             18,791       -                        35 draws and the release run's, 193 of 200 windows
 =============  =====  ==========  =========  ========  =====  ========  ===  ============  ===========  =======================  ======================================
 
 The drop of each sign-off row from ``signoff_h0`` on is in its record

@@ -23,7 +23,7 @@ Release run
   run wrote). Every own script passed.
 * ``signoff run signoff/fethiye_et.toml --release`` on the same build:
   SIGNOFF PASS with nothing open, 29 checks passed (the record compared
-  with ``runs/signoff.csv``) and 5 N/A, in 24 minutes, at commit 97bde32,
+  with ``runs/signoff.csv``) and 5 N/A, in 25 minutes, at commit 97bde32,
   which adds the pending rows and log excerpts to ab25b94.
 
 ``signoff_summary.txt`` and ``release_summary.txt`` hold the check lines of
@@ -252,7 +252,10 @@ What failed or went unchecked
   and four SRAM pins trail the register mean by up to 4.9 ps after
   routing, where the plan asks for a lead. The clock stage's choice of
   feeds is too coarse to reach its aim on this layout (see Clock).
-* DRC: @DRC@
+* DRC: the release run's draw and 35 seeded draws checked 193 of the 200
+  windows, all clean. The 7 never drawn lie half or more over an SRAM, and
+  no probe of seeds 421 to 460 drew them (``drc_windows.txt``,
+  ``signoff/pending``).
 * The testbench, its coverage and mutants ran on the new RTL with no
   change to ``tb/``. The second bench's mutants at seed 3 left three
   survivors that are not gate enables; they are listed in the README.

@@ -11,6 +11,12 @@ flavours (Fethiye-ET specification, section Power). ``ID`` reads
 0x45540102, and the ports, register map and main path (latency 26) are
 release 1.4's.
 
+.. image:: units.png
+   :width: 600
+
+The final placement by unit, with the six SRAMs and their clock gates (g)
+marked (``flow/unit_picture.tcl`` in the release run).
+
 Release run
 -----------
 
@@ -188,6 +194,9 @@ between halo and strap. The release run reads 1.26% on ``VDD`` (7.96 mV
 at a spare beside lane 1's pair) and 1.25% on ``VSS`` (7.89 mV at a clock
 buffer east of lane 0's pair). The drop maps are ``VDD.png`` and
 ``VSS.png``.
+
+.. image:: VSS.png
+   :width: 600
 
 The relief strips were first left empty by the filler placer, which cut
 their rows' n-wells off from the taps: the sign-off's LVS counted 62 wells

@@ -8,19 +8,20 @@ set_clock_uncertainty -hold 8 [get_clocks pclk]
 
 # CLOCK CROSSINGS
 # clk and pclk come from unrelated sources. Every crossing lands on a synchronizer, so the
-# path is bounded to 0.9 ns of wire and logic instead of being timed against either clock.
-set_max_delay 900 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+# path is bounded to 0.8 ns of wire and logic instead of being timed against either clock. The
+# bound is the faster grade's, which the mission's 0.9 ns ceiling also accepts.
+set_max_delay 800 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 # Hold between unrelated clocks has no meaning; the synchronizer absorbs any early arrival.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 # Same bound as above, for the pclk to clk direction.
-set_max_delay 900 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay 800 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 # Same reason as above, for the pclk to clk direction.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
 # ASYNCHRONOUS INPUTS
 # rst_n and preset_n are asynchronous at the pins and enter through synchronizers, so only
-# the wire to the first stage is bounded, to the same 0.9 ns as the crossings.
-set_max_delay 900 -ignore_clock_latency -from [get_ports {rst_n preset_n}]
+# the wire to the first stage is bounded, to the same 0.8 ns as the crossings.
+set_max_delay 800 -ignore_clock_latency -from [get_ports {rst_n preset_n}]
 # The synchronizer first stage resolves any arrival time, so there is no hold requirement.
 set_false_path -hold -from [get_ports {rst_n preset_n}]
 

@@ -3,7 +3,9 @@ set top fethiye_et
 set build_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build"}]
 set platform_dir [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$::env(FLOW_HOME)/platforms/asap7"}]
 set synth_netlist [expr {[info exists ::env(SYNTH_NETLIST)] ? $::env(SYNTH_NETLIST) : "build/synth/$top.synth.v"}]
-set func_sdc constraints/fethiye_et_func.sdc
+# The layout is built and repaired at the faster grade's clock and signed off at both.
+# FUNC_SDC names the mission's SDC for its stage report.
+set func_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/fethiye_et_1228_func.sdc"}]
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 
 # LIBRARIES

@@ -3,7 +3,7 @@ set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 # INPUTS
 set top fethiye_et
 set out_dir [expr {[info exists ::env(SYNTH_DIR)] ? $::env(SYNTH_DIR) : "build/synth"}]
-set sdc_file [expr {[info exists ::env(SYNTH_SDC)] ? $::env(SYNTH_SDC) : "constraints/fethiye_et_func.sdc"}]
+set sdc_file [expr {[info exists ::env(SYNTH_SDC)] ? $::env(SYNTH_SDC) : "constraints/fethiye_et_1228_func.sdc"}]
 set platform $::env(FLOW_HOME)/platforms/asap7
 
 set rtl_files {}

@@ -74,16 +74,16 @@ sim:
 
 # LAYOUT STAGES
 # Each stage reads the database of the stage before and writes its own database and DEF.
-FLOORPLAN_INPUTS = $(SYNTH_NETLIST) flow/floorplan.tcl flow/common.tcl flow/settings.tcl constraints/fethiye_et_func.sdc constraints/fethiye_et_common.sdc
+FLOORPLAN_INPUTS = $(SYNTH_NETLIST) flow/floorplan.tcl flow/common.tcl flow/settings.tcl $(wildcard constraints/*.sdc)
 PDN_INPUTS = $(BUILD)/floorplan/$(TOP).odb flow/pdn.tcl flow/common.tcl flow/settings.tcl
 SCAN_INPUTS = $(BUILD)/pdn/$(TOP).odb flow/scan_swap.tcl flow/common.tcl flow/settings.tcl
-GPLACE_INPUTS = $(BUILD)/scan/$(TOP).odb flow/place_global.tcl flow/common.tcl flow/settings.tcl constraints/fethiye_et_func.sdc constraints/fethiye_et_common.sdc
+GPLACE_INPUTS = $(BUILD)/scan/$(TOP).odb flow/place_global.tcl flow/common.tcl flow/settings.tcl $(wildcard constraints/*.sdc)
 SPARES_INPUTS = $(BUILD)/gplace/$(TOP).odb flow/spares.tcl flow/common.tcl flow/settings.tcl
-PLACE_INPUTS = $(BUILD)/spares/$(TOP).odb flow/place.tcl flow/scan_stitch.tcl flow/common.tcl flow/settings.tcl constraints/fethiye_et_func.sdc constraints/fethiye_et_common.sdc
+PLACE_INPUTS = $(BUILD)/spares/$(TOP).odb flow/place.tcl flow/scan_stitch.tcl flow/common.tcl flow/settings.tcl $(wildcard constraints/*.sdc)
 # laypnr's tree builder spends skew on timing unless -max_skew bounds it. 20 ps leaves room in
 # the 30 ps aim for routing, which added about 5 ps on this block.
 CTS_ARGS = -max_skew 20
-TIMING_INPUTS = flow/corners.tcl flow/reports.tcl flow/settings.tcl constraints/fethiye_et_func.sdc constraints/fethiye_et_common.sdc
+TIMING_INPUTS = flow/corners.tcl flow/reports.tcl flow/settings.tcl $(wildcard constraints/*.sdc)
 CTS_INPUTS = $(BUILD)/place/$(TOP).odb flow/cts.tcl $(TIMING_INPUTS)
 ROUTE_INPUTS = $(BUILD)/cts/$(TOP).odb flow/route.tcl $(TIMING_INPUTS)
 # laypnr's hold repair also pads ends that already meet the margin. On run F's routed database

@@ -108,7 +108,7 @@ proc find_registers {} {
 
 # SETUP BY STAGE
 proc check_timing {} {
-  global database report_file platform_dir stage_pins lines
+  global database report_file platform_dir stage_pins lines placed_only
   set block [ord::get_db_block]
 
   # The SPEF that the route stage writes beside its database is read where it exists. Any other
@@ -118,15 +118,21 @@ proc check_timing {} {
   foreach net [$block getNets] {
     if {[$net getWire] ne "NULL"} { set routed 1; break }
   }
-  if {!$routed} { error "$database holds no routed wires" }
-  if {[file exists $spef]} {
+  if {!$routed && $placed_only} {
+    unset_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    set parasitics "estimated from placement, setup at SS with ideal clocks"
+  } elseif {!$routed} {
+    error "$database holds no routed wires"
+  } elseif {[file exists $spef]} {
     foreach corner {SS FF} { read_spef -corner $corner $spef }
     set parasitics "read from $spef"
   } else {
     read_routed_parasitics $platform_dir/rcx_patterns.rules [file rootname $report_file].spef
     set parasitics "extracted from the routed wires"
   }
-  lappend lines "parasitics $parasitics, setup at SS with propagated clocks"
+  if {$routed} { set parasitics "$parasitics, setup at SS with propagated clocks" }
+  lappend lines "parasitics $parasitics"
   puts "parasitics $parasitics"
 
   lappend lines [format "%-5s %9s %11s %9s  %s" stage pins arrival_ps slack_ps endpoint]
@@ -243,6 +249,9 @@ proc check_latency {} {
 # walk fail apart, so a database that cannot be extracted still has its latency judged.
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : ""}]
 set report_file [expr {[info exists ::env(CHECK_REPORT)] ? $::env(CHECK_REPORT) : ""}]
+# A placed database is timed only when CHECK_PLACED asks for it, so that a routed check never
+# passes on estimates.
+set placed_only [expr {[info exists ::env(CHECK_PLACED)] && $::env(CHECK_PLACED) eq "1"}]
 if {[catch {
   if {$report_file eq ""} { error "CHECK_REPORT is not set" }
   if {![file exists $database]} { error "no database '$database'" }
@@ -252,6 +261,7 @@ if {[catch {
   set ::clock_tree_built 1
   read_sdc $func_sdc
   set_propagated_clock [all_clocks]
+  lappend lines [format "clk period %.1f ps from %s" [get_property [get_clocks clk] period] $func_sdc]
   source $platform_dir/setRC.tcl
   set_wire_rc -signal -layers $signal_rc_layers
   set_wire_rc -clock -layer $clock_rc_layer

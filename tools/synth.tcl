@@ -50,8 +50,10 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DL
 # missed placed timing by 130 to 310 ps more than those built from plain gates.
 set_dont_use {FAx1_ASAP7* HAxp5_ASAP7*}
 
-# SLVT is capped at 28% of the cells, and the default leakage price puts more than that in SLVT.
-set leak_price [expr {[info exists ::env(SYNTH_LEAK_PRICE)] ? $::env(SYNTH_LEAK_PRICE) : 0.1}]
+# SLVT is capped at 28% of the cells. At 812 ps a price of 0 put more than that in SLVT and
+# stopped here; 0.01 gave 21.6% and a worst slack of -53.7 ps with ideal clocks, against 7.7% and
+# -138.5 ps at release 1.5's 0.1. The repairs take SLVT back down where paths meet (8.3% routed).
+set leak_price [expr {[info exists ::env(SYNTH_LEAK_PRICE)] ? $::env(SYNTH_LEAK_PRICE) : 0.01}]
 set_layout_estimate -figures [list leak_price $leak_price]
 
 # REGISTERS

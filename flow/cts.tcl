@@ -56,10 +56,10 @@ puts "cts: [llength $spare_flops] spare flops on the tree and held again"
 
 # SRAM GATES BACK ON THE TREE
 # An SRAM clock pin loads as much as 50 registers, and its gate takes the place of a buffer of its
-# own at the pin. The gate is tried in four sizes on the nets one, two and three levels above the
-# leaf buffer nearest the pin, and stays where the SRAM is clocked closest to a set lead over the
-# registers' mean at SS. The lead is there for the 50 ps of hold at the SRAM inputs. Only buffers
-# are followed up and down the tree, never a clock gate.
+# own at the pin. The gate is tried in five sizes on the nets one to four levels above the leaf
+# buffer nearest the pin, and the SRAM is clocked as close as its delay chain allows to a set
+# lead over the registers' mean at SS. The lead is there for the 50 ps of hold at the SRAM inputs.
+# Only buffers are followed up and down the tree, never a clock gate.
 proc register_leaf_nets {root} {
   set leaves {}
   set pending [list $root]
@@ -82,10 +82,16 @@ proc register_leaf_nets {root} {
   return $leaves
 }
 
+# The mean leaves out SRAMs and clock gates, as the clock report does.
 proc register_mean_arrival {clock corner} {
   set middles {}
   foreach pin [all_registers -clock_pins -rise_clock $clock -edge_triggered] {
     if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
+    set gate 0
+    foreach out [get_pins -of_objects [$pin instance] -filter "direction == output"] {
+      if {[sta::is_clock $out]} { set gate 1 }
+    }
+    if {$gate} continue
     lappend middles [lindex [rise_arrival $pin $clock $corner] 0]
   }
   return [expr {[tcl::mathop::+ {*}$middles] / [llength $middles]}]
@@ -109,6 +115,8 @@ proc cut_blockage_row {block x0 x1 y0 y1} {
 
 set halo [expr {int($macro_halo * [$block getDbUnitsPerMicron])}]
 set step [expr {[$block getDbUnitsPerMicron] / 2}]
+set delay_room [expr {3 * [$block getDbUnitsPerMicron]}]
+set delay_side {}
 foreach entry $sram_gates {
   lassign $entry pin gate root
   set box [[$pin getInst] getBBox]
@@ -120,15 +128,19 @@ foreach entry $sram_gates {
     [expr {abs($pin_y - [$box yMin])}] $pin_x [expr {[$box yMin] - $halo - $step}] \
     [expr {abs($pin_y - [$box yMax])}] $pin_x [expr {[$box yMax] + $halo + $step}]]
   set nearest inf
-  foreach {distance x y} $sides {
-    if {$distance < $nearest} { lassign [list $distance $x $y] nearest gate_x gate_y }
+  foreach {distance x y} $sides side {west east south north} {
+    if {$distance < $nearest} { lassign [list $distance $x $y $side] nearest gate_x gate_y gate_side }
   }
   set core [$block getCoreArea]
   set height [[$gate getMaster] getHeight]
   set gate_x [expr {max([$core xMin], min($gate_x, [$core xMax] - $width))}]
   set gate_y [expr {[$core yMin] + $height * (($gate_y - [$core yMin]) / $height)}]
   set gate_y [expr {max([$core yMin], min($gate_y, [$core yMax] - $height))}]
-  cut_blockage_row $block $gate_x [expr {$gate_x + $width}] $gate_y [expr {$gate_y + $height}]
+  # The delay buffers go beside the gate, away from the macro, so the row is cut that much wider.
+  dict set delay_side [$gate getName] [expr {$gate_side eq "west" ? -1 : 1}]
+  set cut_x0 [expr {$gate_side eq "east" ? $gate_x : $gate_x - $delay_room}]
+  set cut_x1 [expr {$gate_side eq "west" ? $gate_x + $width : $gate_x + $width + $delay_room}]
+  cut_blockage_row $block $cut_x0 $cut_x1 $gate_y [expr {$gate_y + $height}]
   $gate setLocation $gate_x $gate_y
   $gate setPlacementStatus PLACED
 }
@@ -141,16 +153,56 @@ foreach entry $sram_gates {
     [expr {(abs($gate_x - $pin_x) + abs($gate_y - $pin_y)) / double([$block getDbUnitsPerMicron])}] [[$pin getInst] getName]]
 }
 
+# SRAM GATE DELAY
+# The taps of the register tree lie a buffer level apart, about 30 ps, which is coarser than the
+# SRAM's lead window. Each gate therefore hangs on a tap that reaches the pin ahead of the aim,
+# behind a chain of one or two delay buffers that makes up the difference. The chain is held
+# from repair like the gate, and the route stage may resize it.
+proc build_delay_chain {gate feed master count name x y step} {
+  set block [ord::get_db_block]
+  set chain {}
+  set net $feed
+  for {set k 0} {$k < $count} {incr k} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_$k]
+    $buffer setLocation [expr {$x + $k * $step}] $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block ${name}_$k]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    lappend chain $buffer
+  }
+  [$gate findITerm CLK] connect $net
+  return $chain
+}
+
+proc remove_delay_chain {gate chain} {
+  [$gate findITerm CLK] disconnect
+  foreach buffer $chain {
+    set net [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+  }
+}
+
 set sram_gate_masters {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L}
+set sram_delay_masters {}
+foreach size {2 3 4 5 6f} {
+  lappend sram_delay_masters BUFx${size}_ASAP7_75t_L BUFx${size}_ASAP7_75t_SL
+}
+set sram_delay_tolerance 1.0
 set sram_clock_lead 10.0
+set delay_chains {}
+set register_means {}
 estimate_parasitics -placement
 # Gates that share a feed load it for each other, so a second pass chooses each gate again with
 # all the others in place.
 foreach pass {1 2} {
+  set index 0
   foreach entry $sram_gates {
     lassign $entry pin gate root
     set sram [$pin getInst]
-    if {$pass == 2} { [$gate findITerm CLK] disconnect }
+    if {$pass == 2} { remove_delay_chain $gate [dict get $delay_chains [$gate getName]] }
     lassign [$pin getAvgXY] ok pin_x pin_y
     if {!$ok} { error "no shape for the clock pin of [$sram getName]" }
     set leaf_buffer "NULL"
@@ -187,29 +239,66 @@ foreach pass {1 2} {
       }
     }
     if {$clock eq ""} { error "the gate of [$sram getName] is clocked from no clock port" }
-    set target [expr {[register_mean_arrival $clock SS] - $sram_clock_lead}]
+    if {![dict exists $register_means $pass [get_name $clock]]} {
+      dict set register_means $pass [get_name $clock] [register_mean_arrival $clock SS]
+    }
+    set target [expr {[dict get $register_means $pass [get_name $clock]] - $sram_clock_lead}]
     set sta_pin [get_pins -of_objects [get_cells [$sram getName]] -filter "name == clk"]
+
+    # The nearest tap that reaches the pin ahead of the aim takes the delay chain. A tap further up
+    # is tried only when no chain on the nearer one comes within the tolerance, since each load
+    # on a higher net slows every register below it.
+    lassign [$gate getLocation] gate_x gate_y
+    set side [dict get $delay_side [$gate getName]]
+    set name sram_clock_delay_$index
     set best_error inf
     foreach feed $feeds {
       [$gate findITerm CLK] connect $feed
+      estimate_parasitics -placement
+      set ahead {}
       foreach master $sram_gate_masters {
         $gate swapMaster [[ord::get_db] findMaster $master]
-        estimate_parasitics -placement
         set arrival [lindex [rise_arrival $sta_pin $clock SS] 0]
-        if {abs($arrival - $target) < $best_error} {
-          set best [list $feed $master $arrival]
-          set best_error [expr {abs($arrival - $target)}]
-        }
+        if {$arrival < $target} { lappend ahead [list $arrival $master] }
       }
       [$gate findITerm CLK] disconnect
+
+      # A second buffer is tried only where one arrives too early with every size.
+      foreach tap [lsort -real -decreasing -index 0 $ahead] {
+        $gate swapMaster [[ord::get_db] findMaster [lindex $tap 1]]
+        foreach count {1 2} {
+          set chain_x [expr {$side < 0 ? $gate_x - $count * $step : $gate_x + [[$gate getMaster] getWidth]}]
+          set chain [build_delay_chain $gate $feed [lindex $sram_delay_masters 0] $count $name $chain_x $gate_y $step]
+          estimate_parasitics -placement
+          set latest -inf
+          foreach delay_master $sram_delay_masters {
+            foreach buffer $chain { $buffer swapMaster [[ord::get_db] findMaster $delay_master] }
+            set arrival [lindex [rise_arrival $sta_pin $clock SS] 0]
+            set latest [expr {max($latest, $arrival)}]
+            if {abs($arrival - $target) < $best_error} {
+              set best [list $feed [lindex $tap 1] $count $delay_master $arrival]
+              set best_error [expr {abs($arrival - $target)}]
+            }
+          }
+          remove_delay_chain $gate $chain
+          if {$best_error <= $sram_delay_tolerance || $latest > $target} break
+        }
+        if {$best_error <= $sram_delay_tolerance} break
+      }
+      if {$best_error <= $sram_delay_tolerance} break
     }
-    lassign $best feed master arrival
-    [$gate findITerm CLK] connect $feed
+    if {$best_error == inf} { error "no tap reaches [$sram getName] ahead of its aim of $target ps" }
+    lassign $best feed master count delay_master arrival
     $gate swapMaster [[ord::get_db] findMaster $master]
+    set chain_x [expr {$side < 0 ? $gate_x - $count * $step : $gate_x + [[$gate getMaster] getWidth]}]
+    set chain [build_delay_chain $gate $feed $delay_master $count $name $chain_x $gate_y $step]
+    dict set delay_chains [$gate getName] $chain
     $gate setDoNotTouch $held
+    incr index
     if {$pass == 1} continue
-    puts [format "cts: %s clocked by its gate %s (%s) from %s at %.1f ps, aim %.1f ps at SS" [$sram getName] \
-      [$gate getName] $master [$feed getName] $arrival $target]
+    foreach buffer $chain { $buffer setDoNotTouch 1 }
+    puts [format "cts: %s clocked by its gate %s (%s) from %s through %d %s at %.1f ps, aim %.1f ps at SS" \
+      [$sram getName] [$gate getName] $master [$feed getName] $count $delay_master $arrival $target]
   }
 }
 global_connect

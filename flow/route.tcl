@@ -95,6 +95,10 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 }
 puts "route: $partial partial blockages removed before fill"
 
+# CLOCK SKEW
+# The tree is evened out on the extracted wires, ahead of fill, which leaves room for a wider buffer.
+source flow/clock_skew.tcl
+
 # FILL
 # A gap beside an SLVT cell takes an SLVT filler, so both flavours are offered.
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

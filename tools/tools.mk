@@ -85,7 +85,7 @@ PLACE_INPUTS = $(BUILD)/spares/$(TOP).odb flow/place.tcl flow/scan_stitch.tcl fl
 CTS_ARGS = -max_skew 20
 TIMING_INPUTS = flow/corners.tcl flow/reports.tcl flow/settings.tcl $(wildcard constraints/*.sdc)
 CTS_INPUTS = $(BUILD)/place/$(TOP).odb flow/cts.tcl $(TIMING_INPUTS)
-ROUTE_INPUTS = $(BUILD)/cts/$(TOP).odb flow/route.tcl $(TIMING_INPUTS)
+ROUTE_INPUTS = $(BUILD)/cts/$(TOP).odb flow/route.tcl flow/clock_skew.tcl $(TIMING_INPUTS)
 # laypnr's hold repair also pads ends that already meet the margin. On run F's routed database
 # that took 748 buffers and 253 resized cells for 7 ends under 10 ps, against 6 buffers and one
 # resized cell with -hold_missed_only, so the ECO repairs only the ends that miss.
@@ -148,11 +148,12 @@ define layout_stage
 endef
 
 # CLOCK REPORTS
-# Skew and insertion of each clock at SS and FF, from the stage's database.
+# Skew and insertion of each clock at SS and FF, from the stage's database. On routed wires the
+# report fails where a clock misses its aims.
 $(BUILD)/%/clock.rpt: $(BUILD)/%/$(TOP).odb flow/clock_report.tcl $(TIMING_INPUTS)
 	CLOCK_DB=$< CLOCK_REPORT=$@ $(FLOW_ENV) $(PNR) flow/clock_report.tcl > $(@D)/clock.log 2>&1 \
-	  || { tail -5 $(@D)/clock.log; exit 1; }
-	grep '^clock ' $@
+	  || { grep '^FAIL ' $(@D)/clock.log; tail -3 $(@D)/clock.log; exit 1; }
+	grep -E '^(clock|PASS|NOTE) ' $@
 
 # CHECKS
 # The checker reads the database, which holds the routing layer limits that a DEF does not.

@@ -155,6 +155,37 @@ $(BUILD)/%/clock.rpt: $(BUILD)/%/$(TOP).odb flow/clock_report.tcl $(TIMING_INPUT
 	  || { grep '^FAIL ' $(@D)/clock.log; tail -3 $(@D)/clock.log; exit 1; }
 	grep -E '^(clock|PASS|NOTE) ' $@
 
+# The clock report must fail on each broken copy of the routed database with a line that names
+# the clock and the aim of the break, and on a missing database.
+CLOCK_BREAK_DIR = $(BUILD)/clock_breaks
+
+.PHONY: clock-fails
+
+clock-fails: $(BUILD)/route/$(TOP).odb
+	@mkdir -p $(CLOCK_BREAK_DIR)
+	@BREAK_LIST=1 $(PNR) tests/cases/clock_breaks.tcl 2>&1 | grep '^break ' > $(CLOCK_BREAK_DIR)/list || true
+	@test -s $(CLOCK_BREAK_DIR)/list || { echo "FAIL clock-fails: no breaks listed"; exit 1; }
+	@echo "break no_database - -" >> $(CLOCK_BREAK_DIR)/list
+	@status=0; while read -r word name clock aim; do \
+	  source=$(CLOCK_BREAK_DIR)/$$name.odb; \
+	  expected="^FAIL clock $$clock: $$aim"; \
+	  if [ $$name = no_database ]; then \
+	    expected="no database"; \
+	  else \
+	    BREAK=$$name BREAK_SOURCE=$(BUILD)/route/$(TOP).odb BREAK_DB=$$source $(FLOW_ENV) \
+	      $(PNR) tests/cases/clock_breaks.tcl > $(CLOCK_BREAK_DIR)/$$name.log 2>&1 \
+	      || { echo "FAIL $$name: the break did not apply"; status=1; continue; }; \
+	  fi; \
+	  CLOCK_DB=$$source CLOCK_REPORT=$(CLOCK_BREAK_DIR)/$$name.rpt $(FLOW_ENV) $(PNR) flow/clock_report.tcl \
+	    > $(CLOCK_BREAK_DIR)/$$name.check 2>&1; result=$$?; \
+	  if [ $$result -ne 0 ] && grep -q "$$expected" $(CLOCK_BREAK_DIR)/$$name.check; then \
+	    echo "PASS $$name: $$(grep "$$expected" $(CLOCK_BREAK_DIR)/$$name.check | head -1 | cut -c1-120)"; \
+	  else \
+	    echo "FAIL $$name: exit $$result, no line $$expected"; status=1; \
+	  fi; \
+	  rm -f $$source $(CLOCK_BREAK_DIR)/$$name.spef; \
+	done < $(CLOCK_BREAK_DIR)/list; exit $$status
+
 # CHECKS
 # The checker reads the database, which holds the routing layer limits that a DEF does not.
 $(BUILD)/%/check.log: $(BUILD)/%/$(TOP).odb flow/check_floorplan.tcl

@@ -164,7 +164,7 @@ proc size_buffer {inst names registers clock lo hi} {
   set original [$inst getMaster]
   lassign [group_state $names $registers $clock $inner_lo $inner_hi] early late excess
   set centre [expr {($early + $late) / 2.0}]
-  set best [list $excess 0 0.0]
+  set best [list [expr {$excess < 0.05 ? 0.0 : $excess}] 0 0.0]
   set best_name [$original getName]
   foreach name $skew_buffers {
     set master [[ord::get_db] findMaster $name]

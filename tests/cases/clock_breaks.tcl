@@ -1,9 +1,10 @@
 # Each break spoils a copy of the routed database. The clock report must fail on it with a line
-# that names the clock and the aim in the columns after the break's name.
+# that names the clock and the aim in the columns after the break's name, or no clock for -.
 set breaks {
   late_leaf   clk skew
   slow_root   clk insertion
   late_sram   clk SRAM
+  lost_sram   - SRAM
 }
 
 if {[info exists ::env(BREAK_LIST)]} {
@@ -91,6 +92,16 @@ switch $break {
       slow_down [$driver getInst]
       set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
     }
+  }
+  lost_sram {
+    # The first SRAM's clock pin is taken off its gate, and the gate's output loses its wire.
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} { set sram $inst; break }
+    }
+    set net [[$sram findITerm clk] getNet]
+    [$sram findITerm clk] disconnect
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    puts "break: [$sram getName] has no clock"
   }
   default { error "no break $break" }
 }

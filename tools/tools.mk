@@ -169,6 +169,7 @@ clock-fails: $(BUILD)/route/$(TOP).odb
 	@status=0; while read -r word name clock aim; do \
 	  source=$(CLOCK_BREAK_DIR)/$$name.odb; \
 	  expected="^FAIL clock $$clock: $$aim"; \
+	  [ $$clock = - ] && expected="^FAIL clock: [0-9]* $$aim"; \
 	  if [ $$name = no_database ]; then \
 	    expected="no database"; \
 	  else \

@@ -80,12 +80,13 @@ SCAN_INPUTS = $(BUILD)/pdn/$(TOP).odb flow/scan_swap.tcl flow/common.tcl flow/se
 GPLACE_INPUTS = $(BUILD)/scan/$(TOP).odb flow/place_global.tcl flow/common.tcl flow/settings.tcl $(wildcard constraints/*.sdc)
 SPARES_INPUTS = $(BUILD)/gplace/$(TOP).odb flow/spares.tcl flow/common.tcl flow/settings.tcl
 PLACE_INPUTS = $(BUILD)/spares/$(TOP).odb flow/place.tcl flow/scan_stitch.tcl flow/common.tcl flow/settings.tcl $(wildcard constraints/*.sdc)
-# laypnr's tree builder spends skew on timing unless -max_skew bounds it. 20 ps leaves room in
-# the 30 ps aim for routing, which added about 5 ps on this block.
+# laypnr's tree builder spends skew on timing unless -max_skew bounds it. With 20 ps the placed
+# tree of the 812 ps layout still spread over 31.6 ps, as gated branches are balanced coarsely, and
+# the route stage evens out the routed tree.
 CTS_ARGS = -max_skew 20
 TIMING_INPUTS = flow/corners.tcl flow/reports.tcl flow/settings.tcl $(wildcard constraints/*.sdc)
 CTS_INPUTS = $(BUILD)/place/$(TOP).odb flow/cts.tcl $(TIMING_INPUTS)
-ROUTE_INPUTS = $(BUILD)/cts/$(TOP).odb flow/route.tcl $(TIMING_INPUTS)
+ROUTE_INPUTS = $(BUILD)/cts/$(TOP).odb flow/route.tcl flow/clock_skew.tcl $(TIMING_INPUTS)
 # laypnr's hold repair also pads ends that already meet the margin. On run F's routed database
 # that took 748 buffers and 253 resized cells for 7 ends under 10 ps, against 6 buffers and one
 # resized cell with -hold_missed_only, so the ECO repairs only the ends that miss.
@@ -148,11 +149,44 @@ define layout_stage
 endef
 
 # CLOCK REPORTS
-# Skew and insertion of each clock at SS and FF, from the stage's database.
+# Skew and insertion of each clock at SS and FF, from the stage's database. On routed wires the
+# report fails where a clock misses its aims.
 $(BUILD)/%/clock.rpt: $(BUILD)/%/$(TOP).odb flow/clock_report.tcl $(TIMING_INPUTS)
 	CLOCK_DB=$< CLOCK_REPORT=$@ $(FLOW_ENV) $(PNR) flow/clock_report.tcl > $(@D)/clock.log 2>&1 \
-	  || { tail -5 $(@D)/clock.log; exit 1; }
-	grep '^clock ' $@
+	  || { grep '^FAIL ' $(@D)/clock.log; tail -3 $(@D)/clock.log; exit 1; }
+	grep -E '^(clock|PASS|NOTE) ' $@
+
+# The clock report must fail on each broken copy of the routed database with a line that names
+# the clock and the aim of the break, and on a missing database.
+CLOCK_BREAK_DIR = $(BUILD)/clock_breaks
+
+.PHONY: clock-fails
+
+clock-fails: $(BUILD)/route/$(TOP).odb
+	@mkdir -p $(CLOCK_BREAK_DIR)
+	@BREAK_LIST=1 $(PNR) tests/cases/clock_breaks.tcl 2>&1 | grep '^break ' > $(CLOCK_BREAK_DIR)/list || true
+	@test -s $(CLOCK_BREAK_DIR)/list || { echo "FAIL clock-fails: no breaks listed"; exit 1; }
+	@echo "break no_database - -" >> $(CLOCK_BREAK_DIR)/list
+	@status=0; while read -r word name clock aim; do \
+	  source=$(CLOCK_BREAK_DIR)/$$name.odb; \
+	  expected="^FAIL clock $$clock: $$aim"; \
+	  [ $$clock = - ] && expected="^FAIL clock: [0-9]* $$aim"; \
+	  if [ $$name = no_database ]; then \
+	    expected="no database"; \
+	  else \
+	    BREAK=$$name BREAK_SOURCE=$(BUILD)/route/$(TOP).odb BREAK_DB=$$source $(FLOW_ENV) \
+	      $(PNR) tests/cases/clock_breaks.tcl > $(CLOCK_BREAK_DIR)/$$name.log 2>&1 \
+	      || { echo "FAIL $$name: the break did not apply"; status=1; continue; }; \
+	  fi; \
+	  CLOCK_DB=$$source CLOCK_REPORT=$(CLOCK_BREAK_DIR)/$$name.rpt $(FLOW_ENV) $(PNR) flow/clock_report.tcl \
+	    > $(CLOCK_BREAK_DIR)/$$name.check 2>&1; result=$$?; \
+	  if [ $$result -ne 0 ] && grep -q "$$expected" $(CLOCK_BREAK_DIR)/$$name.check; then \
+	    echo "PASS $$name: $$(grep "$$expected" $(CLOCK_BREAK_DIR)/$$name.check | head -1 | cut -c1-120)"; \
+	  else \
+	    echo "FAIL $$name: exit $$result, no line $$expected"; status=1; \
+	  fi; \
+	  rm -f $$source $(CLOCK_BREAK_DIR)/$$name.spef; \
+	done < $(CLOCK_BREAK_DIR)/list; exit $$status
 
 # CHECKS
 # The checker reads the database, which holds the routing layer limits that a DEF does not.

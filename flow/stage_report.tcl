@@ -22,11 +22,11 @@ proc verdict {name ok detail} {
 # beside the present ones.
 set stage_registers {
   {0  {in_(i|q|valid|live)}}
-  {1  {u_main_path\.u_cordic\.((valid|live)\[1\]|fold_[xy])}}
+  {1  {u_main_path\.u_cordic\.((valid|live)\[1\]|fold_[xy]|[xy]_1)}}
   {2  {u_main_path\.u_cordic\.((valid|live)\[2\]|[xy]_2|rotated_[xy]\[2\])}}
-  {3  {u_main_path\.u_cordic\.(valid|live|rotated_[xy])\[3\]}}
-  {4  {u_main_path\.u_cordic\.(valid|live|rotated_[xy])\[4\]}}
-  {5  {u_main_path\.u_cordic\.(valid|live|rotated_[xy])\[5\]}}
+  {3  {u_main_path\.u_cordic\.((valid|live|rotated_[xy])\[3\]|[xy]_3)}}
+  {4  {u_main_path\.u_cordic\.((valid|live|rotated_[xy])\[4\]|[xy]_4)}}
+  {5  {u_main_path\.u_cordic\.((valid|live|rotated_[xy])\[5\]|[xy]_5)}}
   {6  {u_main_path\.u_cordic\.out_(valid|live|magnitude)}}
   {7  {u_main_path\.u_gain\.(valid|live|sum|carry|product|part)_7}}
   {8  {u_main_path\.u_gain\.out_(valid|live|sample)}}

@@ -58,12 +58,81 @@ The CORDIC gain is 1.64676, so full-scale input (I = Q = -32768) gives
 m of about 76,312. The residual angle after ten rotations is below
 atan(2^-9), which leaves a magnitude error under 2 ppm.
 
+The pipeline evaluates exactly these steps, in a form that keeps the sign
+of Y away from the front of any add:
+
+=====  ==============================  ====================================
+Stage  Work                            Registers
+=====  ==============================  ====================================
+1      fold and rotation 0             x_1 = X / 16 (u17), y_1 = Y / 16
+                                       (s16, never positive)
+2      rotations 1 and 2               x_2 (u21), y_2 (s20), both without
+                                       bit 0, which is always zero
+3      rotations 3 and 4               x_3 (u21), y_3 (s18)
+4      rotations 5 and 6               x_4 (u21), y_4 (s16)
+5      rotations 7 and 8               x_5 (u21), y_5 = Y >>> 9 (s5)
+6      rotation 9 on X, rounding       m
+=====  ==============================  ====================================
+
+* Once folded, Y >= 0, so rotation 0 always adds. It gives
+  X = 16 (\|I\| + \|Q\|) and Y = 16 (min - max), and neither needs the
+  swap. Stage 1 forms \|I\| + \|Q\|, \|I\| - \|Q\| and
+  \|Q\| - \|I\| side by side and keeps the difference that is not
+  positive. Each magnitude is the input word XOR its sign, with the sign
+  bit added as a carry, so no negation runs ahead of a sum.
+* In stages 2 to 5 both outcomes of the second rotation are formed from
+  the first one's result, one for Y >= 0 and one for Y < 0, and the sign
+  of Y after the first rotation picks one. Each outcome is the rule above
+  for its sign, so the choice gives the same X and Y as the iteration.
+* Rotation i leaves \|Y\| <= X / 2^i, give or take the LSB that the
+  shift drops. It holds before rotation 0 (Y <= X), and if
+  \|Y\| <= 2 X 2^-i before rotation i, subtracting the sign times
+  X >>> i leaves at most X 2^-i, while X only grows. X never reaches
+  2^21, because 16 times 1.6468 times 32768 sqrt(2) is about 1,221,000.
+  So Y fits s19, s17 and s15 after rotations 3, 5 and 7, and s20, s18,
+  s16 and s14 after rotations 2, 4, 6 and 8. The sign copies above those
+  widths are neither formed nor held, and rotation 9 only reads Y >>> 9.
+  Every value fits its width, so the cut changes no result.
+* rhe(X, 4) is (X + 8) >>> 4 with bit 0 cleared when the four low bits of
+  X + 8 are zero. Away from a tie X + 8 rounds half up. At a tie the
+  quotient q of X / 16 becomes q + 1, and clearing bit 0 gives q when q is
+  even and leaves the even q + 1 alone. The 8 is a third word of the add
+  that makes rotation 9, so stage 6 holds a single add.
+* Every sum is written out as a Sklansky prefix network, because
+  synthesis builds its own adders only as fast as its estimate asks.
+
 Gain correction (``et_gain``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 g = rhe(m * G, 16), u17, where G is the u16 register ``GAIN`` (a gain of
 G / 65536). The default G = 39797 cancels the CORDIC gain. Because G is
 below 1.0, g never exceeds 76,311.
+
+Stage 7 forms m * G + 2^15 in carry-save form, and stage 8 adds and
+rounds:
+
+=====  ==============================  ====================================
+Stage  Work                            Registers
+=====  ==============================  ====================================
+7      17 rows of m * G and the row    sum_7 (33 bits), carry_7 (bits 7 to
+       2^15, six levels of 3:2         32, zero below)
+       counters
+8      one carry-propagate add, tie    g
+       to even
+=====  ==============================  ====================================
+
+* Row j is G AND m[j], shifted by j. Each gain clone drives the rows of
+  one 6-bit group of m, as before. A 3:2 counter keeps the sum of its
+  three words, so sum_7 + carry_7 is m * G + 2^15 modulo 2^33, and that
+  value is below 2^33.
+* With q and r the quotient and remainder of m * G by 2^16, bits 32 to 16
+  of the sum are q + 1 when r >= 2^15 and q otherwise, which is rhe but
+  for a tie (r = 2^15). A tie leaves bits 15 to 0 of the sum at zero, and
+  then bit 0 is cleared, which gives q for an even q and leaves the even
+  q + 1 alone.
+* The whole product is formed in stage 7, so the ``GAIN`` copy still
+  loads at A + 7 and the reference model is unchanged. The add of stage 8
+  is written out as a Sklansky prefix network, like the CORDIC sums.
 
 Halfband interpolator (``et_halfband``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -217,12 +286,12 @@ the table at edge k + n.
 Stage  Unit                             Register contents
 =====  ===============================  ========================================
 0      IQ input register (west edge)    I, Q, valid
-1      CORDIC                           fold to the first octant, guard bits
-2-6    CORDIC                           micro-rotations 0-1, 2-3, 4-5, 6-7, 8-9
+1      CORDIC                           fold to the first octant and
+                                        micro-rotation 0
+2-6    CORDIC                           micro-rotations 1-2, 3-4, 5-6, 7-8, 9
                                         (stage 6 also rounds to m)
-7      Gain                             three partial products of m * G, one
-                                        for each gain clone
-8      Gain                             g, summed and rounded
+7      Gain                             m * G + 2^15 as sum and carry words
+8      Gain                             g, added and rounded
 9      Halfband                         pre-added tap pairs
 10     Halfband                         eight products, each as two halves
                                         (one per coefficient clone group)

@@ -86,7 +86,7 @@ if {[catch {
   # CLASSES
   set slew_out [pins_matching q {^u_main_path\.u_slew\.out[01]}]
   set slew_in [pins_matching d {^u_main_path\.u_slew\.out[01]}]
-  set clones [pins_matching q {^u_main_path\..*(gain_copy|coef_clone|shift_clone|fraction|select|read_bank|early_|late_)}]
+  set clones [pins_matching q {^u_main_path\.(u_gain\.gain_copy|u_halfband\.coef_clone|g_lane\[[01]\]\.u_shaper\.(floor_copy|u_table\.read_bank)|u_farrow\.(digits_2[123]|fraction_2[23]|shift_clone)|u_slew\.(early|late)_|u_delay_line\.select)}]
   set gates [get_pins -hierarchical -filter "lib_pin_name == ENA"]
   set macro_inputs {}
   set macro_outputs {}

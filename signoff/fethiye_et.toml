@@ -104,13 +104,12 @@ reason = "the function revision is a constant of each base, set by which tie cel
 figure = "ir_drop_pct"
 max = 1.5
 
-# Release 1.5 recovers the clock power of idle SRAMs and part of the leakage. Release 1.4 drew
-# 57.614 mW at SS over the sustained window, 1.676 mW of it leakage (its build measured again with
-# the power window of the limits).
+# Release 1.5's power goal holds at the mission's clock. Release 1.4 drew 57.614 mW at SS over the
+# sustained window (its build measured again with the power window of the limits), and release 1.5
+# was to draw 10 mW less.
 [[goal]]
 figure = "power_mw"
 max = 47.61
 
-[[goal]]
-figure = "leakage_power_mw"
-max = 1.675
+# Release 1.5's leakage goal of 1.675 mW does not carry over to release 1.6. The layout is built
+# for 812 ps, where the goal would allow an SLVT share near 10% against the flow's cap of 28%.

@@ -251,6 +251,8 @@ if {[catch {
   read_db $database
   set ::clock_tree_built 1
   read_sdc $func_sdc
+  lappend lines [format "constraints %s, clk period %.1f ps" $func_sdc [get_property [get_clocks clk] period]]
+  puts [lindex $lines end]
   set_propagated_clock [all_clocks]
   source $platform_dir/setRC.tcl
   set_wire_rc -signal -layers $signal_rc_layers

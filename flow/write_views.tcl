@@ -278,8 +278,8 @@ proc check_clock_to_output {} {
 # than setup and hold carries its reason, which the port report repeats.
 set port_rules {
   {clk pclk}                    clock        -     {}
-  {rst_n}                       bounded      clk   {asynchronous into a synchronizer, held to 0.9 ns by set_max_delay, no hold check}
-  {preset_n}                    bounded      pclk  {asynchronous into a synchronizer, held to 0.9 ns by set_max_delay, no hold check}
+  {rst_n}                       bounded      clk   {asynchronous into a synchronizer, held to 0.8 ns by set_max_delay, no hold check}
+  {preset_n}                    bounded      pclk  {asynchronous into a synchronizer, held to 0.8 ns by set_max_delay, no hold check}
   {scan_en test_mode}           none         -     {static, set by set_case_analysis in both modes}
   {apb_addr[0] apb_addr[1]}     none         -     {byte address bits that no register reads}
   {scan_in[15] scan_out[15] apb_*} synchronous pclk {}
@@ -885,7 +885,7 @@ switch $step {
     set passed 0
     set failed 0
     set lines {}
-    set views [list $top.lef $top.v $top.gds stage.rpt]
+    set views [list $top.lef $top.v $top.gds stage.rpt stage_mission.rpt]
     foreach corner $corners { lappend views ${top}_$corner.spef }
     foreach mode $modes {
       lappend views ${top}_$mode.sdc

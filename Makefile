@@ -4,6 +4,8 @@ DESIGN_JSON ?= design.json
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).synth.v
 RTL_FILES ?= $(shell test -f $(DESIGN_JSON) && python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+# The flow builds and repairs at the grade's clock. Own reports also run at the mission's.
+MISSION_SDC = constraints/$(TOP)_func.sdc
 
 .DELETE_ON_ERROR:
 .PHONY: equiv-place synth equiv sim floorplan pdn scan gplace spares place cts route eco leakage gds signoff check check-fails eco-fails picture early ci FORCE
@@ -26,19 +28,29 @@ picture: $(BUILD)/floorplan/layout.png $(BUILD)/place/layout.png
 # CHECKS
 check: $(BUILD)/floorplan/check.log $(BUILD)/place/check.log
 
-# Constraints and taps against the signoff limits, before routing.
+# Constraints and taps against the signoff limits, before routing, in both configurations, about
+# two minutes each.
 early: $(BUILD)/place/$(TOP).odb
-	test -f signoff/$(TOP).toml || { echo "FAIL early: signoff/$(TOP).toml is missing"; exit 1; }
-	signoff run signoff/$(TOP).toml -j $(THREADS) --early $(BUILD)/place/$(TOP).def --out $(BUILD)/signoff_early
+	status=0; for config in $(SIGNOFF_CONFIGS); do \
+	  if test -f signoff/$$config.toml; then \
+	    signoff run signoff/$$config.toml -j $(THREADS) --early $(BUILD)/place/$(TOP).def --out $(BUILD)/signoff_early/$$config \
+	      || status=1; \
+	  else \
+	    echo "FAIL early: signoff/$$config.toml is missing"; status=1; \
+	  fi; \
+	done; exit $$status
 
 # LANDING CHECK
 # The testbench, unit tests, the clock gate watch on the RTL and its failure cases, the flow through placement with the spares and its checks, the spare
 # report on the placed database, equivalence of the placed netlist and the early sign-off of its
-# constraints. Each sign-off call has its own folder.
+# constraints. The grade's testbench runs at its own clock, and coverage and mutants run once, at
+# the mission's. Each sign-off call has its own folder.
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
+SIGNOFF_CI_GRADE_CHECKS ?= lock,design,bench
 
 ci:
 	signoff run signoff/$(TOP).toml -j $(THREADS) --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff_ci
+	signoff run signoff/$(TOP)_1228.toml -j $(THREADS) --only $(SIGNOFF_CI_GRADE_CHECKS) --out $(BUILD)/signoff_ci_1228
 	tools/run_align.sh
 	tools/run_reset_x.sh
 	$(MAKE) gate-watch gate-watch-fail
@@ -46,42 +58,55 @@ ci:
 	$(MAKE) early
 
 # SIGN-OFF
-# Two chains run side by side once the layout is built: the sign-off, followed by its drop maps,
-# and the project's own scripts. SIGNOFF_ARGS=--record writes the run's figures to
-# runs/signoff.csv. The configuration names build/, so this runs on the default build folder alone.
-signoff: $(BUILD)/final/$(TOP).gds
-	test "$(BUILD)" = build || { echo "FAIL signoff: signoff/$(TOP).toml reads build/final, run it with BUILD=build"; exit 1; }
-	$(MAKE) --no-print-directory -k -j 2 signoff-run own-checks-release
+# One layout signs off at the mission's clock (signoff/fethiye_et.toml) and at the grade's
+# (signoff/fethiye_et_1228.toml). The two runs go one after the other, since each needs about
+# 36 GB of memory, and each is followed by its drop maps and power split. The project's own scripts run once,
+# beside them. SIGNOFF_ARGS=--record writes both runs' figures to runs/signoff.csv, each under its
+# configuration's name. The configurations name build/, so this runs on the default build folder
+# alone.
+SIGNOFF_CONFIGS = $(TOP) $(TOP)_1228
+SIGNOFF_CONFIG ?= $(TOP)
 
-.PHONY: signoff-run own-checks-release
+signoff: $(BUILD)/final/$(TOP).gds
+	test "$(BUILD)" = build || { echo "FAIL signoff: the configurations read build/final, run it with BUILD=build"; exit 1; }
+	$(MAKE) --no-print-directory -k -j 2 signoff-runs own-checks-release
+
+.PHONY: signoff-runs signoff-run own-checks-release
+
+signoff-runs:
+	status=0; for config in $(SIGNOFF_CONFIGS); do \
+	  $(MAKE) --no-print-directory signoff-run SIGNOFF_CONFIG=$$config || status=1; \
+	done; exit $$status
 
 signoff-run:
-	status=0; signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	status=0; signoff run signoff/$(SIGNOFF_CONFIG).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory drop-maps drop-maps-fail power-split power-split-fail || status=1; \
 	exit $$status
 
 # POWER SPLIT
-# The sign-off run's power by part and by SRAM, over the window that the limits set. Broken copies
-# of its report and instance table must stop the split.
-POWER_RUN ?= $(BUILD)/signoff/$(TOP)
-POWER_SPLIT_LABEL ?= release 1.5
+# A sign-off run's power by part and by SRAM, over the window that the limits set, by default the
+# last run of SIGNOFF_CONFIG. Broken copies of its report and instance table must stop the split.
+POWER_RUN ?= $(BUILD)/signoff/$(SIGNOFF_CONFIG)
+POWER_LIMITS ?= signoff/$(SIGNOFF_CONFIG).limits.toml
+POWER_SPLIT_LABEL ?= release 1.6, $(SIGNOFF_CONFIG)
 
 .PHONY: power-split power-split-fail
 
 power-split:
-	python3 flow/power_split.py --run $(POWER_RUN) --limits signoff/$(TOP).limits.toml --label "$(POWER_SPLIT_LABEL)" \
+	python3 flow/power_split.py --run $(POWER_RUN) --limits $(POWER_LIMITS) --label "$(POWER_SPLIT_LABEL)" \
 	  --out $(POWER_RUN)/split.txt
 
 power-split-fail:
-	tests/cases/power_split_breaks.sh $(POWER_RUN) signoff/$(TOP).limits.toml $(BUILD)/power_split_breaks
+	tests/cases/power_split_breaks.sh $(POWER_RUN) $(POWER_LIMITS) $(BUILD)/power_split_breaks/$(SIGNOFF_CONFIG)
 
 # Stage, clone, flavour, outline, M7 and scan-chain reports, the spare and revision reports on the
 # final database, its clock and port reports, the failure cases, the scan shift, the clock gate
 # watch and equivalence of the final netlist, the hand-off views and their comparison with
-# release 1.4's, the spare and unit pictures and the four-state reset simulation.
+# release 1.4's, the spare and unit pictures and the four-state reset simulation. The stage and
+# port reports run at both clocks.
 own-checks-release: $(BUILD)/final/$(TOP).gds
 	status=0; \
-	$(MAKE) -k own-checks own-checks-fail $(BUILD)/final/clock.rpt $(BUILD)/final/ports.rpt eco-fails scan-sim gate-watch-final \
+	$(MAKE) -k own-checks own-checks-fail $(BUILD)/final/clock.rpt $(BUILD)/final/ports.rpt $(BUILD)/final/ports_mission.rpt eco-fails scan-sim gate-watch-final \
 	  equiv-final views views-compare $(BUILD)/final/spares.png $(BUILD)/final/units.png || status=1; \
 	tools/run_reset_x.sh || status=1; \
 	exit $$status
@@ -173,10 +198,10 @@ $(BUILD)/final/$(TOP).gds: $(BUILD)/final/inputs.sha256
 	echo "gds: $$(( $$(date +%s) - start )) s"
 
 # DROP MAPS
-# A picture of each rail's static drop, drawn from the ir files of the last sign-off run, with
-# full scale at the block's share of the drop limit (1.5% of 0.63 V).
-DROP_IR ?= $(BUILD)/signoff/$(TOP)/ir
-DROP_DIR ?= $(BUILD)/drop
+# A picture of each rail's static drop, drawn from the ir files of SIGNOFF_CONFIG's last sign-off
+# run, with full scale at the block's share of the drop limit (1.5% of 0.63 V).
+DROP_IR ?= $(BUILD)/signoff/$(SIGNOFF_CONFIG)/ir
+DROP_DIR ?= $(BUILD)/drop/$(SIGNOFF_CONFIG)
 DROP_FULL_SCALE_MV ?= 9.45
 DIE_SIZE = $(shell sed -n 's/^set frozen_outline {\([0-9. ]*\)}.*/\1/p' flow/settings.tcl)
 
@@ -198,9 +223,9 @@ drop-maps-fail:
 # DROP PROBE
 # The static drop of a stage's grid, with the instance powers of an earlier sign-off run, to
 # compare grid designs before routing, for example
-# make drop-probe DROP_DB=build/pdn/fethiye_et.def DROP_POWER=build/signoff/fethiye_et/power/instances.tsv
+# make drop-probe DROP_DB=build/pdn/fethiye_et.def DROP_POWER=build/signoff/fethiye_et_1228/power/instances.tsv
 DROP_DB ?= $(BUILD)/pdn/$(TOP).def
-DROP_POWER ?= $(BUILD)/signoff/$(TOP)/power/instances.tsv
+DROP_POWER ?= $(BUILD)/signoff/$(SIGNOFF_CONFIG)/power/instances.tsv
 DROP_PROBE_DIR ?= $(BUILD)/drop_probe
 
 drop-probe:

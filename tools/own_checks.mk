@@ -11,13 +11,23 @@ OWN_BREAK_DIR = $(OWN_CHECK_DIR)/breaks
 .PHONY: own-checks own-checks-fail
 
 # The reports stay when a check fails, as make deletes only the log.
-own-checks: $(OWN_CHECK_DIR)/stage.log $(OWN_CHECK_DIR)/clone.log $(OWN_CHECK_DIR)/own_checks.log $(OWN_CHECK_DIR)/scan.log \
-  $(OWN_CHECK_DIR)/spares.log
+own-checks: $(OWN_CHECK_DIR)/stage.log $(OWN_CHECK_DIR)/stage_mission.log $(OWN_CHECK_DIR)/clone.log \
+  $(OWN_CHECK_DIR)/own_checks.log $(OWN_CHECK_DIR)/scan.log $(OWN_CHECK_DIR)/spares.log
+
+# STAGE REPORTS
+# Setup by stage at the grade's clock, which the flow's settings default to, and at the mission's,
+# each judged on its own.
+define stage_report
+	@mkdir -p $(@D)
+	@$(1) CHECK_DB=$< CHECK_REPORT=$(@:.log=.rpt) $(FLOW_ENV) $(PNR) flow/stage_report.tcl > $@ 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|NOTE)|passed,|^parasitics|^constraints' $@ | sed 's|^|$(@F:.log=): |'; exit $$status
+endef
 
 $(OWN_CHECK_DIR)/stage.log: $(OWN_CHECK_DB) flow/stage_report.tcl $(TIMING_INPUTS)
-	@mkdir -p $(@D)
-	@CHECK_DB=$< CHECK_REPORT=$(@D)/stage.rpt $(FLOW_ENV) $(PNR) flow/stage_report.tcl > $@ 2>&1; \
-	  status=$$?; grep -E '^(PASS|FAIL|NOTE)|passed,|^parasitics' $@; exit $$status
+	$(call stage_report,)
+
+$(OWN_CHECK_DIR)/stage_mission.log: $(OWN_CHECK_DB) flow/stage_report.tcl $(TIMING_INPUTS)
+	$(call stage_report,FUNC_SDC=$(MISSION_SDC))
 
 $(OWN_CHECK_DIR)/clone.log: $(OWN_CHECK_DB) flow/clone_report.tcl flow/settings.tcl
 	@mkdir -p $(@D)
@@ -72,6 +82,8 @@ own-checks-fail: $(OWN_CHECK_DB)
 	done < $(OWN_BREAK_DIR)/list; \
 	expect_fail no_database stage_report stage_report CHECK_DB=$(OWN_BREAK_DIR)/missing.odb \
 	  CHECK_REPORT=$(OWN_BREAK_DIR)/no_database.rpt; \
+	expect_fail no_mission_sdc stage_report stage_report CHECK_DB=$(OWN_CHECK_DB) \
+	  CHECK_REPORT=$(OWN_BREAK_DIR)/no_mission_sdc.rpt FUNC_SDC=$(OWN_BREAK_DIR)/missing.sdc; \
 	expect_fail no_database_clones clone_report clone_report CHECK_DB=$(OWN_BREAK_DIR)/missing.odb \
 	  CHECK_REPORT=$(OWN_BREAK_DIR)/no_database_clones.rpt; \
 	expect_fail no_floorplan own_checks outline CHECK_DB=$(OWN_CHECK_DB) \

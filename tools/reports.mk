@@ -1,9 +1,17 @@
 # PORT PATHS
-# Worst setup at SS and hold at FF of each pin group, from a stage's database.
+# Worst setup at SS and hold at FF of each pin group, from a stage's database, at the grade's clock
+# (ports.rpt) and at the mission's (ports_mission.rpt).
+define port_report
+	$(1) PORT_DB=$< PORT_REPORT=$@ $(FLOW_ENV) $(PNR) flow/port_report.tcl > $(@:.rpt=.log) 2>&1 \
+	  || { tail -5 $(@:.rpt=.log); exit 1; }
+	sed -n 's|^ports |$(@F:.rpt=): ports |p' $@ | grep .
+endef
+
 $(BUILD)/%/ports.rpt: $(BUILD)/%/$(TOP).odb flow/port_report.tcl $(TIMING_INPUTS)
-	PORT_DB=$< PORT_REPORT=$@ $(FLOW_ENV) $(PNR) flow/port_report.tcl > $(@D)/ports.log 2>&1 \
-	  || { tail -5 $(@D)/ports.log; exit 1; }
-	grep '^ports ' $@
+	$(call port_report,)
+
+$(BUILD)/%/ports_mission.rpt: $(BUILD)/%/$(TOP).odb flow/port_report.tcl $(TIMING_INPUTS)
+	$(call port_report,FUNC_SDC=$(MISSION_SDC))
 
 # GLOBAL-ROUTE PROBE
 # Routes a clock-tree database with one layer's adjustment changed, for example

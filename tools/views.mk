@@ -17,7 +17,7 @@ VIEWS_SDC = $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc)
 VIEWS_LIB = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(mode)_$(corner).lib))
 VIEWS_TIMING = $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(TOP)_$(mode)_timing.rpt)
 VIEWS = $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_SPEF) $(VIEWS_SDC) $(VIEWS_LIB) \
-  $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/stage.rpt
+  $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/stage.rpt $(VIEWS_DIR)/stage_mission.rpt
 VIEWS_LISTED = $(VIEWS) $(VIEWS_TIMING) $(VIEWS_DIR)/ports.rpt $(VIEWS_DIR)/check.log $(VIEWS_DIR)/readback.log
 VIEWS_MODEL_SDC = $(foreach file,$(notdir $(wildcard constraints/*.sdc)),$(VIEWS_DIR)/constraints/$(file))
 VIEWS_INPUTS = $(VIEWS_DB) flow/write_views.tcl flow/write_netlist.tcl flow/settings.tcl flow/corners.tcl \
@@ -63,8 +63,8 @@ $(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/inputs.sha256 $(VIEWS_SPEF) $(VIEWS_MODE
 $(VIEWS_DIR)/$(TOP)_%.sdc $(VIEWS_DIR)/$(TOP)_%_timing.rpt: $(VIEWS_DIR)/inputs.sha256 $(VIEWS_SPEF)
 	$(call views_session,sdc,VIEWS_MODE=$*,sdc_$*)
 
-# The layout and the stage report are copied as they are. The stage report is taken only from an
-# own-checks run that passed.
+# The layout and the stage reports of both clocks are copied as they are. A stage report is taken
+# only from an own-checks run that passed.
 $(VIEWS_DIR)/$(TOP).gds: $(VIEWS_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
@@ -72,6 +72,10 @@ $(VIEWS_DIR)/$(TOP).gds: $(VIEWS_GDS)
 $(VIEWS_DIR)/stage.rpt: $(OWN_CHECK_DIR)/stage.log
 	@mkdir -p $(@D)
 	cp $(OWN_CHECK_DIR)/stage.rpt $@
+
+$(VIEWS_DIR)/stage_mission.rpt: $(OWN_CHECK_DIR)/stage_mission.log
+	@mkdir -p $(@D)
+	cp $(OWN_CHECK_DIR)/stage_mission.rpt $@
 
 $(VIEWS_DIR)/$(TOP).v: $(VIEWS_DIR)/inputs.sha256
 	@mkdir -p $(VIEWS_LOG_DIR)
@@ -119,7 +123,7 @@ readback() { \
 }
 endef
 
-$(VIEWS_DIR)/readback.log: $(filter-out %.gds %/stage.rpt,$(VIEWS)) flow/write_views.tcl
+$(VIEWS_DIR)/readback.log: $(filter-out %.gds %.rpt,$(VIEWS)) flow/write_views.tcl
 	@$(views_readback_sh); readback $(VIEWS_DIR) > $@.new; status=$$?; \
 	  cat $@.new; echo "$$(grep -c '^PASS' $@.new) passed, $$(grep -c '^FAIL' $@.new) failed" | tee -a $@.new; \
 	  grep -q '^FAIL' $@.new && status=1; mv $@.new $@; exit $$status

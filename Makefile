@@ -102,7 +102,7 @@ power-split-fail:
 # Stage, clone, flavour, outline, M7 and scan-chain reports, the spare and revision reports on the
 # final database, its clock and port reports, the failure cases, the scan shift, the clock gate
 # watch and equivalence of the final netlist, the hand-off views and their comparison with
-# release 1.4's, the spare and unit pictures and the four-state reset simulation. The stage and
+# release 1.5's, the spare and unit pictures and the four-state reset simulation. The stage and
 # port reports run at both clocks.
 own-checks-release: $(BUILD)/final/$(TOP).gds
 	status=0; \
@@ -124,10 +124,10 @@ include tools/tools.mk
 # EARLIER RELEASES
 # Each earlier release is built in a clone of its release commit, with its own build folder under
 # build/earlier, by the command that its README gives. Releases 1.3 and 1.4 both build from the last
-# commit that holds release 1.4. Release 1.4's abstract and timing models are the reference for
+# commit that holds release 1.4. Release 1.5's abstract and timing models are the reference for
 # this release's views, since the top keeps its LEF.
-RELEASE_COMMITS = 1-0:0096206 1-1:2c024b5 1-2:a83e92a 1-3:b37d679 1-4:b37d679
-RELEASE_TARGETS = 1-0:gds_views 1-1:gds_views 1-2:release-1-2 1-3:gds_views 1-4:release-1-4
+RELEASE_COMMITS = 1-0:0096206 1-1:2c024b5 1-2:a83e92a 1-3:b37d679 1-4:b37d679 1-5:802c8f5
+RELEASE_TARGETS = 1-0:gds_views 1-1:gds_views 1-2:release-1-2 1-3:gds_views 1-4:release-1-4 1-5:gds_views
 EARLIER = $(BUILD)/earlier
 release_commit = $(patsubst $(1):%,%,$(filter $(1):%,$(RELEASE_COMMITS)))
 release_target = $(subst _, ,$(patsubst $(1):%,%,$(filter $(1):%,$(RELEASE_TARGETS))))
@@ -143,12 +143,12 @@ earlier-%: FORCE
 	  || { tail -20 $(EARLIER)/$*/build.log; exit 1; }
 	@echo "release $*: commit $(call release_commit,$*), built in $(EARLIER)/$*/build"
 
-# The abstract's pins, their order and the size must equal release 1.4's, and every Liberty arc
+# The abstract's pins, their order and the size must equal release 1.5's, and every Liberty arc
 # must stand in both. The report lists each table that changed.
-VIEWS_BEFORE ?= $(EARLIER)/1-4/build/release_1_4/views
+VIEWS_BEFORE ?= $(EARLIER)/1-5/build/views
 
 views-compare: $(VIEWS_DIR)/MANIFEST
-	@test -f $(VIEWS_BEFORE)/MANIFEST || $(MAKE) --no-print-directory earlier-1-4
+	@test -f $(VIEWS_BEFORE)/MANIFEST || $(MAKE) --no-print-directory earlier-1-5
 	python3 flow/compare_views.py --before $(VIEWS_BEFORE) --after $(VIEWS_DIR) --report $(VIEWS_DIR)/compare.rpt
 	tests/cases/view_compare_breaks.sh $(VIEWS_BEFORE) $(VIEWS_DIR) $(VIEWS_DIR)/compare_breaks
 

@@ -78,9 +78,13 @@ signoff-runs:
 	  $(MAKE) --no-print-directory signoff-run SIGNOFF_CONFIG=$$config || status=1; \
 	done; exit $$status
 
+# The follow-up make is named through a variable, because a recipe line that names $(MAKE) runs
+# even under make -n, and this one would start a whole sign-off.
+SIGNOFF_FOLLOW_UP = $(MAKE) --no-print-directory drop-maps drop-maps-fail power-split power-split-fail
+
 signoff-run:
 	status=0; signoff run signoff/$(SIGNOFF_CONFIG).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory drop-maps drop-maps-fail power-split power-split-fail || status=1; \
+	$(SIGNOFF_FOLLOW_UP) || status=1; \
 	exit $$status
 
 # POWER SPLIT

@@ -110,7 +110,7 @@ power-split-fail:
 # port reports run at both clocks.
 own-checks-release: $(BUILD)/final/$(TOP).gds
 	status=0; \
-	$(MAKE) -k own-checks own-checks-fail $(BUILD)/final/clock.rpt $(BUILD)/final/ports.rpt $(BUILD)/final/ports_mission.rpt eco-fails scan-sim gate-watch-final \
+	$(MAKE) -k own-checks own-checks-fail $(BUILD)/final/clock.rpt $(BUILD)/final/ports.rpt $(BUILD)/final/ports_mission.rpt eco-fails clock-fails scan-sim gate-watch-final \
 	  equiv-final views views-compare $(BUILD)/final/spares.png $(BUILD)/final/units.png || status=1; \
 	tools/run_reset_x.sh || status=1; \
 	exit $$status

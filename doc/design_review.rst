@@ -542,3 +542,77 @@ shared footprints hold.
        netlists and both simulations, in the same change as the leakage
        stage. Synthesis stays as it was, since it places no RVT cell.
      - The scan shift and the gate watch on release 1.5's final netlist
+
+Release 1.6 review
+------------------
+
+Release 1.6 adds a 1228.8 MHz grade: one layout that signs off at
+904.2 ps and at 812 ps, with release 1.5's ports, pins, outline and
+function. The review of its plan worked the first version against the
+stage reports of releases 1.0 and 1.1, release 1.5's record, both limits
+files, the constraints and the testbench. It confirmed the bench's rate
+at the grade (about 2460 MS/s), the port budgets at the faster clock on
+release 1.5's views (worst envelope output 683.5 ps of 786 ps), one hold
+figure for both clocks, and a drop near 1.40% at the faster clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 30 30
+
+   * - Id
+     - Failing case
+     - Fix
+     - Covered by
+   * - H1
+     - Serious. Release 1.0's stage slacks less the 92.2 ps that the
+       period loses leave 19 of 27 stages short, stages 2 to 12 by
+       410 ps in all, while their neighbours with slack hold only
+       270 ps, so moving registers alone cannot close the front of the
+       path. The slew limiter's planned change (candidates side by side
+       and a select) is already its present form.
+     - A placed trial of release 1.5's RTL at 812 ps gives each stage's
+       figure and the worst paths by class. The specification budgets
+       about 575 ps of logic and wire a stage and names how each short
+       stage closes. The slew loop is judged from its own path in the
+       trial.
+     - The stage report at 812 ps on the placed trial, on the routed
+       trial and on the final database, and the locked testbench with
+       coverage and mutants on the changed RTL
+   * - H2
+     - Serious. The bench keeps ``pclk`` edges half of the common step of
+       4000 ps and the ``clk`` period away from ``clk`` edges. At 813 ps
+       that step is 1 ps, the offset rounds to 0, and a timed access
+       lands in the same instant as the cycle count moves, so the
+       simulator's order decides the access edge.
+     - The grade's SDC and design file set ``clk`` to 812 ps (step 4 ps,
+       every ``pclk`` edge 2 ps clear), within the locked 813.8 ps.
+     - The locked testbench at 812 ps in the grade's sign-off
+       configuration
+   * - H3
+     - Medium. The common SDC bounds both crossing directions and the
+       reset pins at 900 ps, and the shift SDC sources it, so the
+       grade's check of its 0.8 ns bound fails in shift.
+     - The common SDC sets 800 ps for both grades, which the mission's
+       0.9 ns ceiling also accepts.
+     - The sign-off's constraint check of both configurations in both
+       modes
+   * - H4
+     - Medium. Release 1.5's leakage goal (1.675 mW) would hold SLVT
+       near 10%, since at the 60 ps floor at 812 ps only about 7,300 RVT
+       cells remain, against the 28% that the requirements allow.
+     - The leakage goal does not carry over. The power goals at both
+       clocks (47.61 mW at 1105.92 MHz, 52.9 mW at 1228.8 MHz) bound the
+       total, and leakage is recorded at each step.
+     - The sign-off's power check over the window in both
+       configurations
+   * - H5
+     - Medium. Release 1.5's clock stage measured 47.6 ps of skew and
+       four SRAM pins up to 4.9 ps behind the register mean, because its
+       taps give about 180 ps or 209 to 224 ps against an aim of 203 ps.
+       The extra 17.6 ps of skew is about a fifth of what the grade
+       needs.
+     - A sized delay buffer between the nearer tap and each SRAM gate,
+       and a skew repair of the register tree on routed wires, with
+       insertion at most release 1.5's 253.6 ps.
+     - The clock report at SS on the final database: skew at most
+       30 ps, every SRAM pin ahead of the register mean

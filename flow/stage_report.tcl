@@ -263,7 +263,6 @@ if {[catch {
   lappend lines [format "constraints %s, clk period %.1f ps" $func_sdc [get_property [get_clocks clk] period]]
   puts [lindex $lines end]
   set_propagated_clock [all_clocks]
-  lappend lines [format "clk period %.1f ps from %s" [get_property [get_clocks clk] period] $func_sdc]
   source $platform_dir/setRC.tcl
   set_wire_rc -signal -layers $signal_rc_layers
   set_wire_rc -clock -layer $clock_rc_layer

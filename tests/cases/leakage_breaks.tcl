@@ -104,13 +104,30 @@ switch $break {
     $buffer swapMaster [$db findMaster $weak]
   }
   slvt_up {
-    # 200 LVT cells off the clock network go to SLVT, which the stage never does.
-    set count 0
+    # LVT cells off the clock network go to SLVT until the share is 200 cells above the ECO
+    # stage's, which the stage never does. At 812 ps the stage itself takes over 600 cells from
+    # SLVT to LVT, so a fixed count of 200 would leave the share below the ECO stage's.
+    set pattern {^- \S+ (\S+_ASAP7_75t_SL) }
+    set file [open $build_dir/eco/$top.def]
+    set eco_slvt 0
+    foreach line [split [read $file] "\n"] {
+      if {[regexp $pattern [string trim $line] - master] && ![regexp {^(FILLER|TAPCELL|DECAP)} $master]} { incr eco_slvt }
+    }
+    close $file
+    set slvt 0
     foreach inst [$block getInsts] {
       set name [[$inst getMaster] getName]
-      if {[$inst isDoNotTouch] || [is_spare $inst] || ![regexp {^(NAND|NOR)2x.*_ASAP7_75t_L$} $name]} continue
-      swap_flavour $inst SL
-      if {[incr count] == 200} break
+      if {[string match *_ASAP7_75t_SL $name] && ![regexp {^(FILLER|TAPCELL|DECAP)} $name]} { incr slvt }
+    }
+    set count [expr {$eco_slvt - $slvt + 200}]
+    if {$count < 200} { set count 200 }
+    puts "break: $slvt SLVT cells against $eco_slvt after the ECO stage, $count go to SLVT"
+    foreach inst [$block getInsts] {
+      set name [[$inst getMaster] getName]
+      if {$count <= 0} break
+      if {[$inst isDoNotTouch] || [is_spare $inst] || ![regexp {^(NAND|NOR|INV|BUF|AND|OR)[0-9]*x.*_ASAP7_75t_L$} $name]} continue
+      if {[catch {swap_flavour $inst SL}]} continue
+      incr count -1
     }
   }
   slow_path {

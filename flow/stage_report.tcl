@@ -41,11 +41,11 @@ set stage_registers {
   {17 {u_main_path\.u_slew\.[a-z0-9_]+_17}}
   {18 {u_main_path\.u_slew\.out(0|1|_valid)}}
   {19 {u_main_path\.u_delay_line\.out(0|1|_valid)}}
-  {20 {u_main_path\.u_farrow\.(valid\[20\]|g_lane\[[01]\]\.(c3|c2|c1|c0_half)_20)}}
+  {20 {u_main_path\.u_farrow\.(valid\[20\]|g_lane\[[01]\]\.(c3|c2|c1|c0_half|spread|middle)_20)}}
   {21 {u_main_path\.u_farrow\.(valid\[21\]|g_lane\[[01]\]\.(h2|h2_flag|c1|c0_half)_21)}}
   {22 {u_main_path\.u_farrow\.(valid\[22\]|g_lane\[[01]\]\.(h1|h1_flag|c0_half)_22)}}
   {23 {u_main_path\.u_farrow\.(valid\[23\]|g_lane\[[01]\]\.(h0|h0_flag)_23)}}
-  {24 {u_main_path\.u_farrow\.(valid\[24\]|g_lane\[[01]\]\.scaled_24)}}
+  {24 {u_main_path\.u_farrow\.(valid\[24\]|g_lane\[[01]\]\.(scaled|upper|carry|tie)_24)}}
   {25 {u_main_path\.u_farrow\.(valid\[25\]|sample)}}
   {26 {env_(sample[01]|valid)}}
 }

@@ -238,11 +238,14 @@ module et_farrow #(
     localparam int FIRST = 1 - lane;
 
     // STAGE 20  POLYNOMIAL COEFFICIENTS
+    // Only C3 and C2 are due in stage 21. C1 and C0 are finished on their
+    // way through stage 21, from C3, p2 - p0 and p1, as C1 = 3 (p2 - p0) - C3
+    // and C0 = 6 p1.
     logic signed [19:0] point [4];
     logic signed [19:0] c3_20;
     logic signed [19:0] c2_20;
-    logic signed [19:0] c1_20;
-    logic [17:0]        c0_half_20;        // 3 p1, C0 is twice this
+    logic signed [16:0] spread_20;         // p2 - p0
+    logic [15:0]        middle_20;         // p1
 
     for (genvar i = 0; i < 4; i++) begin : g_point
       assign point[i] = signed'({4'b0000, shifted[FIRST+i]});
@@ -250,15 +253,15 @@ module et_farrow #(
 
     always_ff @(posedge clk_path) begin
       if (clear) begin
-        c3_20      <= '0;
-        c2_20      <= '0;
-        c1_20      <= '0;
-        c0_half_20 <= '0;
+        c3_20     <= '0;
+        c2_20     <= '0;
+        spread_20 <= '0;
+        middle_20 <= '0;
       end else begin
-        c3_20      <= point[3] - point[0] + 20'sd3 * (point[1] - point[2]);
-        c2_20      <= 20'sd3 * (point[0] + point[2]) - 20'sd6 * point[1];
-        c1_20      <= 20'sd6 * point[2] - 20'sd2 * point[0] - 20'sd3 * point[1] - point[3];
-        c0_half_20 <= {2'b00, shifted[FIRST+1]} + {1'b0, shifted[FIRST+1], 1'b0};
+        c3_20     <= point[3] - point[0] + 20'sd3 * (point[1] - point[2]);
+        c2_20     <= 20'sd3 * (point[0] + point[2]) - 20'sd6 * point[1];
+        spread_20 <= 17'(point[2] - point[0]);
+        middle_20 <= shifted[FIRST+1];
       end
     end
 
@@ -361,8 +364,8 @@ module et_farrow #(
       end else begin
         h2_21      <= 21'(horner_upper[0]);
         h2_flag_21 <= horner_even[0];
-        c1_21      <= c1_20;
-        c0_half_21 <= c0_half_20;
+        c1_21      <= 20'sd3 * 20'(spread_20) - c3_20;
+        c0_half_21 <= {2'b00, middle_20} + {1'b0, middle_20, 1'b0};
         h1_22      <= horner_upper[1];
         h1_flag_22 <= horner_even[1];
         c0_half_22 <= c0_half_21;
@@ -372,32 +375,65 @@ module et_farrow #(
     end
 
     // STAGE 24  SCALE BY 1/96
-    logic signed [37:0] scaled_24;
+    // h0 * 43691 is summed as rows of h0, less the flag's 43691, plus the
+    // rounding half 2^21. The columns below bit 16 and those above are summed
+    // apart, and the carry of the lower sum joins the upper one in stage 25.
+    localparam logic [15:0] SCALE = 16'd43691;
+
+    logic signed [37:0] scale_row [17];
+    logic [19:0]        lower;
+    logic [21:0]        upper;
+    logic [21:0]        upper_24;          // bits 37 to 16, less the lower carry
+    logic [3:0]         carry_24;          // carry of the lower columns
+    logic               tie_24;            // lower columns all zero
+
+    for (genvar i = 0; i < 16; i++) begin : g_scale
+      if (SCALE[i]) begin : g_row
+        assign scale_row[i] = 38'(h0_23) <<< i;
+      end else begin : g_none
+        assign scale_row[i] = '0;
+      end
+    end
+
+    assign scale_row[16] = h0_flag_23 ? -38'sd43691 : 38'sd0;
+
+    always_comb begin
+      lower = '0;
+      upper = 22'd32;
+      for (int i = 0; i < 17; i++) begin
+        lower = lower + 20'(scale_row[i][15:0]);
+        upper = upper + scale_row[i][37:16];
+      end
+    end
 
     always_ff @(posedge clk_path) begin
       if (clear) begin
-        scaled_24 <= '0;
+        upper_24 <= '0;
+        carry_24 <= '0;
+        tie_24   <= 1'b0;
       end else begin
-        scaled_24 <= 38'(h0_23) * 38'sd43691 - (h0_flag_23 ? 38'sd43691 : 38'sd0);
+        upper_24 <= upper;
+        carry_24 <= lower[19:16];
+        tie_24   <= lower[15:0] == 16'd0;
       end
     end
 
     // STAGE 25  ROUND AND SATURATE
-    logic signed [15:0] scaled_truncated;
-    logic [21:0]        scaled_remainder;
-    logic               scaled_round_up;
+    // The half is in already, so the quotient is the rounded value except at
+    // a tie, where its odd lowest bit is cleared.
+    logic [21:0]        scaled;
+    logic signed [15:0] rounded;
 
-    assign scaled_truncated = scaled_24[37:22];
-    assign scaled_remainder = scaled_24[21:0];
-    assign scaled_round_up  = scaled_remainder[21] && (scaled_remainder[20:0] != 21'd0 || scaled_truncated[0]);
+    assign scaled  = upper_24 + 22'(carry_24);
+    assign rounded = {scaled[21:7], scaled[6] && !(tie_24 && scaled[5:0] == 6'd0)};
 
     always_ff @(posedge clk_path) begin
-      if (clear || scaled_truncated < 0) begin
+      if (clear || rounded < 0) begin
         sample[lane] <= '0;
-      end else if (scaled_truncated >= 16'sd4095) begin
+      end else if (rounded >= 16'sd4095) begin
         sample[lane] <= 12'd4095;
       end else begin
-        sample[lane] <= scaled_truncated[11:0] + 12'(scaled_round_up);
+        sample[lane] <= rounded[11:0];
       end
     end
   end

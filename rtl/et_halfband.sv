@@ -147,8 +147,10 @@ module et_halfband #(
   logic signed [37:0] outer_11;            // c0 to c3
   logic signed [37:0] inner_11;            // c4 to c7
 
+  // The rounding half (2^16) enters the outer sum here, so that stage 12
+  // rounds with one add and no increment.
   always_comb begin
-    outer = '0;
+    outer = 38'sd65536;
     inner = '0;
     for (int k = 0; k < CLONES; k++) begin
       for (int j = 0; j < 4; j++) begin
@@ -169,21 +171,21 @@ module et_halfband #(
   end
 
   // STAGE 12  ROUND E0, CENTRE TAP E1
+  // With the half already added, the floor of the total is the rounded
+  // value except at a tie, where its odd lowest bit is cleared.
   logic signed [38:0] total;
   logic signed [21:0] truncated;
-  logic [16:0]        remainder;
-  logic               round_up;
+  logic               tie;
 
   assign total     = 39'(outer_11) + 39'(inner_11);
   assign truncated = total[38:17];
-  assign remainder = total[16:0];
-  assign round_up  = remainder[16] && (remainder[15:0] != 16'd0 || truncated[0]);
+  assign tie       = total[16:0] == 17'd0;
 
   always_ff @(posedge clk_path) begin
     if (clear) begin
       out0 <= '0;
     end else begin
-      out0 <= truncated + 22'(round_up);
+      out0 <= {truncated[21:1], truncated[0] && !tie};
     end
   end
 

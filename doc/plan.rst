@@ -165,6 +165,25 @@ Lane 0 of every later unit carries e0, lane 1 carries e1. The pair of input
 n is valid when sample n-7 was valid, so that the valid bit follows the
 centre tap.
 
+The sum is spread over stages 9 to 12 like this:
+
+=====  ==================================================================
+Stage  Register contents
+=====  ==================================================================
+9      the eight pre-added pairs
+10     the 32 parts, c_j times one 5-bit clone group of pair j
+11     the outer sum (c0 to c3) plus 2^16, and the inner sum (c4 to c7)
+12     e0 and e1
+=====  ==================================================================
+
+Rounding needs no increment. With w = v + 2^16, rhe(v, 17) is
+floor(w / 2^17), except at a tie (the low 17 bits of w all zero). There
+floor(w / 2^17) is q + 1 for q = floor(v / 2^17), and clearing its lowest
+bit gives the even one of q and q + 1. Stage 12 therefore adds the two
+partial sums and clears bit 0 of the top 22 bits when the low 17 bits are
+zero. The half fits the 38-bit outer sum and the 39-bit total, because
+|v| < 2^38 - 2^21.
+
 Shaping (``et_shaper``, ``et_shape_table``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -269,6 +288,35 @@ invalid input gives.
 The alignment delay that software sets is 2d + s + mu output samples on
 top of the fixed group delay.
 
+The Farrow's stages hold:
+
+=====  ==================================================================
+Stage  Register contents
+=====  ==================================================================
+20     C3, C2, p2 - p0 and p1
+21     h2 and its flag, C1 = 3 (p2 - p0) - C3, C0 / 2 = 3 p1
+22     h1 and its flag, C0 / 2
+23     h0 and its flag
+24     the upper columns of h0 * 43691 + 2^21, the carry of the lower
+       columns and whether they are all zero
+25     w
+=====  ==================================================================
+
+C1 and C0 are not needed before stages 22 and 23, so they are finished in
+stage 21 from registers of stage 20. C1 = 3 (p2 - p0) - C3 follows from
+the definitions of C1 and C3.
+
+Stage 24 forms v = (h0 - flag) * 43691 + 2^21 as rows of h0 at the set
+bits of 43691, a row of -43691 when the flag is set, and the constant.
+Bits 0 to 15 of all rows are summed in 20 bits and bits 16 to 37 in 22
+bits, modulo 2^22. Because |v| < 2^37, the upper sum plus the lower sum's
+carry (its bits 16 to 19) equals bits 16 to 37 of v exactly. Stage 25
+adds that carry, takes bits 22 to 37 as floor(v / 2^22), clears its
+lowest bit at a tie (bits 0 to 21 all zero) and saturates to 0 and 4095.
+That is min(max(rhe(h0 * 43691, 22), 0), 4095): rounding moves a value
+up by one step at most, so a negative floor still gives 0 and a floor of
+4095 or more still gives 4095.
+
 Pipeline and latency
 --------------------
 
@@ -293,9 +341,10 @@ Stage  Unit                             Register contents
 7      Gain                             m * G + 2^15 as sum and carry words
 8      Gain                             g, added and rounded
 9      Halfband                         pre-added tap pairs
-10     Halfband                         eight products, each as two halves
+10     Halfband                         eight products, each as four parts
                                         (one per coefficient clone group)
-11     Halfband                         two partial sums
+11     Halfband                         two partial sums, one with the
+                                        rounding half
 12     Halfband                         e0 rounded, e1
 13     Shaping                          SRAM address register (inside the macro)
 14     Shaping                          level and slope
@@ -304,10 +353,12 @@ Stage  Unit                             Register contents
 17     Slew                             p-independent sums and orders
 18     Slew                             y0, y1 (and p)
 19     Delay line                       selected tap
-20     Farrow                           C0 to C3
+20     Farrow                           C3, C2, p2 - p0, p1
 21-23  Farrow                           h2, h1, h0, each as its upper part
-                                        and a round-to-even flag
-24     Farrow                           h0 * 43691
+                                        and a round-to-even flag (C1 and
+                                        C0 are finished in stage 21)
+24     Farrow                           h0 * 43691 + 2^21 in two column
+                                        groups
 25     Farrow                           w, rounded and saturated
 26     Envelope output register (east)  env_sample0, env_sample1, env_valid
 =====  ===============================  ========================================

@@ -108,31 +108,8 @@ g = rhe(m * G, 16), u17, where G is the u16 register ``GAIN`` (a gain of
 G / 65536). The default G = 39797 cancels the CORDIC gain. Because G is
 below 1.0, g never exceeds 76,311.
 
-Stage 7 forms m * G + 2^15 in carry-save form, and stage 8 adds and
-rounds:
-
-=====  ==============================  ====================================
-Stage  Work                            Registers
-=====  ==============================  ====================================
-7      17 rows of m * G and the row    sum_7 (33 bits), carry_7 (bits 7 to
-       2^15, six levels of 3:2         32, zero below)
-       counters
-8      one carry-propagate add, tie    g
-       to even
-=====  ==============================  ====================================
-
-* Row j is G AND m[j], shifted by j. Each gain clone drives the rows of
-  one 6-bit group of m, as before. A 3:2 counter keeps the sum of its
-  three words, so sum_7 + carry_7 is m * G + 2^15 modulo 2^33, and that
-  value is below 2^33.
-* With q and r the quotient and remainder of m * G by 2^16, bits 32 to 16
-  of the sum are q + 1 when r >= 2^15 and q otherwise, which is rhe but
-  for a tie (r = 2^15). A tie leaves bits 15 to 0 of the sum at zero, and
-  then bit 0 is cleared, which gives q for an even q and leaves the even
-  q + 1 alone.
-* The whole product is formed in stage 7, so the ``GAIN`` copy still
-  loads at A + 7 and the reference model is unchanged. The add of stage 8
-  is written out as a Sklansky prefix network, like the CORDIC sums.
+Stage 7 forms three partial products, one for each 6-bit group of m and
+its gain clone, and stage 8 adds them and rounds.
 
 Halfband interpolator (``et_halfband``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -338,8 +315,9 @@ Stage  Unit                             Register contents
                                         micro-rotation 0
 2-6    CORDIC                           micro-rotations 1-2, 3-4, 5-6, 7-8, 9
                                         (stage 6 also rounds to m)
-7      Gain                             m * G + 2^15 as sum and carry words
-8      Gain                             g, added and rounded
+7      Gain                             three partial products of m * G, one
+                                        for each gain clone
+8      Gain                             g, summed and rounded
 9      Halfband                         pre-added tap pairs
 10     Halfband                         eight products, each as four parts
                                         (one per coefficient clone group)

@@ -28,7 +28,7 @@ set stage_registers {
   {4  {u_main_path\.u_cordic\.((valid|live|rotated_[xy])\[4\]|[xy]_4)}}
   {5  {u_main_path\.u_cordic\.((valid|live|rotated_[xy])\[5\]|[xy]_5)}}
   {6  {u_main_path\.u_cordic\.out_(valid|live|magnitude)}}
-  {7  {u_main_path\.u_gain\.(valid|live|sum|carry|product|part)_7}}
+  {7  {u_main_path\.u_gain\.(valid|live|product|part)_7}}
   {8  {u_main_path\.u_gain\.out_(valid|live|sample)}}
   {9  {u_main_path\.u_halfband\.(pair_9|live_9|tap_live\[1\])}}
   {10 {u_main_path\.u_halfband\.(part_10|live_10|tap_live\[2\])}}

@@ -23,6 +23,8 @@ module et_gain #(
   // Each clone drives the partial products of one group of magnitude bits,
   // which keeps every bit within 16 loads.
   localparam int GROUP = (17 + CLONES - 1) / CLONES;
+  localparam int SPAN  = GROUP * CLONES;
+  localparam int PART  = GROUP + 16;
 
   logic        clk_copy;
   logic [15:0] gain_copy [CLONES];
@@ -44,89 +46,47 @@ module et_gain #(
     end
   end
 
-  // STAGE 7  PRODUCT AS SUM AND CARRY
-  // Six levels of 3:2 counters take the 17 rows of m * G, and the rounding
-  // constant 2^15 as an eighteenth, down to two words. The carry-propagate
-  // add is left to stage 8.
-  localparam int LEVELS = 6;
-  localparam int COUNT [LEVELS + 1] = '{18, 12, 8, 6, 4, 3, 2};
+  // STAGE 7  PARTIAL PRODUCTS
+  logic            valid_7;
+  logic            live_7;
+  logic [SPAN-1:0] magnitude_wide;
+  logic [PART-1:0] part_7 [CLONES];
 
-  logic        valid_7;
-  logic        live_7;
-  logic [32:0] tree [LEVELS + 1][18];
-  logic [32:0] sum_7;
-  logic [32:7] carry_7;                    // zero below bit 7
-
-  always_comb begin
-    for (int row = 0; row < 18; row++) begin
-      for (int level = 0; level <= LEVELS; level++) begin
-        tree[level][row] = '0;
-      end
-    end
-
-    for (int row = 0; row < 17; row++) begin
-      tree[0][row] = 33'({16{in_magnitude[row]}} & gain_copy[row / GROUP]) << row;
-    end
-    tree[0][17] = 33'h8000;
-
-    for (int level = 0; level < LEVELS; level++) begin
-      for (int k = 0; k < COUNT[level] / 3; k++) begin
-        tree[level+1][2*k]   = tree[level][3*k] ^ tree[level][3*k+1] ^ tree[level][3*k+2];
-        tree[level+1][2*k+1] = ((tree[level][3*k] & tree[level][3*k+1])
-                              | (tree[level][3*k] & tree[level][3*k+2])
-                              | (tree[level][3*k+1] & tree[level][3*k+2])) << 1;
-      end
-      for (int k = 3 * (COUNT[level] / 3); k < COUNT[level]; k++) begin
-        tree[level+1][k - COUNT[level] / 3] = tree[level][k];
-      end
-    end
-  end
+  assign magnitude_wide = SPAN'(in_magnitude);
 
   always_ff @(posedge clk_path) begin
     if (clear) begin
       valid_7 <= 1'b0;
       live_7  <= 1'b0;
-      sum_7   <= '0;
-      carry_7 <= '0;
+      for (int k = 0; k < CLONES; k++) begin
+        part_7[k] <= '0;
+      end
     end else begin
       valid_7 <= in_valid;
       live_7  <= in_live;
-      sum_7   <= tree[LEVELS][0];
-      carry_7 <= tree[LEVELS][1][32:7];
+      for (int k = 0; k < CLONES; k++) begin
+        part_7[k] <= PART'(magnitude_wide[GROUP*k +: GROUP]) * PART'(gain_copy[k]);
+      end
     end
   end
 
   // STAGE 8  SUM AND ROUND
-  // The two words hold the product + 2^15, so cutting their sum below bit 16
-  // rounds half up. A tie, where the low 16 bits of the sum are zero, has
-  // its bit 0 cleared to round to even. The sum is written out as a Sklansky
-  // prefix network, because synthesis builds its own adders only as fast as
-  // its estimate asks. The gain is below one, so the result fits 17 bits.
-  logic [32:0] p;
-  logic [32:0] group_p;
-  logic [32:0] group_g;
-  logic [32:0] rounded;
-  logic        tie;
+  // The gain is below one, so the result always fits 17 bits.
+  logic [32:0] product;
+  logic [16:0] truncated;
+  logic [15:0] remainder;
+  logic        round_up;
 
   always_comb begin
-    p       = sum_7 ^ {carry_7, 7'd0};
-    group_p = p;
-    group_g = sum_7 & {carry_7, 7'd0};
-
-    for (int level = 0; level < 6; level++) begin
-      for (int bit_index = 0; bit_index < 33; bit_index++) begin
-        if (bit_index[level]) begin
-          group_g[bit_index] = group_g[bit_index]
-                             | (group_p[bit_index] & group_g[((bit_index >> level) << level) - 1]);
-          group_p[bit_index] = group_p[bit_index] & group_p[((bit_index >> level) << level) - 1];
-        end
-      end
+    product = '0;
+    for (int k = 0; k < CLONES; k++) begin
+      product = product + (33'(part_7[k]) << (GROUP * k));
     end
-
-    rounded = p ^ {group_g[31:0], 1'b0};
   end
 
-  assign tie = rounded[15:0] == 16'd0;
+  assign truncated = product[32:16];
+  assign remainder = product[15:0];
+  assign round_up  = remainder[15] && (remainder[14:0] != 15'd0 || truncated[0]);
 
   always_ff @(posedge clk_path) begin
     if (clear) begin
@@ -136,7 +96,7 @@ module et_gain #(
     end else begin
       out_valid  <= valid_7;
       out_live   <= live_7;
-      out_sample <= {rounded[32:17], rounded[16] && !tie};
+      out_sample <= truncated + 17'(round_up);
     end
   end
 

@@ -159,7 +159,7 @@ floor(w / 2^17) is q + 1 for q = floor(v / 2^17), and clearing its lowest
 bit gives the even one of q and q + 1. Stage 12 therefore adds the two
 partial sums and clears bit 0 of the top 22 bits when the low 17 bits are
 zero. The half fits the 38-bit outer sum and the 39-bit total, because
-|v| < 2^38 - 2^21.
+\|v\| < 2^38 - 2^21.
 
 Shaping (``et_shaper``, ``et_shape_table``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -286,7 +286,7 @@ the definitions of C1 and C3.
 Stage 24 forms v = (h0 - flag) * 43691 + 2^21 as rows of h0 at the set
 bits of 43691, a row of -43691 when the flag is set, and the constant.
 Bits 0 to 15 of all rows are summed in 20 bits and bits 16 to 37 in 22
-bits, modulo 2^22. Because |v| < 2^37, the upper sum plus the lower sum's
+bits, modulo 2^22. Because \|v\| < 2^37, the upper sum plus the lower sum's
 carry (its bits 16 to 19) equals bits 16 to 37 of v exactly. Stage 25
 adds that carry, takes bits 22 to 37 as floor(v / 2^22), clears its
 lowest bit at a tie (bits 0 to 21 all zero) and saturates to 0 and 4095.
@@ -563,13 +563,16 @@ Clock     Frequency  Period      Use
 ========  =========  ==========  =========================================
 ``clk``   1105.92    0.9042 ns   main path, tables, capture, correlator
           MHz
+``clk``   1228.8     0.812 ns    the same, in the faster grade (section
+          MHz                    Speed grade)
 ``pclk``  250 MHz    4.0 ns      APB registers and their side of the
                                  channel
 ========  =========  ==========  =========================================
 
 There is no generated or divided clock. Setup uncertainty is 27 ps on
 ``clk`` and 120 ps on ``pclk``, hold uncertainty 8 ps. The two clocks are
-asynchronous, and every path between them is bounded at 0.9 ns.
+asynchronous, and every path between them is bounded at 0.8 ns, which
+both grades' limits accept.
 
 In mode ``func`` the scan inputs are low. In mode ``shift`` ``scan_en``
 and ``test_mode`` are high, both clocks run at 100 MHz from the tester and
@@ -1089,6 +1092,147 @@ Checks
 * The leakage stage's final check of every swapped cell against the 60 ps,
   and the leakage before and after the stage.
 
+Speed grade
+-----------
+
+A second grade runs the block at 1228.8 MHz (10 x 122.88 MHz) for an
+envelope DAC at 2457.6 MS/s. It has the same ports, pins, outline,
+function and latency, so the top can take either grade into the same
+hole. There is one layout, built and repaired against the grade's clock
+and signed off at both clocks.
+
+=============  ==========  =========================  ====================
+Grade          ``clk``     Configuration and design    Envelope rate
+=============  ==========  =========================  ====================
+1105.92 MHz    904.2 ps    ``fethiye_et.toml``,        at least 2211.84
+                           ``design.json``             MS/s
+1228.8 MHz     812 ps      ``fethiye_et_1228.toml``,   at least 2457.6 MS/s
+                           ``design_1228.json``
+=============  ==========  =========================  ====================
+
+The two func SDCs differ only in the ``clk`` period, and one shift SDC
+serves both, since the common SDC bounds the crossings and the reset pins
+at 800 ps. The grade's limits allow 813.8 ps. We use 812 ps because the
+testbench keeps ``pclk`` edges half of the common step of 4000 ps and the
+``clk`` period away from ``clk`` edges. That step is 1 ps at 813 ps, so a
+``pclk`` edge would fall on a ``clk`` edge and the simulator's order
+would decide a timed access. At 812 ps the step is 4 ps and every ``pclk``
+edge stays 2 ps clear. Hold is one figure of the layout, because no path
+is a multicycle path and the crossings are false for hold.
+
+Stage budget
+~~~~~~~~~~~~
+
+A main-path stage launches and captures on ``SDFHx1`` flip-flops (about
+91 ps clock to output and 35 ps setup at SS). Sign-off applies 27 ps of
+setup uncertainty and 5% OCV to cells and wires. On the clock, 5% late at
+launch and 5% early at capture cost about 20 ps on the 200 ps or so of
+insertion that two registers do not share. With the 30 ps skew aim the
+logic and wire of a stage may take
+
+  (812 - 27 - 35 - 30 - 20) / 1.05 - 91 = about 575 ps
+
+against about 664 ps at 904.2 ps, so every stage loses about 90 ps.
+
+Trial and short stages
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5's RTL was placed and routed against the grade's SDC before any
+RTL change, with synthesis's leakage price lowered so that SLVT could
+reach the cap (runs folder, release_1_6/trial). The flow's stage report
+and its worst paths by class (``flow/path_classes.tcl``) gave:
+
+* With ideal clocks at placement, stage 7 (gain partial products) at
+  -72.5 ps and stage 8 at -6.2 ps, and every other stage met. The worst
+  broadcast path was a gain clone into stage 7 at -56.5 ps.
+* After routing, with the tree built, every stage met, the tightest at
+  +10.4 ps (CORDIC stage 5), +10.9 ps (halfband stage 10), +13.1 ps (slew
+  stage 17) and +14.1 to +19.3 ps for stages 3, 15, 18 and 20 to 24. The
+  sign-off read +15.9 ps of setup at SS at 812 ps on the same layout.
+
+The repairs and SLVT on the short cones closed the routed trial, but with
+little margin and with run-to-run swings of about 20 ps. Each short stage
+was then taken up in its unit:
+
+=======  ===============================  ==================================
+Stage    Trial (placed, routed)           Change
+=======  ===============================  ==================================
+1-6      CORDIC: +125.7 to +13.6 ps,      rotation 0 joins the fold in stage
+         +55.8 to +10.4 ps                1, each later stage forms both
+                                          outcomes of its second rotation so
+                                          that the late sign only chooses,
+                                          and Y is cut to its bound
+7-8      gain: -72.5 and -6.2 ps,         none in the RTL, closed by the
+         +21.1 and +54.9 ps               repairs (see below)
+9-12     halfband: +43.9 to +67.0 ps,     rounding adds the half into the
+         +10.9 to +31.8 ps                sum, and a tie clears bit 0, so
+                                          stage 12 loses its increment
+20-25    Farrow: +40.7 to +194.1 ps,      the same rounding in stage 25, C1
+         +14.2 to +197.9 ps               and C0 finished in stage 21, and
+                                          stage 24 summed in two column
+                                          groups
+=======  ===============================  ==================================
+
+A carry-save form of the gain (17 rows to sum and carry words in stage 7,
+one add in stage 8) took stage 7 to +99.7 ps routed, but raised the
+function to 55.04% of the core at the floorplan, over the 54% +-1 that
+the frozen outline holds. Carry-save forms of halfband stage 11 and Farrow
+stage 24 (about 750 cells) and of the Farrow's Horner steps (about 1,800
+cells) were measured too. They gained about 20 ps on stages 11 and 24 and
+4 to 6 ps on stages 21 to 23, and were left out for the same reason. With
+them out the grade's netlist starts at 54.98% of the core.
+
+Synthesis builds its own adders only as fast as its estimate of the
+layout asks, so its leakage price (0.01, against 0.1 before) decides how
+much SLVT it offers the repairs. It already builds each sum of products
+as one tree of adders with one carry-propagate add, which is the
+carry-save form the review asked for. The full and half adder cells stay
+barred, as before.
+
+Slew loop
+~~~~~~~~~
+
+The loop runs from ``out1`` (the previous output p) through three
+compares of p against the bounds that stage 17 formed, a one-hot select
+of six candidates, and back into ``out0`` and ``out1``. The candidates
+that depend on p (p - f, p + r and the like) are formed beside the
+compares, so the path is one compare and one select. In the trial it met
+at +45.4 ps placed and +17.6 ps routed, and nothing in it can be moved to
+stage 17 without a second clamp step. The two clamp steps stay in one
+cycle, and the loop is closed by SLVT on its cone.
+
+Clock tree
+~~~~~~~~~~
+
+* Each SRAM gate hangs on the nearest tap of the register tree that
+  reaches the pin ahead of the aim (10 ps before the register mean at SS),
+  behind one or two sized delay buffers (``BUFx2`` to ``BUFx6f``, LVT or
+  SLVT) that make up the difference. A tap higher up is tried only if no
+  chain gets within 1 ps, because every load on a high net slows the
+  registers below it.
+* After detailed routing the route stage extracts the tree, chooses a
+  24 ps window at SS that holds the most leaf branches whole, and resizes
+  the leaf buffer of each branch outside it, then up to three buffers
+  above it that clock no SRAM. The changed nets are routed again and the
+  tree is extracted again, for at most three rounds. The 6 ps left under
+  the 30 ps aim are for the ECO and leakage stages.
+* The clock report fails where skew at SS is over 30 ps, insertion over
+  release 1.5's 253.6 ps, or an SRAM pin is not ahead of the register
+  mean.
+
+Flavours and leakage
+~~~~~~~~~~~~~~~~~~~~
+
+SLVT goes only where the timer shows a short cone: synthesis offers it,
+and the repairs at placement, after the tree and at global route keep it
+only on paths that need it. The SLVT share is judged at placement and on
+the final database against the 28% cap. Release 1.5's leakage goal
+(1.675 mW) does not carry over, because at the 60 ps floor at 812 ps it
+would hold SLVT near 10% (Design review, section Release 1.6 review). The
+power goals at both clocks bound the total instead, and leakage is
+recorded after synthesis, after routing and after the leakage stage,
+which keeps its 60 ps floor, now at 812 ps.
+
 Functional ECO
 --------------
 
@@ -1435,4 +1579,7 @@ with no window shift, and ``env_valid`` took the rule given under Farrow
 interpolator. Last, the clone report widened to every setting copy found
 the gain copy and the table bank selects above 16 loads, so each took
 three clones. The gain product is now formed as three partial products in
-stage 7 and summed in stage 8, which leaves the latency at 26.
+stage 7 and summed in stage 8, which leaves the latency at 26. Release 1.6
+changed the arithmetic inside the CORDIC, the halfband and the Farrow for
+the faster grade, from the stage report of a trial at 812 ps, with no
+change at the ports (section Speed grade).

@@ -11,7 +11,8 @@ Ports
 =================  =====  ====  =======  ==================================
 Port               Dir    Bits  Clock    Function
 =================  =====  ====  =======  ==================================
-clk                in     1              compute clock, 1105.92 MHz
+clk                in     1              compute clock, 1105.92 MHz, or
+                                         1228.8 MHz in the faster grade
 rst_n              in     1              ``clk`` domain reset, active low
 iq_valid           in     1     clk      the sample on ``iq_i``/``iq_q`` is
                                          valid
@@ -41,6 +42,24 @@ scan_out           out    16             scan chain outputs
 Every output is driven from a register. In normal operation ``scan_en``,
 ``test_mode`` and ``scan_in`` are held low, and ``scan_out`` carries no
 function.
+
+Grades
+------
+
+Release 1.6 is one layout in two grades. The ports, registers, latency
+and cycle behaviour are the same in both. Only the ``clk`` frequency, the
+envelope rate and the power differ.
+
+===========  ==============  ============  =======================
+Grade        ``clk``         Sample rate   ``env_sample*`` pairs
+===========  ==============  ============  =======================
+Mission      1105.92 MHz     2211.84 MS/s  one pair a cycle
+Faster       1228.8 MHz      2457.6 MS/s   one pair a cycle
+===========  ==============  ============  =======================
+
+``pclk`` stays at 250 MHz in both grades. The faster grade is timed at
+812 ps, slightly below the 813.8 ps of 1228.8 MHz (Fethiye-ET
+specification, section Speed grade).
 
 Sample ports
 ------------
@@ -144,7 +163,8 @@ Release 1.4, which refuses a SWEEP without a complete capture, reads
 0x45540102 (new in 1.4). Release 1.5 reads 0x45540102 as well. It changes
 no behaviour at any port or register, cycle for cycle: it gates the SRAM
 clocks and moves cells to slower threshold flavours, which only the
-block's power shows.
+block's power shows. Release 1.6 also reads 0x45540102 and behaves as
+release 1.5 cycle for cycle at both of its grades.
 
 From release 1.3 the eight revision bits come from metal-programmable
 cells. Each bit has a tie-high and a tie-low cell placed side by side, and

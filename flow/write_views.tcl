@@ -6,6 +6,8 @@ set step $::env(VIEWS_STEP)
 set database $::env(VIEWS_DB)
 set views_dir $::env(VIEWS_DIR)
 set modes {func shift}
+# The timing models are one set for the layout, and each grade gets its own signed-off func SDC.
+set sdc_modes {func shift 1228_func}
 set corners {SS FF}
 set supply_pin_layers {M8 M9}
 
@@ -813,7 +815,7 @@ switch $step {
     # register from the routed clock tree. With both corners loaded, the register nearest the
     # mean arrival at both is taken.
     set mode $::env(VIEWS_MODE)
-    if {$mode ni $modes} { error "sdc: no mode $mode" }
+    if {$mode ni $sdc_modes} { error "sdc: no mode $mode" }
     source flow/corners.tcl
     read_db $database
     source $platform_dir/setRC.tcl
@@ -887,8 +889,8 @@ switch $step {
     set lines {}
     set views [list $top.lef $top.v $top.gds stage.rpt stage_mission.rpt]
     foreach corner $corners { lappend views ${top}_$corner.spef }
+    foreach mode $sdc_modes { lappend views ${top}_$mode.sdc }
     foreach mode $modes {
-      lappend views ${top}_$mode.sdc
       foreach corner $corners { lappend views ${top}_${mode}_$corner.lib }
     }
     if {[catch {

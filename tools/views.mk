@@ -13,9 +13,10 @@ VIEWS_MODES = func shift
 VIEWS_CORNERS = SS FF
 
 VIEWS_SPEF = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef)
-VIEWS_SDC = $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc)
+VIEWS_SDC_MODES = $(VIEWS_MODES) 1228_func
+VIEWS_SDC = $(foreach mode,$(VIEWS_SDC_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc)
 VIEWS_LIB = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(mode)_$(corner).lib))
-VIEWS_TIMING = $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(TOP)_$(mode)_timing.rpt)
+VIEWS_TIMING = $(foreach mode,$(VIEWS_SDC_MODES),$(VIEWS_DIR)/$(TOP)_$(mode)_timing.rpt)
 VIEWS = $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_SPEF) $(VIEWS_SDC) $(VIEWS_LIB) \
   $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/stage.rpt $(VIEWS_DIR)/stage_mission.rpt
 VIEWS_LISTED = $(VIEWS) $(VIEWS_TIMING) $(VIEWS_DIR)/ports.rpt $(VIEWS_DIR)/check.log $(VIEWS_DIR)/readback.log

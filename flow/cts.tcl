@@ -167,7 +167,7 @@ proc build_delay_chain {gate feed master count name x y step} {
     $buffer setLocation [expr {$x + $k * $step}] $y
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block ${name}_$k]
+    set net [odb::dbNet_create $block ${name}_${k}_net]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
     lappend chain $buffer

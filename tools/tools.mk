@@ -80,10 +80,11 @@ SCAN_INPUTS = $(BUILD)/pdn/$(TOP).odb flow/scan_swap.tcl flow/common.tcl flow/se
 GPLACE_INPUTS = $(BUILD)/scan/$(TOP).odb flow/place_global.tcl flow/common.tcl flow/settings.tcl $(wildcard constraints/*.sdc)
 SPARES_INPUTS = $(BUILD)/gplace/$(TOP).odb flow/spares.tcl flow/common.tcl flow/settings.tcl
 PLACE_INPUTS = $(BUILD)/spares/$(TOP).odb flow/place.tcl flow/scan_stitch.tcl flow/common.tcl flow/settings.tcl $(wildcard constraints/*.sdc)
-# laypnr's tree builder spends skew on timing unless -max_skew bounds it. With 20 ps the placed
-# tree of the 812 ps layout still spread over 31.6 ps, as gated branches are balanced coarsely, and
-# the route stage evens out the routed tree.
-CTS_ARGS = -max_skew 20
+# laypnr's tree builder spends skew on timing unless -max_skew bounds it. At 20 ps it kept 31 ps
+# back for routing and padded the 812 ps layout's tree to 8 ps of skew, which took insertion to
+# 257 to 266 ps (8 to 9 levels) on the final netlist, over release 1.5's 253.6 ps. At 30 ps the
+# tree came out at 199 to 212 ps, and the route stage evens the routed tree out to under 30 ps.
+CTS_ARGS = -max_skew 30
 TIMING_INPUTS = flow/corners.tcl flow/reports.tcl flow/settings.tcl $(wildcard constraints/*.sdc)
 CTS_INPUTS = $(BUILD)/place/$(TOP).odb flow/cts.tcl $(TIMING_INPUTS)
 ROUTE_INPUTS = $(BUILD)/cts/$(TOP).odb flow/route.tcl flow/clock_skew.tcl $(TIMING_INPUTS)

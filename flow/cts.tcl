@@ -50,8 +50,54 @@ foreach inst [$block getInsts] {
     lappend spare_flops $inst
   }
 }
+
+# TREE BUFFERS AWAY FROM THE TABLE HALOS
+# Beside each table pair and in its channel the rails end at the halos and reach their first strap
+# 8 to 10 um away, and a tree buffer switches on every edge. The builder put six buffers in the
+# micron between lane 0's pair and its relief strip, where the partial blockage leaves the end caps
+# free, and one leaf buffer there took the VSS drop to 1.99% at 904.2 ps. Hard blockages from each
+# halo to the far edge of its relief strip, and over each channel, keep the tree's new cells out
+# while the tree is built, and go again afterwards.
+set dbu [$block getDbUnitsPerMicron]
+set halo_dbu [expr {round($macro_halo * $dbu)}]
+set relief_dbu [expr {round($relief_width * $dbu)}]
+set table_insts {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $table_master} { lappend table_insts [list [lindex [$inst getLocation] 0] $inst] }
+}
+set table_insts [lmap entry [lsort -integer -index 0 $table_insts] { lindex $entry 1 }]
+if {[llength $table_insts] != 4} { error "expected 4 table SRAMs, found [llength $table_insts]" }
+set tree_keepouts {}
+foreach {west east} $table_insts {
+  set west_box [$west getBBox]
+  set east_box [$east getBBox]
+  set y0 [expr {[$west_box yMin] - $halo_dbu}]
+  set y1 [expr {[$west_box yMax] + $halo_dbu}]
+  foreach {x0 x1} [list \
+    [expr {[$west_box xMin] - $halo_dbu - $relief_dbu}] [expr {[$west_box xMin] - $halo_dbu}] \
+    [expr {[$west_box xMax] + $halo_dbu}] [expr {[$east_box xMin] - $halo_dbu}] \
+    [expr {[$east_box xMax] + $halo_dbu}] [expr {[$east_box xMax] + $halo_dbu + $relief_dbu}]] {
+    lappend tree_keepouts [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+  }
+}
+
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$tree_args
 foreach inst $spare_flops { $inst setDoNotTouch 1 }
+foreach blockage $tree_keepouts { odb::dbBlockage_destroy $blockage }
+set crowded 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set box [$inst getBBox]
+  foreach {west east} $table_insts {
+    set west_box [$west getBBox]
+    set east_box [$east getBBox]
+    if {[$box yMax] > [$west_box yMin] - $halo_dbu && [$box yMin] < [$west_box yMax] + $halo_dbu
+        && [$box xMax] > [$west_box xMin] - $halo_dbu - $relief_dbu && [$box xMin] < [$east_box xMax] + $halo_dbu + $relief_dbu} {
+      incr crowded
+    }
+  }
+}
+puts "cts: $crowded tree buffers beside or between the table SRAMs"
 puts "cts: [llength $spare_flops] spare flops on the tree and held again"
 
 # SRAM GATES BACK ON THE TREE

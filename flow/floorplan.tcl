@@ -122,18 +122,26 @@ foreach {west east} $tables {
 # strap. Release 1.4's densely placed rows east of the pairs drew the block's worst VSS drop in
 # sustained traffic (12.5 mV at the halo edge, 1.98%). With the east strips relieved, the rows west
 # of lane 1's pair drew the worst VDD drop (9.6 mV, 1.53%), so the strip beside each halo takes
-# fewer cells on both sides. Like the channel blockages, they leave the end caps beside the halo
-# clear and reach down through the halo band, where the next layout's worst drops on both rails
-# stood (1.52% and 1.53%, in the rows at the macros' lower edge).
+# fewer cells on both sides. They reach down through the halo band, where the next layout's worst
+# drops on both rails stood (1.52% and 1.53%, in the rows at the macros' lower edge). They leave
+# the end caps beside the halo clear, since the placement check fails an end cap inside one, but
+# start right at them: a micron left free there was filled densely, and cells in it at the rails'
+# far ends took the VSS drop to 1.56% at 812 ps.
+# An end cap stands on the first whole site outside the halo, so each strip starts at its edge.
+set tap_width [[[ord::get_db] findMaster $tap_cell] getWidth]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set site_x0 [[$block getCoreArea] xMin]
 foreach {west east} $tables {
   set box [$east getBBox]
-  set x0 [expr {[$box xMax] + $inset}]
+  set edge [expr {[$box xMax] + $halo - $site_x0}]
+  set x0 [expr {$site_x0 + (($edge + $site_width - 1) / $site_width) * $site_width + $tap_width}]
   set x1 [expr {[$box xMax] + $halo + round($relief_width * $dbu)}]
   set blockage [odb::dbBlockage_create $block $x0 [expr {[$box yMin] - $halo}] $x1 [$box yMax]]
   $blockage setMaxDensity [expr {100.0 * $relief_density}]
   set box [$west getBBox]
   set x0 [expr {[$box xMin] - $halo - round($relief_width * $dbu)}]
-  set x1 [expr {[$box xMin] - $inset}]
+  set edge [expr {[$box xMin] - $halo - $site_x0}]
+  set x1 [expr {$site_x0 + ($edge / $site_width) * $site_width - $tap_width}]
   set blockage [odb::dbBlockage_create $block $x0 [expr {[$box yMin] - $halo}] $x1 [$box yMax]]
   $blockage setMaxDensity [expr {100.0 * $relief_density}]
 }

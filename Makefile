@@ -138,12 +138,14 @@ release_target = $(subst _, ,$(patsubst $(1):%,%,$(filter $(1):%,$(RELEASE_TARGE
 
 .PHONY: views-compare
 
+# The clone builds its goals one after the other, since its views read the database that its GDS
+# rule copies, and a parallel make of the sign-off would start both at once.
 earlier-%: FORCE
 	rm -rf $(EARLIER)/$* && mkdir -p $(EARLIER)/$*/build
 	git clone -q --no-local $(CURDIR) $(EARLIER)/$*/src
 	git -C $(EARLIER)/$*/src checkout -q $(call release_commit,$*)
 	ln -sfn $(abspath $(EARLIER)/$*/build) $(EARLIER)/$*/src/build
-	$(MAKE) -C $(EARLIER)/$*/src --no-print-directory $(call release_target,$*) THREADS=$(THREADS) > $(EARLIER)/$*/build.log 2>&1 \
+	$(MAKE) -j1 -C $(EARLIER)/$*/src --no-print-directory $(call release_target,$*) THREADS=$(THREADS) > $(EARLIER)/$*/build.log 2>&1 \
 	  || { tail -20 $(EARLIER)/$*/build.log; exit 1; }
 	@echo "release $*: commit $(call release_commit,$*), built in $(EARLIER)/$*/build"
 

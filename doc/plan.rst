@@ -1190,8 +1190,8 @@ carry-save form the review asked for. The full and half adder cells stay
 barred, as before.
 
 The broadcast registers were judged again from placed timing at 812 ps
-on the final RTL. Their worst path at placement was a Farrow fraction
-clone into stage 22 at +36.0 ps, and the clone report found at most 15
+on the final layout. Their worst path at placement was a Farrow shift
+clone into stage 20 at +36.8 ps, and the clone report found at most 15
 loads a bit, so the clone counts stay as they were.
 
 Slew loop

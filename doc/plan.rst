@@ -1221,6 +1221,15 @@ Clock tree
   above it that clock no SRAM. The changed nets are routed again and the
   tree is extracted again, for at most three rounds. The 6 ps left under
   the 30 ps aim are for the ECO and leakage stages.
+* The tree builder's skew bound is 30 ps. At 20 ps it padded the tree to
+  8 ps of skew on placed wires, with 257 to 266 ps of insertion, over
+  release 1.5's 253.6 ps. At 30 ps it gives about 200 to 212 ps, and the
+  routed repair evens the rest out.
+* Hard blockages from each table halo to the far edge of its relief strip,
+  and over each table channel, keep new tree buffers away from the halos
+  while the tree is built. The rails there end at the halos and run 8 to
+  10 um to their first strap, and a leaf buffer at lane 0's east halo took
+  the ``VSS`` drop to 1.99% at 904.2 ps (section Power grid).
 * The clock report fails where skew at SS is over 30 ps, insertion over
   release 1.5's 253.6 ps, or an SRAM pin is not ahead of the register
   mean.

@@ -3,7 +3,9 @@ Fethiye-ET integration notes
 
 Fethiye-ET is hardened flat as one ASAP7 macro, ``fethiye_et``, of
 193.86 x 96.93 um with six SRAMs inside. It runs on ``clk`` at
-1105.92 MHz and ``pclk`` at 250 MHz, in the modes ``func`` and ``shift``.
+1105.92 MHz, or at 1228.8 MHz in the faster grade of release 1.6 (section
+Release 1.6), and ``pclk`` at 250 MHz, in the modes ``func`` and
+``shift``.
 The transceiver holds two instances, one per transmit chain, and these
 notes are for the team that places them.
 
@@ -326,6 +328,90 @@ The port tables under Pins and budgets are from release 1.3's views.
 The spare clusters and revision cells are placed anew with the rest of
 the layout, so a metal-only fix on release 1.5 takes its cells from
 release 1.5's own spare report.
+
+Release 1.6
+-----------
+
+Release 1.6 is a new full-layer layout with release 1.5's ports, pins,
+outline and function that signs off at two grades: 1105.92 MHz
+(``clk`` at 904.2 ps) and 1228.8 MHz (timed at 812 ps, Fethiye-ET
+specification, section Speed grade). ``ID`` reads 0x45540102, and nothing
+changes at the ports, in the register map or in any cycle of the main path.
+Software needs no change.
+
+The top must read these views of release 1.6 again: the GDS, the netlist,
+the parasitics at SS and FF and the timing models of both modes at SS and
+FF. They are one set for the layout, whichever grade the top runs. The
+abstract has release 1.5's pins, pin order, size and obstructions, which
+the release run's views comparison checked, and the top keeps its LEF.
+
+Each grade has its own signed-off func SDC in the views, with the shift SDC
+common to both:
+
+=====================  ==============================  ==============================
+Grade                  Func SDC in ``build/views``     From
+=====================  ==============================  ==============================
+1105.92 MHz            ``fethiye_et_func.sdc``         ``constraints/fethiye_et_func.sdc``
+1228.8 MHz             ``fethiye_et_1228_func.sdc``    ``constraints/fethiye_et_1228_func.sdc``
+both, scan shift       ``fethiye_et_shift.sdc``        ``constraints/fethiye_et_shift.sdc``
+=====================  ==============================  ==============================
+
+The two func SDCs differ only in the ``clk`` period. The port budgets are
+those of the locked limits in both grades, and crossings and reset pins are
+bounded at 0.8 ns. The top of the faster grade times ``clk`` at 812 ps or
+less, not at the 813.8 ps of 1228.8 MHz, since the block's testbench was
+run at 812 ps.
+
+Every arc of the timing models comes from the new layout. The release
+run's views comparison (``runs/release_1_6/views_compare.txt``) lists
+5,112 changed tables over the four models, with every arc present in both
+releases. Each figure below is the range over the ports of the largest
+change of each table, in the func models at SS and in brackets at FF:
+
+==================  ==============================  ==============================
+Ports               Figure                          Change, SS (FF)
+==================  ==============================  ==============================
+``apb_addr``,       setup to ``pclk``               -24 to +95 ps (-14 to +51 ps)
+``apb_wdata``,
+``apb_write``,      hold to ``pclk``                +4 to +33 ps (-5 to +23 ps)
+``apb_sel``,
+``apb_enable``
+``apb_rdata``,      clock to output                 -68 to +98 ps (-26 to +38 ps)
+``apb_ready``,
+``apb_irq``,        output transition               -37 to +17 ps (-41 to +8 ps)
+``apb_slverr``
+``scan_out``        clock to output                 -38 to +262 ps (-32 to +31 ps)
+``env_sample0``,    clock to output                 -41 to +35 ps (none listed at
+``env_sample1``,                                    FF)
+``env_valid``       output transition               -3 to +35 ps (-3 to +37 ps)
+``iq_i``, ``iq_q``  setup, hold to ``clk``          +21 to +56 ps, -52 to -22 ps
+``iq_valid``                                        (+12 to +29, -27 to -12 ps)
+``fb_power``,       setup, hold to ``clk``          -34 to +72 ps, -61 to +31 ps
+``fb_valid``                                        (-21 to +30, -24 to +19 ps)
+``scan_in``         setup, hold                     -22 to +105 ps, -97 to +21 ps
+``clk``             minimum period                  -96 ps (-46 ps)
+==================  ==============================  ==============================
+
+The sustained current rises with the clock. Over the workload's sustained
+window at SS the block draws 45.32 mW at 904.2 ps and 47.19 mW at 812 ps
+(release 1.6 record, section Power and drop over the window):
+
+===============  ===========  ==============  ==================  ==================
+Grade            Power        Current a rail  Block's drop VDD    Block's drop VSS
+===============  ===========  ==============  ==================  ==================
+1105.92 MHz      45.32 mW     71.9 mA         1.24%, 7.82 mV      1.18%, 7.42 mV
+1228.8 MHz       47.19 mW     74.9 mA         1.39%, 8.76 mV      1.27%, 8.02 mV
+===============  ===========  ==============  ==================  ==================
+
+We advise the top to supply 74.9 mA a rail to each instance of the faster
+grade (149.8 mA on a path that carries both), which leaves the top's 1.5%
+(9.45 mV) at 126 milliohm from its source to every point of one
+instance's pins and 63 milliohm on a path that carries both. At
+1105.92 MHz release 1.6 needs 71.9 mA, which leaves 131 and 66 milliohm.
+
+The spare clusters and revision cells are placed anew with the rest of
+the layout, so a metal-only fix on release 1.6 takes its cells from
+release 1.6's own spare report (1,174 spares, reach 11.48 um).
 
 Power of a capture and a sweep (estimate)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1245,7 +1245,10 @@ the final database against the 28% cap. Release 1.5's leakage goal
 would hold SLVT near 10% (Design review, section Release 1.6 review). The
 power goals at both clocks bound the total instead, and leakage is
 recorded after synthesis, after routing and after the leakage stage,
-which keeps its 60 ps floor, now at 812 ps.
+which keeps its 60 ps floor, now at 812 ps. In the release run SLVT fell
+from 20.2% after synthesis to 13.2% placed and 11.4% routed, and the
+leakage stage left 10.76% SLVT and 37.06% RVT. Over the sustained window
+leakage is 1.549 mW at 812 ps, against release 1.5's 1.446 mW.
 
 Functional ECO
 --------------

@@ -55,6 +55,17 @@ signoff_r15a   10     sign-off    +18.6      0         +11.0  0         0    52,
 signoff_r15    10     sign-off    +18.6      0         +11.0  0         0    52,618        18,791       58.61 routed             SIGNOFF PASS, ``release_1_5``
 release_1_5    10     sign-off    +18.6      0         +11.0  0         0    52,618        18,791       58.61 routed             ``--release`` on signoff_r15, SIGNOFF PASS
 drc_seeds_r15  10     DRC         -          -         -      -         0    -             18,791       -                        35 draws and the release run's, 193 of 200 windows
+trial_r16      10     sign-off    +15.9      0         +10.8  0         0    53,192        18,791       -                        release 1.5's RTL at 812 ps, slack and power only, ``release_1_6/trial``
+margin_r16     10     clock tree  -96.1      -1.99     +11.2  -         -    52,702        18,791       -                        setup margin 25 ps in every repair, stopped at global route
+cts20_r16      10     final       +12.8      0         +11.6  0         0    53,067        18,791       54.98 fp                 final RTL, tree at 268.2 ps of insertion
+cts30_r16      10     final       +13.9      0         +11.8  0         0    -             18,791       54.98 fp                 tree builder's skew bound 30 ps: 214.1 ps, skew 19.8 ps
+signoff_r16a   10     sign-off    +17.3      0         +11.4  0         0    -             18,791       -                        both configurations, drop goal failed: VSS 1.99% and 2.19%
+drop_r16e      10     power, ir   -          -         -      -         -    -             18,791       -                        tree buffers kept from the halos: VSS 1.44% and 1.56%
+drop_r16f      10     sign-off    +22.9      0         +10.3  0         0    -             18,791       54.98 fp                 relief strips from the end caps: 1.39% VDD, 1.27% VSS at 812 ps
+signoff_r16    10     sign-off    +22.9      0         +10.3  0         0    52,882        18,791       54.98 fp, 56.30 placed   SIGNOFF PASS in both configurations, ``release_1_6``
+release_1_6    10     sign-off    +115.1     0         +10.3  0         0    52,882        18,791       54.98 fp, 56.30 placed   ``--release`` of fethiye_et on signoff_r16, SIGNOFF PASS
+release_1_6g   10     sign-off    +22.9      0         +10.3  0         0    52,882        18,791       54.98 fp, 56.30 placed   ``--release`` of fethiye_et_1228, 812 ps, SIGNOFF PASS
+drc_seeds_r16  10     DRC         -          -         -      -         0    -             18,791       -                        36 draws and the release run's, 186 of 200 windows
 =============  =====  ==========  =========  ========  =====  ========  ===  ============  ===========  =======================  ======================================
 
 The drop of each sign-off row from ``signoff_h0`` on is in its record
@@ -88,3 +99,9 @@ Release 1.5's ``drop_r15`` rows are the attempts at the drop over the
 sustained window (``release_1_5/record.rst``, section Drop), each on a
 development build with the sign-off's power and ir checks, and its slack
 and electrical checks where a setup figure is given.
+
+Release 1.6's rows from ``trial_r16`` on are in ``release_1_6/record.rst``.
+Setup figures of ``signoff_r16`` and ``drop_r16f`` are at 812 ps, the
+grade's clock, and ``release_1_6`` gives the mission's 904.2 ps. The
+``cts20_r16`` and ``cts30_r16`` rows are development builds read with the
+flow's own timer after the leakage stage.

@@ -4,8 +4,8 @@ Fethiye-ET integration notes
 Fethiye-ET is hardened flat as one ASAP7 macro, ``fethiye_et``, of
 193.86 x 96.93 um with six SRAMs inside. It runs on ``clk`` at
 1105.92 MHz, or at 1228.8 MHz in the faster grade of release 1.6 (section
-Release 1.6), and ``pclk`` at 250 MHz, in the modes ``func`` and
-``shift``.
+Release 1.6), and ``pclk`` at up to 250 MHz, with no frequency or phase
+relation to ``clk``, in the modes ``func`` and ``shift``.
 The transceiver holds two instances, one per transmit chain, and these
 notes are for the team that places them.
 
@@ -109,7 +109,7 @@ Ports                                          Arcs                             
 =============================================  ===================================  ===========================================
 ``clk``, ``pclk``                              clock pin with pulse width
 ``rst_n``, ``preset_n``                        setup on its own clock, no hold      asynchronous into a synchronizer, bounded
-                                                                                    to 0.9 ns by ``set_max_delay``
+                                                                                    to 0.8 ns by ``set_max_delay``
 ``scan_en``, ``test_mode``                     none                                 static, set by case analysis in both modes
 ``apb_addr[1:0]``                              none                                 byte address bits that no register reads
 ``apb_*``, ``scan_in[15]``, ``scan_out[15]``   setup and hold or clock-to-output
@@ -728,18 +728,26 @@ on every input. The large input hold figures come from the same insertion,
 since they count from the edge at the clock pin.
 
 The two clocks are asynchronous and need no phase relation at the top.
-Inside the block every path between them ends on a two-flop synchronizer
-and is bounded at 0.9 ns, with no hold check. The top must not time or
-balance ``clk`` against ``pclk`` for the block's sake.
+Every single-bit path between them ends on a two-flop synchronizer. The
+request, staged and answer words cross as data qualified by the channel's
+toggles and stay steady while a toggle is outstanding. Inside the block
+every path between the clocks is bounded at 0.8 ns, with no hold check.
+The top must not time or balance ``clk`` against ``pclk`` for the block's
+sake.
 
 ``rst_n`` resets the ``clk`` domain and ``preset_n`` the ``pclk`` domain.
 Both are active low, asynchronous at the pin and synchronized by two
 flip-flops in their own domain. Inside, registers reset synchronously or
 not at all. The models show each as a setup arc against its own clock,
-which is the 0.9 ns bound to the first synchronizer stage. The top should
-give the same bound and no hold check. ``preset_n`` must stay low over at
-least three rising edges of ``pclk``, with ``apb_sel`` low meanwhile
-(Fethiye-ET interface, section Resets).
+which is the 0.8 ns bound to the first synchronizer stage. The top should
+give the same bound and no hold check. ``rst_n`` must stay low over at
+least two rising edges of ``clk``; a shorter pulse may be missed.
+``preset_n`` must stay low over at least three rising edges of ``pclk``,
+with ``apb_sel`` low meanwhile (Fethiye-ET interface, section Resets).
+
+In a four-state simulation of the netlist, give the reset bridge's flops a
+start value at time zero. They have no reset, and unknown values there
+keep both internal resets from ending.
 
 Test mode and scan chains
 -------------------------

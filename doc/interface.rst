@@ -22,7 +22,9 @@ env_sample0        out    12    clk      envelope, earlier sample, u12
 env_sample1        out    12    clk      envelope, later sample, u12
 fb_valid           in     1     clk      ``fb_power`` is valid
 fb_power           in     16    clk      feedback receiver power, u16
-pclk               in     1              APB clock, 250 MHz
+pclk               in     1              APB clock, up to 250 MHz, with
+                                         no frequency or phase relation
+                                         to ``clk``
 preset_n           in     1              ``pclk`` domain reset, active low
 apb_sel            in     1     pclk     APB PSEL
 apb_enable         in     1     pclk     APB PENABLE
@@ -57,7 +59,8 @@ Mission      1105.92 MHz     2211.84 MS/s  one pair a cycle
 Faster       1228.8 MHz      2457.6 MS/s   one pair a cycle
 ===========  ==============  ============  =======================
 
-``pclk`` stays at 250 MHz in both grades. The faster grade is timed at
+In both grades ``pclk`` runs at up to 250 MHz, with no frequency or phase
+relation to ``clk``, and sign-off times it at 4.0 ns. The faster grade is timed at
 812 ps, slightly below the 813.8 ps of 1228.8 MHz (Fethiye-ET
 specification, section Speed grade).
 
@@ -241,7 +244,8 @@ Bit    Name             Meaning
 =====  ===============  ======================================================
 0      RESET_SEEN       set by a ``clk`` domain reset, cleared by APPLY
 1      CAPTURE_BUSY     a capture is in progress
-2      SWEEP_BUSY       a sweep is in progress
+2      SWEEP_BUSY       a sweep is in progress: from edge A of the SWEEP
+                        until the edge at which DONE is set
 3      DONE             a sweep has finished; cleared by CLEAR or by a new
                         sweep
 4      CAPTURE_REFUSED  a capture start was refused; cleared by CLEAR
@@ -286,7 +290,8 @@ nothing.
   the peak registers hold the result, at most ceil(64 / LAGS) * 1024 + 64
   clocks after edge A. A SWEEP needs a complete capture in the buffers
   (new in 1.4; see below).
-* CLEAR clears DONE, CAPTURE_REFUSED and SWEEP_REFUSED.
+* CLEAR clears DONE, CAPTURE_REFUSED and SWEEP_REFUSED. A CLEAR whose
+  command edge is the edge at which DONE is set leaves DONE set.
 
 When a bit meets a busy resource the outcome is fixed:
 
@@ -380,8 +385,11 @@ can repeat or lose a command.
 
 Reset of the ``clk`` domain alone (``rst_n`` low):
 
+``rst_n`` must stay low over at least two rising edges of ``clk``. A
+shorter pulse may be missed.
+
 * The main path, the shadow registers, every section copy and clone and
-  both bank selects return to their reset values. ``env_valid`` and both
+  both bank selects return to bank 0. ``env_valid`` and both
   samples read zero, and ``iq_valid`` and ``fb_valid`` are ignored.
 * A capture or a sweep in progress stops. CAPTURE_BUSY, SWEEP_BUSY, DONE,
   the refusal flags and CAPTURED clear, the peak and neighbour registers
@@ -407,12 +415,14 @@ cycle, before the reset acts, so that its write is undone.
   registers and ``IRQ_ENABLE``. ``apb_ready`` stays low, so no transfer is
   accepted, and ``apb_irq`` is low.
 * The ``clk`` domain keeps running on its shadow settings. A capture or a
-  sweep in progress goes on, and CAPTURED keeps its value. A command that
-  had not yet reached the ``clk`` side is dropped.
+  sweep in progress goes on, and CAPTURED keeps its value. A crossing
+  access whose request has been sent is carried out once at its command
+  edge A, even if ``preset_n`` falls before A. One still waiting for the
+  channel is dropped.
 
 Each internal reset lasts at least until the other domain has seen it and
 its acknowledgement has returned, so a ``clk`` domain reset lasts at least
-two ``pclk`` periods plus two ``clk`` periods however short the pin pulse.
+two ``pclk`` periods plus two ``clk`` periods.
 The channel is released by handshake, not by a fixed reset length. Each
 end keeps its toggles and its reference cleared while it sees the other
 domain's reset or the acknowledgement of its own. For a ``clk`` reset the
@@ -433,15 +443,18 @@ its transfer with an error, or carried out once; never twice.
 First cycles after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* ``rst_n`` rising: the IQ input register captures again from the first
-  edge at which the ``clk`` domain's internal reset is released. That is
-  the first edge after both the two-flop synchronizer of ``rst_n`` shows it
-  released and the ``pclk`` side has acknowledged the reset, between 3 and
-  6 ``clk`` edges plus 3 ``pclk`` edges after the pin rises.
-* ``rst_n`` rising, APB side: a crossing access that starts before the
-  ``pclk`` side sees the ``clk`` domain out of reset ends at once with an
-  error. From the first ``pclk`` edge at which it sees it, a crossing access
-  is carried out normally.
+* ``rst_n`` rising: the IQ input register captures again from the third
+  rising edge of ``clk`` after the later of the rise of ``rst_n`` and the
+  rise of the ``pclk`` side's acknowledgement. The acknowledgement rises at
+  the third rising edge of ``pclk`` after the third rising edge of ``clk``
+  after ``rst_n`` falls, later while the acknowledgement of an earlier
+  reset has not yet fallen. After a long pulse this is the third rising
+  ``clk`` edge after the pin rises. After a pulse over one to three edges,
+  at 904 ps and 4 ns, it is the 15th to 19th rising ``clk`` edge after the
+  fall, depending on phase.
+* ``rst_n`` rising, APB side: a crossing access that starts at the third
+  rising edge of ``pclk`` after that first capture edge, or later, is
+  carried out normally. One that starts earlier ends at once with an error.
 * ``preset_n`` rising: ``apb_ready`` stays low until the ``pclk`` domain's
   internal reset is released (three ``pclk`` edges after the pin rises,
   longer if the ``clk`` side has not yet acknowledged). A transfer that the

@@ -4,7 +4,7 @@ Fethiye-ET specification
 Fethiye-ET turns one complex baseband sample per clock into two 12-bit
 envelope samples per clock for the envelope DAC. It is a fixed-latency
 pipeline on ``clk`` (1105.92 MHz, nine times 122.88 MHz), configured over
-APB on ``pclk`` (250 MHz, asynchronous). The transceiver holds two
+APB on ``pclk`` (up to 250 MHz, asynchronous). The transceiver holds two
 instances, one per transmit chain. The block is hardened flat as one ASAP7
 macro, ``fethiye_et``.
 
@@ -565,8 +565,9 @@ Clock     Frequency  Period      Use
           MHz
 ``clk``   1228.8     0.812 ns    the same, in the faster grade (section
           MHz                    Speed grade)
-``pclk``  250 MHz    4.0 ns      APB registers and their side of the
-                                 channel
+``pclk``  up to      4.0 ns or   APB registers and their side of the
+          250 MHz    longer      channel; no frequency or phase relation
+                                 to ``clk``, timed at 4.0 ns
 ========  =========  ==========  =========================================
 
 There is no generated or divided clock. Setup uncertainty is 27 ps on
